@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the requirements and the plan,
+and a second time by reading the plan against the requirements. Each row is a failing case that
+was shown on the plan, with the fix now in the specification and the test or run that covers it.
+Rows R2-1 to R2-6 come from the second reading. "Bench" names a run of the top testbench
+(tb/sanya_atb_tb.sv), "case" a file set in tests/cases made by the reference model.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A key block that arrives late: its row 0 was loaded ahead from the slot's previous
+       block. The same lag hits the first Q read of a late query block and the first flush into a
+       late-seeded slot.
+     - high
+     - Complete flags set with each block's last word; the sequencer checks them at least two
+       cycles before each read that needs them and holds the block meanwhile.
+     - Bench run ``starve``: feeder held back at a key-row load, a query-block start and a seed.
+   * - DR-2
+     - ``m_ret_tready`` low gates the retire logic's own clock, so the stall never clears, or a
+       beat is sent twice.
+     - high
+     - The stream inputs, retire readout, skid buffer, ready register, partial-sum banks, stall
+       logic and register block run free of the stall.
+     - Bench run ``backpressure``: random long and short ready gaps, beat count and ``tlast``
+       checked.
+   * - DR-3
+     - Slot reuse by "first finished" destroys block 0 while it is still in the band.
+     - high
+     - Key block j lives in slot j mod 8; a slot is reused only after its block's last use.
+     - Bench run ``lengths``: 1, 2, 7, 8, 9 and 16 blocks against the model.
+   * - DR-4
+     - A windowed slice sum drops a result that survives only after heavy cancellation.
+     - high
+     - The slice sum is the exact sum rounded once. A window handles ordinary slices and an exact
+       serial path the rest (see R2-3).
+     - Case ``arith`` with cancellation, ties and sticky bits, run by bench run ``arith``.
+   * - DR-5
+     - Seed beats split by head half, so a pass seeded with the previous pass's output puts half
+       of each word in the wrong bank.
+     - medium
+     - One dK and dV layout for ``m_ret_`` and the seeds; seed beats go to banks by beat number.
+     - Bench run ``seeded``: pass 1 fed with pass 0's retire stream unchanged.
+   * - DR-6
+     - A toggle crossing reset from one side only completes, hangs or repeats an access.
+     - high
+     - Each reset reaches the other domain, either reset clears both sides of the handshake,
+       ``csr_ack`` stays low in a core reset, a pending request is performed after it.
+     - Bench runs ``reset_core`` and ``reset_csr``, with odd and even access counts and an access
+       in the first cycle after each reset.
+   * - DR-7
+     - A stall register that resets to 0 lets the sequencer read unwritten SRAM words.
+     - high
+     - The stall register resets to 1 and stays set until a pass starts.
+     - Four-state reset simulation and gate-level runs from random and all-ones starts (first
+       full layout pass).
+   * - DR-8
+     - A stager half freed at its last read is refilled while the softmax-gradient unit still
+       uses its L and D.
+     - high
+     - A stager buffer, L and D included, is freed at the softmax-gradient unit's last use.
+     - Bench run ``stall_boundary``: ready held low across a query-block boundary while the
+       Q/dO feeder runs ahead.
+   * - DR-9
+     - Masked pairs still add 0 x NaN from padding rows.
+     - medium
+     - Masked pairs skip the update.
+     - Bench run ``padding``: lengths not a multiple of 16 with NaN padding.
+   * - DR-10
+     - A skid buffer popped on the registered ready loses or repeats beats.
+     - medium
+     - Transfer on ``tvalid`` and ``tready`` at the pin; the registered ready feeds only the stall.
+     - Bench run ``backpressure`` and the stream protocol assertions.
+   * - DR-11
+     - A square tile grows after routing and the 2 x 2 cluster no longer fits the arm.
+     - high
+     - Tile of about 100 x 64 um with its long side along the arm; outline set from the first
+       routed tile.
+     - Floorplan check in CI and the first routed tile's utilization.
+   * - DR-12
+     - The top's units as first planned exceed the 16,000-cell estimate.
+     - high
+     - Time-shared adder tree on four adders, L and D held once.
+     - Cell count per unit at the first synthesis (runs/).
+   * - DR-13
+     - Balancing the top's registers to the tiles' clock pins breaks the 100 ps skew across the
+       hierarchy.
+     - high
+     - Each tile's clock pin is reached earlier by its insertion delay.
+     - Flat timing and skew across the hierarchy at every corner (first full layout pass).
+   * - DR-14
+     - SRAM inputs clocked from a register leaf need thousands of hold buffers at FF.
+     - medium
+     - SRAM clock pins from a tap about 50 ps ahead of the register leaves.
+     - Hold buffer count and hold slack at FF in the first routed top.
+   * - DR-15
+     - Feed points 50 um apart give 2.9 to 4.4% drop over the tile clusters.
+     - medium
+     - Feed areas at most 35 um apart over the clusters.
+     - Static drop per rail at each level with the stated feed points.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - A slot freed when its block leaves the band takes the next block's seeds while the retire
+       output is blocked, and loses unretired dK and dV. Across passes, a feeder running ahead
+       overwrites the previous pass's live slot.
+     - high
+     - A partial-sum slot is free only after its block's last retire read; a band slot only after
+       its block's last K/V read. A pass starts only after the previous one has retired every
+       block, and the streams take beats only during a pass.
+     - Bench run ``backpressure`` (ready low during a retire with the feeder ahead) and run
+       ``seeded`` (passes back to back).
+   * - R2-2
+     - The stall closes the clock gates during a reset, so gated registers keep stale state.
+     - high
+     - While the synchronized core reset is active every clock-gate enable is forced on.
+     - Bench run ``reset_core`` with the ready held low when the reset comes.
+   * - R2-3
+     - The window with a sticky bit rounds 1 + 2^-24 + 2^-80 - 2^-80 to 1 + 2^-23, and loses
+       1 - 1 + 2^-80.
+     - high
+     - Slices with product bits below the window take an exact serial path while the block is
+       held; the model sums exactly.
+     - Case ``arith`` with these slices, run by bench run ``arith``.
+   * - R2-4
+     - In pass 1 the first query blocks have an empty band, are never freed, and the pass hangs;
+       the block ranges of the streams were undefined.
+     - high
+     - Pass p takes query blocks 8p to NB-1 and key blocks 0 to NB-1-8p; a pass without work
+       completes at once.
+     - Bench run ``seeded`` and the case with no work.
+   * - R2-5
+     - A core reset shorter than a ``clk_csr`` period leaves the request toggle set, so the start
+       write is repeated after the reset.
+     - high
+     - Either reset asserts the port side of the handshake at once, and the core side is released
+       only after the port side, so both toggles are cleared.
+     - Bench run ``reset_core`` with a short reset during a pending request.
+   * - R2-6
+     - A 128-token window gives a query only 113 to 128 keys and has no mask at its far edge.
+     - medium
+     - A window register W masks pairs at a distance of W or more and skips block pairs wholly
+       outside it; a token-exact window of 128 runs pass 1 for the ninth block.
+     - Cases ``window`` and ``seeded`` with W = 128.
