@@ -16,8 +16,8 @@ TILES = 8
 TILE_ELEMS = 8
 BAND_BLOCKS = 8
 
-# Exact path of the dot unit: a nonzero product with a set bit more than
-# WINDOW_BITS places below the leading bit of the largest product.
+# Exact path of the dot unit: the exponent sums of two nonzero products of a
+# finite slice differ by more than WINDOW_BITS.
 WINDOW_BITS = 64
 
 
@@ -176,17 +176,12 @@ def slice_sum(a_row, b_row):
         if n:
             terms.append((n, a[1] + b[1]))
 
-    spread_min = spread_max = 0
+    spread = 0
     if terms:
-        lead = max(e + abs(n).bit_length() - 1 for n, e in terms)
-        lead_field = max(e for n, e in terms) + 15
-        low = min(e + ((n & -n).bit_length() - 1) for n, e in terms)
-        low_field = min(e for n, e in terms)
-        spread_min = lead - low
-        spread_max = lead_field - low_field
+        spread = max(e for n, e in terms) - min(e for n, e in terms)
     finite = not (nan or pos_inf or neg_inf)
-    slow = finite and spread_min > WINDOW_BITS
-    unsure = spread_max > WINDOW_BITS and not slow
+    slow = finite and spread > WINDOW_BITS
+    unsure = False
 
     if nan or (pos_inf and neg_inf):
         return FP32[1], slow, unsure
