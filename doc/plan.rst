@@ -127,14 +127,20 @@ Tile (``atb_tile``), eight copies, tile t owning head elements 8t to 8t+7:
 
 - Dot unit: ELEMS_PER_CYCLE exact BF16 multipliers. In the first half of a pair it forms the S
   slice from q and the active k row, in the second half the dP slice from dO and the active v
-  row. The slice sum is aligned to the largest product in a window of 64 bits below it plus
-  carry bits. When every nonzero product lies inside the window the windowed sum is exact and
-  is rounded once. When one does not, the tile raises ``part_hold``, which holds the whole block,
-  computes the exact sum on a serial long accumulator, and releases the hold with the exact
-  result in place. Such slices need an exponent spread of about 48 binades within one slice and
-  do not occur in ordinary data, and the register ``SLOW_SLICES`` counts them.
+  row. The eight products are aligned to the largest in an 80-bit window, summed in a carry-save
+  tree, added, normalized and rounded once. The sum is exact whenever the exponent sums ea + eb of
+  the slice's nonzero products differ by at most 64, since every product then lies inside the
+  window. Otherwise, for a slice whose products are all finite, the tile raises ``part_hold``,
+  which holds the whole block, sums the products on a serial long accumulator (17 words of 32
+  bits with a carry counter each), and releases the hold after 40 cycles with the exact result in
+  place. Such slices need an exponent spread beyond 64 binades and do not occur in ordinary data.
+  The register ``SLOW_SLICES`` counts them, masked pairs included. A slice sum leaves the tile 7
+  advancing cycles after the last beat of its half, and stays on the port while the block is
+  held.
 - Update unit: ELEMS_PER_CYCLE fused multiply-add lanes holding the current key row's eight dK
-  and eight dV accumulators. Each accumulator is revisited every PAIR_CYCLES cycles.
+  and eight dV accumulators. Each accumulator is revisited every PAIR_CYCLES cycles. A masked
+  pair runs its update beats with the product forced to +0, which leaves every accumulator as it
+  was, since no accumulator ever holds -0.
 - Delay line for the q and dO slices, which covers the round trip to the softmax-gradient unit.
 - Flush register, which drains the finished key row to the partial-sum buffer while the next
   row accumulates.
@@ -199,8 +205,10 @@ Hold timing: ``part_hold`` high after edge n sets the stall register at edge n+1
 pipelines in the top and the tiles do not load at edge n+2. ``part_hold`` falls after the exact
 result is in place.
 
-The next k and v rows are loaded at any time after the previous ``ctl_row_first`` and before the
-next. ``pds_valid`` comes in pair order, at most one per PAIR_CYCLES cycles. A flush register is
+The next k and v row registers load from ``kv_load_k`` and ``kv_load_v`` free of the stall, so
+a load is never lost. A row is loaded at least one cycle after the previous ``ctl_row_first`` beat
+and before the next; ``kv_data`` is held while the top is stalled. ``ELEMS_PER_CYCLE`` may be 2
+or 4, since each half of a pair needs at least two beats. ``pds_valid`` comes in pair order, at most one per PAIR_CYCLES cycles. A flush register is
 drained within 48 cycles, before the next key row ends.
 
 Pipeline and stall
