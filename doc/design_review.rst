@@ -3,9 +3,15 @@ Design review
 
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and a second time by reading the plan against the requirements. Each row is a failing case that
-was shown on the plan, with the fix now in the specification and the test or run that covers it.
-Rows R2-1 to R2-6 come from the second reading. "Bench" names a run of the top testbench
-(tb/sanya_atb_tb.sv), "case" a file set in tests/cases made by the reference model.
+was shown on the plan, with the fix now in the specification and the test or run that covers
+it. Rows R2-1 to R2-6 come from the second reading.
+
+"Bench run" names a run of the top testbench by the value of its ``+test`` plusarg:
+``registers``, ``lengths``, ``sustained_workload``, ``seeded``, ``backpressure``, ``starve``,
+``stall_boundary``, ``window``, ``arithmetic``, ``reset_core`` and ``reset_csr``. "Case" names a
+file set in tests/cases written by the reference model. The bench is still being extended, so
+the run list is not final. Rows whose check needs a layout are open until the first routed
+levels exist.
 
 First review
 ------------
@@ -21,84 +27,97 @@ First review
      - covered by
    * - DR-1
      - A key block that arrives late: its row 0 was loaded ahead from the slot's previous
-       block. The same lag hits the first Q read of a late query block and the first flush into a
-       late-seeded slot.
+       block. The same lag hits the first Q read of a late query block and the first flush into
+       a late-seeded slot.
      - high
-     - Complete flags set with each block's last word; the sequencer checks them at least two
-       cycles before each read that needs them and holds the block meanwhile.
-     - Bench run ``starve``: feeder held back at a key-row load, a query-block start and a seed.
+     - Complete and seeded flags set after each block's last word. The sequencer checks them
+       for the token about to enter its read stage and for the one in it, and holds the block
+       meanwhile.
+     - Bench run ``starve`` (case len9): the feeder is held before query blocks 2 and 8 start,
+       before key blocks 3 and 8 are loaded ahead, and before they are seeded, and a stall
+       must be seen at each.
    * - DR-2
      - ``m_ret_tready`` low gates the retire logic's own clock, so the stall never clears, or a
        beat is sent twice.
      - high
      - The stream inputs, retire readout, skid buffer, ready register, partial-sum banks, stall
        logic and register block run free of the stall.
-     - Bench run ``backpressure``: random long and short ready gaps, beat count and ``tlast``
-       checked.
+     - Bench runs ``backpressure`` (random ready with long and short gaps, every beat and
+       ``tlast`` checked) and ``stall_boundary``.
    * - DR-3
      - Slot reuse by "first finished" destroys block 0 while it is still in the band.
      - high
-     - Key block j lives in slot j mod 8; a slot is reused only after its block's last use.
-     - Bench run ``lengths``: 1, 2, 7, 8, 9 and 16 blocks against the model.
+     - Key block j lives in slot j mod 8, and a slot is reused only after its block's last
+       use.
+     - Bench runs ``lengths`` (1, 2, 7 and 8 blocks), ``starve`` (9 blocks) and
+       ``sustained_workload`` (16 blocks), all against the model.
    * - DR-4
      - A windowed slice sum drops a result that survives only after heavy cancellation.
      - high
-     - The slice sum is the exact sum rounded once. A window handles ordinary slices and an exact
-       serial path the rest (see R2-3).
-     - Case ``arith`` with cancellation, ties and sticky bits, run by bench run ``arith``.
+     - The slice sum is the exact sum rounded once. A window handles ordinary slices and an
+       exact serial path the rest (see R2-3).
+     - Case arith_dot (cancellation to 2^-70, ties, sticky bits), bench run ``arithmetic``.
    * - DR-5
-     - Seed beats split by head half, so a pass seeded with the previous pass's output puts half
-       of each word in the wrong bank.
+     - Seed beats split by head half, so a pass seeded with the previous pass's output puts
+       half of each word in the wrong bank.
      - medium
-     - One dK and dV layout for ``m_ret_`` and the seeds; seed beats go to banks by beat number.
-     - Bench run ``seeded``: pass 1 fed with pass 0's retire stream unchanged.
+     - One dK and dV layout for ``m_ret_`` and the seeds, and seed beats go to banks by beat
+       number.
+     - Bench run ``seeded``: pass 1 (seed256_p1) fed with the retire stream of pass 0
+       (seed256_p0) unchanged.
    * - DR-6
      - A toggle crossing reset from one side only completes, hangs or repeats an access.
      - high
      - Each reset reaches the other domain, either reset clears both sides of the handshake,
-       ``csr_ack`` stays low in a core reset, a pending request is performed after it.
-     - Bench runs ``reset_core`` and ``reset_csr``, with odd and even access counts and an access
-       in the first cycle after each reset.
+       ``csr_ack`` stays low in a core reset, and a pending request is performed after it.
+     - Bench runs ``reset_core`` and ``reset_csr``, with odd and even access counts and an
+       access in the first cycle after each reset.
    * - DR-7
      - A stall register that resets to 0 lets the sequencer read unwritten SRAM words.
      - high
      - The stall register resets to 1 and stays set until a pass starts.
-     - Four-state reset simulation and gate-level runs from random and all-ones starts (first
-       full layout pass).
+     - Four-state reset simulation and gate-level runs from random and all-ones starts. Not
+       yet run.
    * - DR-8
      - A stager half freed at its last read is refilled while the softmax-gradient unit still
        uses its L and D.
      - high
-     - A stager buffer, L and D included, is freed at the softmax-gradient unit's last use.
-     - Bench run ``stall_boundary``: ready held low across a query-block boundary while the
-       Q/dO feeder runs ahead.
+     - A stager buffer, L and D included, is freed when the broadcast register sends the
+       block's last pair.
+     - Bench run ``stall_boundary`` (case seed128_p1): ready held low across every query-block
+       boundary while the Q/dO feeder runs ahead.
    * - DR-9
      - Masked pairs still add 0 x NaN from padding rows.
      - medium
      - Masked pairs skip the update.
-     - Bench run ``padding``: lengths not a multiple of 16 with NaN padding.
+     - Bench run ``backpressure`` (cases pad20 and pad200, NaN padding, lengths not a multiple
+       of 16).
    * - DR-10
      - A skid buffer popped on the registered ready loses or repeats beats.
      - medium
-     - Transfer on ``tvalid`` and ``tready`` at the pin; the registered ready feeds only the stall.
-     - Bench run ``backpressure`` and the stream protocol assertions.
+     - Transfer on ``tvalid`` and ``tready`` at the pin. The registered ready feeds only the
+       stall.
+     - Bench run ``backpressure`` and the stream protocol assertions at every stream port.
    * - DR-11
      - A square tile grows after routing and the 2 x 2 cluster no longer fits the arm.
      - high
-     - Tile of about 100 x 64 um with its long side along the arm; outline set from the first
-       routed tile.
-     - Floorplan check in CI and the first routed tile's utilization.
+     - Tile with its long side along the arm, outline set from the first routed tile.
+     - Layout check in CI (outline, clusters, channels) and the first routed tile's
+       utilization. The floorplan from the first synthesis gives a 116.1 x 75.1 um tile and a
+       242.2 x 160.1 um cluster in a 193.6 um arm.
    * - DR-12
      - The top's units as first planned exceed the 16,000-cell estimate.
      - high
      - Time-shared adder tree on four adders, L and D held once.
-     - Cell count per unit at the first synthesis (runs/).
+     - Cell count per unit at the first synthesis: 43,861 top cells, 7,445 um2 after the scan
+       swap, against 4,000 um2 planned. The outline grows to 774.4 x 387.2 um (specification,
+       section Sizes and margins).
    * - DR-13
-     - Balancing the top's registers to the tiles' clock pins breaks the 100 ps skew across the
-       hierarchy.
+     - Balancing the top's registers to the tiles' clock pins breaks the 100 ps skew across
+       the hierarchy.
      - high
      - Each tile's clock pin is reached earlier by its insertion delay.
-     - Flat timing and skew across the hierarchy at every corner (first full layout pass).
+     - Flat timing and skew across the hierarchy at every corner. Needs the first clock tree.
    * - DR-14
      - SRAM inputs clocked from a register leaf need thousands of hold buffers at FF.
      - medium
@@ -123,44 +142,50 @@ Second reading
      - fix
      - covered by
    * - R2-1
-     - A slot freed when its block leaves the band takes the next block's seeds while the retire
-       output is blocked, and loses unretired dK and dV. Across passes, a feeder running ahead
-       overwrites the previous pass's live slot.
+     - A slot freed when its block leaves the band takes the next block's seeds while the
+       retire output is blocked, and loses unretired dK and dV. Across passes, a feeder running
+       ahead overwrites the previous pass's live slot.
      - high
-     - A partial-sum slot is free only after its block's last retire read; a band slot only after
-       its block's last K/V read. A pass starts only after the previous one has retired every
-       block, and the streams take beats only during a pass.
-     - Bench run ``backpressure`` (ready low during a retire with the feeder ahead) and run
-       ``seeded`` (passes back to back).
+     - A partial-sum slot is free only after its block's last retire read, a band slot only
+       after its block's last K/V read. A pass starts only after the previous one has retired
+       every block, and the streams take beats only during a pass.
+     - Bench runs ``backpressure`` and ``stall_boundary`` (ready low during a retire with the
+       feeder ahead) and ``seeded`` (passes back to back).
    * - R2-2
      - The stall closes the clock gates during a reset, so gated registers keep stale state.
      - high
      - While the synchronized core reset is active every clock-gate enable is forced on.
-     - Bench run ``reset_core`` with the ready held low when the reset comes.
+     - Bench run ``reset_core``, reset during a pass with feeder gaps and then fresh passes
+       checked against the model. A reset while ``m_ret_tready`` holds the stall is not yet a
+       run of its own.
    * - R2-3
      - The window with a sticky bit rounds 1 + 2^-24 + 2^-80 - 2^-80 to 1 + 2^-23, and loses
        1 - 1 + 2^-80.
      - high
-     - Slices with product bits below the window take an exact serial path while the block is
-       held; the model sums exactly.
-     - Case ``arith`` with these slices, run by bench run ``arith``.
+     - Slices with a nonzero product more than 64 exponent steps below the largest take an
+       exact serial path while the block is held. The model sums exactly.
+     - Case arith_dot (twelve exact-path slices, SLOW_SLICES checked), bench run
+       ``arithmetic``.
    * - R2-4
-     - In pass 1 the first query blocks have an empty band, are never freed, and the pass hangs;
-       the block ranges of the streams were undefined.
+     - In pass 1 the first query blocks have an empty band, are never freed, and the pass
+       hangs. The block ranges of the streams were undefined.
      - high
-     - Pass p takes query blocks 8p to NB-1 and key blocks 0 to NB-1-8p; a pass without work
-       completes at once.
-     - Bench run ``seeded`` and the case with no work.
+     - Pass p takes query blocks 8p to NB-1 and key blocks 0 to NB-1-8p, and a pass without
+       work completes at once.
+     - Bench runs ``seeded`` and ``stall_boundary`` (pass 1), and ``registers`` (cases
+       nowork_empty, nowork_len and nowork_win, no transfer allowed).
    * - R2-5
-     - A core reset shorter than a ``clk_csr`` period leaves the request toggle set, so the start
-       write is repeated after the reset.
+     - A core reset shorter than a ``clk_csr`` period leaves the request toggle set, so the
+       start write is repeated after the reset.
      - high
-     - Either reset asserts the port side of the handshake at once, and the core side is released
-       only after the port side, so both toggles are cleared.
-     - Bench run ``reset_core`` with a short reset during a pending request.
+     - Either reset asserts the port side of the handshake at once, the core side is released
+       only after the port side, and the core performs no access while its side is cleared.
+     - Bench run ``reset_core``: a 3.1 ns core reset during a pending request, and after a
+       START write with either access parity.
    * - R2-6
      - A 128-token window gives a query only 113 to 128 keys and has no mask at its far edge.
      - medium
      - A window register W masks pairs at a distance of W or more and skips block pairs wholly
-       outside it; a token-exact window of 128 runs pass 1 for the ninth block.
-     - Cases ``window`` and ``seeded`` with W = 128.
+       outside it. A token-exact window of 128 runs pass 1 for the ninth block.
+     - Bench runs ``window`` (case win100), ``backpressure`` (win40), ``arithmetic`` (win0)
+       and ``stall_boundary`` (seed128_p1, W = 128).

@@ -3,7 +3,9 @@ Sanya-ATB interface
 
 The block has three AXI4-Stream ports on ``clk_core`` and a register port on ``clk_csr``. The
 streams carry ``tdata``, ``tvalid``, ``tready`` and ``tlast`` only, and a beat transfers in a
-cycle where ``tvalid`` and ``tready`` are both 1 at the pins.
+cycle in which ``tvalid`` and ``tready`` are both 1 at the pins. The terms N, NB, pass p, W and
+"a pass with work" are those of the specification (Sanya-ATB specification, section Work
+order).
 
 Ports
 -----
@@ -11,8 +13,8 @@ Ports
 ============================  =====  =========  ===============================================
 port                          dir    clock      meaning
 ============================  =====  =========  ===============================================
-clk_core                      in               960 MHz core clock
-clk_csr                       in               200 MHz register-port clock
+clk_core                      in                960 MHz core clock
+clk_csr                       in                200 MHz register-port clock
 rst_core_n                    in     async      core reset, active low
 rst_csr_n                     in     async      register-port reset, active low
 s_kv_tdata[127:0]             in     clk_core   K, V and seeds
@@ -29,18 +31,21 @@ csr_addr[7:0]                 in     clk_csr    byte address
 csr_wdata[31:0]               in     clk_csr
 csr_ack                       out    clk_csr
 csr_rdata[31:0]               out    clk_csr    read data while csr_ack is 1, 0 after a write
-scan_en, scan_mode            in     static     scan shift enable, test mode
+scan_en, scan_mode            in     static     scan shift enable, test mode, 0 in function
 scan_in[36:0]                 in     both       chains 0-31 tiles, 32-35 core, 36 clk_csr
 scan_out[36:0]                out    both
 ============================  =====  =========  ===============================================
 
-Stream layouts
---------------
+Streams
+-------
+
+Beat layouts
+~~~~~~~~~~~~
 
 Elements are little-endian inside a beat: BF16 element m of a beat in bits [16m+15:16m], FP32
 value m in bits [32m+31:32m].
 
-``s_qd_``, one query block per packet of 264 beats, ``tlast`` on the last:
+``s_qd_`` carries one query block per packet of 264 beats, ``tlast`` on the last:
 
 =========  =====================================================================
 beats      contents
@@ -51,7 +56,7 @@ beats      contents
 260-263    D, same layout
 =========  =====================================================================
 
-``s_kv_``, one key block per packet of 768 beats, ``tlast`` on the last:
+``s_kv_`` carries one key block per packet of 768 beats, ``tlast`` on the last:
 
 =========  =====================================================================
 beats      contents
@@ -63,71 +68,173 @@ beats      contents
 512-767    dV seeds, same layout
 =========  =====================================================================
 
-``m_ret_``, one key block per packet of 512 beats, ``tlast`` on the last: dK rows 0 to 15 then
-dV rows 0 to 15, in the seed layout. A pass can be seeded with the previous pass's output
-unchanged.
+``m_ret_`` carries one key block per packet of 512 beats, ``tlast`` on the last: dK rows 0 to 15
+then dV rows 0 to 15, in the seed layout. A pass can therefore be seeded with the previous
+pass's output unchanged. Pass 0 is seeded with zeros.
+
+Blocks of a pass
+~~~~~~~~~~~~~~~~
 
 A pass with work takes query blocks 8p to NB-1 on ``s_qd_`` and key blocks 0 to NB-1-8p on
 ``s_kv_``, each in ascending order, and retires key blocks 0 to NB-1-8p on ``m_ret_`` in
-ascending order (see the specification for NB, p and when a pass has work). Blocks past the
-sequence end are sent and retired whole: rows at or past token N are padding, never used, and a
-padding key row retires its seed after one addition of +0.
+ascending order. A pass without work moves no beat on any stream. Blocks past the sequence end
+are sent and retired whole. Rows at or past token N, with their L and D, are padding and may
+hold any pattern, NaN included. A padding key row retires its seed after one addition of +0,
+so a -0 or subnormal seed retires as +0 and a NaN seed as 0x7FC00000.
 
-Flow control
-------------
+The order in which K/V and Q/dO packets arrive is free. A block that needs data that has not
+arrived waits for it.
 
-- ``s_kv_tready`` and ``s_qd_tready`` are 0 while no pass runs, during a core reset, after the
-  pass's last block of that stream, and while the buffer that the next beat goes to is still in
-  use. The stall never lowers them.
-- ``m_ret_tvalid`` holds its beat until it transfers (AXI4-Stream). Beats are never dropped or
-  repeated, whatever ``m_ret_tready`` does. A blocked output (``m_ret_tvalid`` 1 and
-  ``m_ret_tready`` 0) holds the block's compute pipeline within three cycles.
-- ``tlast`` on an input beat other than a packet's last, or missing on the last, sets a bit in
-  ``ERROR``. Packets are framed by count, so the data is taken as counted.
+Handshake
+~~~~~~~~~
+
+- ``s_kv_tready`` and ``s_qd_tready`` are registered. They are 0 during a core reset (from its
+  assertion, without waiting for a clock edge), while no pass runs, and after the pass's last
+  block on that stream. They rise at the earliest five core cycles after the core performs
+  the START write.
+- During a pass ``tready`` also drops while the buffer that the next beat goes to is still in
+  use (beat 0 of a query block waits for its stager buffer, beat 0 of a key block for its band
+  slot, beat 256 of a key block for its partial-sum slot) and for internal write cycles inside
+  a packet. The peak rates are one beat a cycle for K and V, two beats in three cycles for the
+  seeds and four beats in six cycles on ``s_qd_``. The feeder may hold ``tvalid`` low at any
+  beat.
+- The stall never lowers ``s_kv_tready`` or ``s_qd_tready``.
+- ``m_ret_tvalid`` is 0 during a core reset (from its assertion) and while no retire beat is
+  waiting. Once 1 it holds, with ``m_ret_tdata`` and ``m_ret_tlast`` stable, until the beat
+  transfers. Beats are never dropped or repeated, whatever ``m_ret_tready`` does.
+- A blocked output (``m_ret_tvalid`` 1 and ``m_ret_tready`` 0) holds the block's compute
+  pipeline within three cycles. The consumer may hold ``m_ret_tready`` low for any time.
+- A pass ends, and STATUS shows DONE, only after its last ``m_ret_`` beat has transferred. From
+  then on no stream takes or offers a beat until the next START.
+
+Protocol errors
+~~~~~~~~~~~~~~~
+
+Packets are framed by beat count, not by ``tlast``. A beat whose ``tlast`` differs from the
+count (``tlast`` on a beat that is not a packet's last, or missing on the last) sets ``ERROR``
+bit 0 for ``s_kv_`` or bit 1 for ``s_qd_``. The beat is taken as counted and the pass goes on.
+A feeder that sends fewer beats than the pass takes leaves the pass waiting, and only a core
+reset ends it. Beats beyond the pass's blocks are never taken.
 
 Register port
 -------------
 
-A request is four-phase. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
-``csr_wdata`` stable, the block raises ``csr_ack`` when the access is done (with ``csr_rdata``
-for a read), the requester lowers ``csr_req`` and the block lowers ``csr_ack``. The next request
-may start once ``csr_ack`` is 0. ``csr_addr[1:0]`` is ignored. Unmapped addresses read 0 and
-ignore writes.
+A request is four-phase:
+
+1. The requester raises ``csr_req`` with ``csr_we``, ``csr_addr`` and ``csr_wdata`` stable, and
+   holds them until ``csr_ack`` rises.
+2. The block performs the access in the core and raises ``csr_ack``, with ``csr_rdata`` valid for
+   a read and 0 for a write.
+3. The requester lowers ``csr_req``.
+4. The block lowers ``csr_ack`` at the next ``clk_csr`` edge. The next request may start once
+   ``csr_ack`` is 0.
+
+The latency from ``csr_req`` to ``csr_ack`` is a few ``clk_csr`` cycles and is not fixed,
+because the access crosses into ``clk_core`` and back. Every access is performed exactly once
+in the core, with the exceptions listed under Resets.
 
 Registers
 ---------
+
+``csr_addr[1:0]`` is ignored. Addresses 0x2C to 0xFC are unmapped: they read 0 and ignore
+writes. Register bits above a field read 0 and ignore writes, and writes to read-only registers
+are ignored.
 
 =======  ===========  ======  ==========  ================================================
 addr     name         access  reset       contents
 =======  ===========  ======  ==========  ================================================
 0x00     ID           RO      0x41544231  block identifier
-0x04     CTRL         WO      0           bit 0 START: starts a pass when idle
-0x08     STATUS       RO      0           bit 0 BUSY, bit 1 DONE (set at the end of a pass,
-                                          cleared by START)
+0x04     CTRL         WO      0           bit 0 START, starts a pass when idle (reads 0)
+0x08     STATUS       RO      0           bit 0 BUSY, bit 1 DONE
 0x0C     SEQ_LEN      RW      0           [15:0] sequence length N in tokens
 0x10     PASS         RW      0           [8:0] pass index p
 0x14     WINDOW       RW      128         [15:0] window length W in tokens
 0x18     SCALE        RW      0x3E38AA3B  FP32 scale c
-0x1C     ERROR        RW1C    0           bit 0 s_kv_ tlast misplaced, bit 1 s_qd_ tlast
-                                          misplaced, bit 2 START while busy
-0x20     CYCLES       RO      0           core cycles of the current or last pass
-0x24     STALLS       RO      0           cycles with the stall set during the pass
-0x28     SLOW_SLICES  RO      0           slices that took the exact path
+0x1C     ERROR        RW1C    0           bit 0 s_kv\_ tlast misplaced, bit 1 s_qd\_
+                                          tlast misplaced, bit 2 START while busy
+0x20     CYCLES       RO      0           core cycles with BUSY set, current or last pass
+0x24     STALLS       RO      0           of those, cycles with the stall register set
+0x28     SLOW_SLICES  RO      0           slices that took the exact path in the pass
 =======  ===========  ======  ==========  ================================================
 
-A pass uses SEQ_LEN, PASS, WINDOW and SCALE as they are when START is written. Writes to them
-while busy take effect at the next START. START while busy is ignored and sets ERROR bit 2.
-CYCLES, STALLS and SLOW_SLICES clear at START and saturate at 2^32-1.
+- A write of CTRL with bit 0 set, performed while BUSY is 0, starts a pass. It takes SEQ_LEN,
+  PASS, WINDOW and SCALE as they are at that moment, clears DONE, CYCLES, STALLS and
+  SLOW_SLICES, and BUSY reads 1 from two core cycles later. A write with bit 0 clear does
+  nothing.
+- START performed while BUSY is 1 is ignored and sets ERROR bit 2.
+- BUSY falls and DONE rises together when the pass ends. DONE stays set until the next
+  accepted START or a core reset.
+- SEQ_LEN, PASS, WINDOW and SCALE may be written at any time and read back at once. A running
+  pass keeps the values taken at its START.
+- ERROR bits are set by their events and cleared by writing 1 to them. Writing 0 leaves a bit
+  as it is.
+- CYCLES, STALLS and SLOW_SLICES count only while BUSY is 1, keep their values after the pass,
+  and saturate at 2^32-1. STALLS counts every cycle of the pass with the stall register set,
+  from any cause, the start of the pass and waits for stream data included. SLOW_SLICES counts every tile's slices, masked pairs of computed block
+  pairs included.
+- SCALE is read as +0 when its exponent field is 0.
+
+Resets
+------
+
+Each reset is asynchronous at its pin. ``rst_core_n`` resets the core logic, ``rst_csr_n`` the
+register port's logic on ``clk_csr``, and either one clears both sides of the register-port
+handshake. What each does alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - ``rst_core_n`` alone
+     - ``rst_csr_n`` alone
+   * - registers
+     - reset values (STATUS reads 0, DONE included)
+     - kept
+   * - running pass
+     - abandoned, every buffer and slot is emptied, and the retire beats not yet transferred
+       are lost
+     - goes on and completes as without the reset
+   * - ``s_kv_tready``, ``s_qd_tready``, ``m_ret_tvalid``
+     - 0 from the assertion, without waiting for a clock edge, and 0 after the release until
+       the next START
+     - unaffected
+   * - ``csr_ack``, ``csr_rdata``
+     - 0 from the first ``clk_csr`` edge after the assertion until a new access completes
+     - same
+   * - ``csr_req``
+     - not taken while either reset is active
+     - same
+   * - access in flight
+     - never acknowledged. If ``csr_req`` is still 1 when the port leaves reset, it is taken
+       as a new request and performed once, on the reset register values.
+     - never acknowledged. The core may have performed it before the reset, and never performs
+       it again.
+   * - release
+     - core logic on the second ``clk_core`` edge after the release, the tiles one edge later,
+       and the port on the second ``clk_csr`` edge after both resets are high
+     - the port on the second ``clk_csr`` edge after both resets are high
+
+- No stream transfers and no register access is taken while the logic behind the port is in
+  reset.
+- A request raised in the first ``clk_csr`` cycle after a reset ends stays pending under the
+  four-phase rule and is taken as soon as the port leaves reset. It is performed once.
+- A reset of either domain, of any length (even shorter than one ``clk_csr`` period), never
+  completes, hangs or repeats an access, whatever the number of accesses before it.
+- Both resets together act as the core reset.
 
 Where requests meet
 -------------------
 
-- A register write and a pass reading the same register: the pass keeps the values taken at
-  START.
-- START performed in the cycle in which the pass ends still sees BUSY at 1: it is ignored and
+- A register write and the running pass on SEQ_LEN, PASS, WINDOW or SCALE: the pass keeps the
+  values taken at START, and the register holds the new value for the next START.
+- START performed in the cycle in which the pass ends still sees BUSY at 1. It is ignored and
   sets ERROR bit 2. The host waits for DONE before the next START.
+- An ERROR event and a clearing write of the same bit in the same cycle: the bit stays set.
+- A read of CYCLES, STALLS or SLOW_SLICES during a pass returns the count of the core cycle in
+  which the access is performed.
 - A request pending across a core reset is performed once after the reset ends, on the reset
   register values. An access that the core performed before the reset may thus be performed
-  again.
-- Streams are independent of each other and of the register port. The order in which the K/V
-  and Q/dO packets arrive is free; a block that waits for data stalls until it arrives.
+  again. A register-port reset never causes a second performance.
+- The streams are independent of each other and of the register port, and the order of the
+  K/V and Q/dO packets is free.

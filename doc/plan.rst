@@ -2,19 +2,17 @@ Sanya-ATB specification
 =======================
 
 Sanya-ATB computes dK and dV of causal sliding-window attention for one head of dimension 64.
-It is a hard macro in ASAP7 at 960 MHz (1.0416 ns), placed once in each of the chip's 64
-compute cores. dQ is computed elsewhere. The block holds eight hardened tiles (``atb_tile``,
-instances ``u_tile0`` to ``u_tile7``) and a top level (``sanya_atb``) with 16 SRAMs.
-
-This document is the specification: work order, arithmetic, pipeline, memories, clocks and
-resets, floorplan. What is seen at the ports and registers is in the interface specification
-(doc/interface.rst).
+It is a hard macro in ASAP7 at 960 MHz (1.0416 ns at SS, 0.63 V, 100 C), placed once in each
+of the chip's 64 compute cores. dQ is computed elsewhere. The block holds eight hardened tiles
+(``atb_tile``, instances ``u_tile0`` to ``u_tile7``) and a top level (``sanya_atb``) with 16
+SRAMs. What is seen at the ports and registers is specified in the interface document
+(Sanya-ATB interface).
 
 Work order
 ----------
 
 A sequence has N tokens (register ``SEQ_LEN``) in NB = ceil(N/16) blocks of 16 rows. Query block
-i holds tokens 16i to 16i+15, and so does key block j. A pass p (register ``PASS``) pairs query
+i holds tokens 16i to 16i+15, and so does key block j. Pass p (register ``PASS``) pairs query
 block i with the key blocks of its band, i-8p-7 to i-8p. Longer windows run as further passes,
 each seeded with the previous pass's retired dK and dV.
 
@@ -22,36 +20,25 @@ The window length W in tokens (register ``WINDOW``, reset value 128) bounds the 
 
 - A pair of query token q and key token k is masked when k > q, q >= N, k >= N, or
   q - k >= W. A masked pair gives p = ds = +0 and the update units skip it, so padding rows
-  (even NaN patterns) never reach dK or dV.
-- A block pair (i, j) is skipped, and costs no cycles, when j < 0 or when every pair in it is at
-  a distance of W or more, that is when i - j > Dmax with Dmax = floor((W + 14) / 16).
-- So pass p has work when 8p < NB and 8p <= Dmax. It then takes query blocks 8p to NB-1 and
-  key blocks 0 to NB-1-8p, each exactly once, in order. A pass without work completes at once,
-  with no stream transfer.
+  and their L and D are don't care, even as NaN patterns.
+- A block pair (i, j) is skipped, and costs no cycles, when j < 0 or when every pair in it is
+  at a distance of W or more, that is when i - j > Dmax with Dmax = floor((W + 14) / 16).
+- Pass p has work when 8p < NB and 8p <= Dmax. It then takes query blocks 8p to NB-1 and key
+  blocks 0 to NB-1-8p, each exactly once and in order. A pass without work completes at once,
+  with no stream transfer. N = 0 is a pass without work.
+- W = 0 is legal. Dmax is then 0, the pass runs the diagonal block pairs with every pair
+  masked, and each seed retires through additions of +0.
 
 For query block i the key blocks are taken oldest first, from jlo = max(0, i-8p-7, i-Dmax) to
-jhi = i-8p. Inside each block pair the loop is key row outer (c = 0 to 15) and query row inner
-(r = 0 to 15). Key block j is last used by query block ilast(j) = min(NB-1, j+8p+7, j+Dmax),
-and is retired after its last block pair. A pass retires exactly the key blocks that it takes.
+jhi = i-8p. Inside a block pair the loop is key row outer (c = 0 to 15) and query row inner
+(r = 0 to 15). Key block j is last used by query block ilast(j) = min(NB-1, j+8p+7, j+Dmax)
+and is retired after that block pair. A pass retires exactly the key blocks that it takes.
 
-With W = 128, pass 0 covers the eight-block band without masking beyond the diagonal, and a
-query token sees 113 to 128 keys. A token-exact 128-key window runs pass 1 as well, which
-computes only the pairs of block i-8 that lie inside the window (one block pair a query block).
+With W = 128, pass 0 covers the eight-block band, and a query token sees 113 to 128 keys. A
+token-exact 128-key window runs pass 1 as well, which computes only the pairs of block i-8 that
+lie inside the window (one block pair a query block).
 
 dK leaves without the 1/sqrt(64) factor, and seeds come in the same form.
-
-Throughput
-----------
-
-One query-key pair takes PAIR_CYCLES = 16 / ELEMS_PER_CYCLE cycles, four at the planned
-``ELEMS_PER_CYCLE`` = 4: a block pair takes 1,024 cycles and a query block with eight key
-blocks 8,192. Key-row, key-block and query-block boundaries cost no cycles, because the next k
-and v row, the next Q and dO block and the next L and D are loaded ahead. In steady state each
-stream is under 10% busy: 768 K/V beats, 264 Q/dO beats and 512 retire beats per query block.
-
-The figure ``block_pair_cycles`` is the cycles per block pair over query blocks 8 to 15 of a
-16-block sequence in pass 0, feeder and consumer always ready, rounded up. Its limit is 1,054
-(1,024 plus 3%).
 
 Arithmetic
 ----------
@@ -59,11 +46,12 @@ Arithmetic
 Formats and rounding
 ~~~~~~~~~~~~~~~~~~~~
 
-- BF16: sign, 8-bit exponent (bias 127), 7-bit fraction. FP32: sign, 8-bit exponent, 23-bit
-  fraction.
-- Every input operand with exponent field 0 (zero or subnormal) is read as zero.
-- A result is the exact value rounded to the target significand (24 bits for FP32, 8 for BF16)
-  to nearest, ties to even, with an unbounded exponent. If the rounded magnitude is below
+- BF16 is sign, 8-bit exponent (bias 127) and 7-bit fraction. FP32 is sign, 8-bit exponent
+  and 23-bit fraction.
+- Every input operand with exponent field 0 (zero or subnormal) is read as +0. This holds for
+  the BF16 operands and for the FP32 inputs L, D, ``SCALE`` and the seeds.
+- A result is the exact value rounded to the target significand (24 bits for FP32, 8 for
+  BF16) to nearest, ties to even, with an unbounded exponent. If the rounded magnitude is below
   2^-126 the result is +0. If it is 2^128 or more the result is infinity with the sign of the
   exact value.
 - Every zero result is +0, whatever the signs of the operands.
@@ -76,17 +64,20 @@ Operations
 - The product of two BF16 values is exact (16-bit significand). Inside the dot unit it is never
   rounded. In the update unit it is rounded to FP32 by the rules above, which is exact unless
   the product leaves the FP32 range.
-- An FP32 add is the exact sum rounded once. Subtraction adds the negated operand.
+- An FP32 add is the exact sum rounded once. Subtraction adds the operand with its sign
+  inverted.
 - Slice sum: a tile's S (or dP) slice is the exact sum of its eight exact products, rounded once
   to FP32. A NaN product, or products of both infinities, give NaN. Otherwise an infinite
-  product gives that infinity.
+  product gives that infinity, whatever the finite products sum to.
 - Partial tree: S = ((s0 + s1) + (s2 + s3)) + ((s4 + s5) + (s6 + s7)), where st is tile t's
-  slice, each + an FP32 add. The same tree forms dP.
-- x = (c * S) - L. The product c * S is an FP32 multiply (exact product, one rounding), then an
-  FP32 add.
-- p = exp2(x), a BF16 value, by the table below.
-- t = dP - D (FP32 add), and ds is the exact product p * t rounded once to BF16.
-- A masked pair gives p = ds = +0, and the update units skip it.
+  slice and each + is an FP32 add. The same tree forms dP.
+- x = (c * S) - L. The product c * S is an FP32 multiply (exact product, one rounding),
+  followed by an FP32 add.
+- p = exp2(x), a BF16 value (below).
+- t = dP - D (FP32 add), and ds is the exact product p * t rounded once to BF16. p = inf with
+  t = 0, and p = 0 with t = inf, give NaN.
+- A masked pair gives p = ds = +0 and skips the update. An unmasked pair always updates, so an
+  unmasked p = 0 with an infinite dO element puts NaN into dV.
 - Update: for the current key row's eight head elements e of the tile,
   dV[e] = dV[e] + fp32(p * dO[e]) and dK[e] = dK[e] + fp32(ds * q[e]) (FP32 adds), in query
   order. The accumulators start from +0 at each key row of each block pair.
@@ -95,19 +86,52 @@ Operations
   through at least one addition: a subnormal or -0 seed retires as +0, and a NaN as the
   canonical NaN.
 
+Dot unit window and exact path
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice sum above is exact by definition. We reach it in two ways:
+
+- Fast path. The eight products are aligned to the largest in an 80-bit window (at least 78
+  bits below the largest product's leading bit), summed in a carry-save tree into 84 bits
+  (window, three carry bits and the sign), added, normalized and rounded once. This is exact
+  whenever the exponent sums ea + eb of the slice's nonzero products lie within 64 of the
+  largest, because every product bit then falls inside the window.
+- Exact path. A slice with a nonzero product more than 64 exponent steps below the largest (64
+  itself stays on the fast path) goes to a serial accumulator of 17 words of 32 bits, each word
+  with a 6-bit signed carry counter. The tile raises ``part_hold`` for 40 cycles, which holds
+  the whole block, and the rounded result replaces the fast result in the pipeline. The 40
+  cycles are 18 of accumulation (two word additions per product), 18 of carry resolution, 3 of
+  extraction and 1 of rounding.
+- A slice that contains a NaN product or an infinite product never takes the exact path,
+  because the special value decides the result.
+
+Register ``SLOW_SLICES`` counts the slices that took the exact path. These are the finite slices
+in which the exponent sums of two nonzero products differ by more than 64, masked pairs of
+computed block pairs included. They need an exponent spread beyond 64 binades and do not occur
+in ordinary data.
+
+The FP32 adders use a Kogge-Stone prefix adder for the significand ("Exploiting Parallel Prefix
+Adders in the Approximate Adders for Low-Power SAD Metric", section II.C). Every FP32 adder in
+the design has two register stages, one after the significand add and one on the output. The
+c * S multiplier has two, and the ds product one, which rounds straight into the broadcast
+register.
+
 exp2
 ~~~~
 
 The input x is FP32 and the result BF16.
 
-1. NaN gives NaN, +inf gives +inf and -inf gives +0.
+1. NaN gives NaN, +inf gives +inf and -inf gives +0. Any other x of magnitude 128 or more is
+   decided by its sign (+inf or +0), which is the result that step 2 would give.
 2. X = floor(x * 2^16) as an integer, n = floor(X / 2^16), f = X mod 2^16 (0 to 65535). If
    n >= 128 the result is +inf, and if n < -127 it is +0.
 3. k = f >> 10 (six bits) and d = f & 1023 (ten bits).
-4. y = A[k] + floor(B[k] * d / 2^10) + floor(C[k] * d * d / 2^20). y lies in [2^20, 2^21).
-5. The result is y * 2^(n - 20) rounded to BF16 by the rules above: y is rounded to its top 8
-   bits, ties to even, a carry out of the rounding doubles the value, and the +0 and infinity
-   rules apply.
+4. y = A[k] + floor(B[k] * d / 2^10) + floor(C[k] * d * d / 2^20). y lies in [2^20, 2^21)
+   for every f.
+5. The result is y * 2^(n - 20) rounded to BF16: y is rounded to its top 8 bits, ties to even,
+   and a carry out of the rounding doubles the value. The +0 and infinity rules of the formats
+   apply after the rounding, so x just below -126 (n = -127, f near 65535) gives 2^-126, and
+   x = 127 + 65535/65536 gives +inf through the rounding carry.
 
 With r = ln 2 / 64 and each coefficient rounded to the nearest integer, for k = 0 to 63:
 
@@ -115,142 +139,273 @@ With r = ln 2 / 64 and each coefficient rounded to the nearest integer, for k = 
 - B[k] = round(2^(k/64) * r * 2^20)
 - C[k] = round(2^(k/64) * r^2 / 2 * 2^20)
 
-model/exp2_table.py computes the table, writes rtl/atb_exp2_table.sv and doc/exp2_table.rst,
-and the model imports the same function. The scale c is an FP32 register, reset to 0x3E38AA3B
-(log2(e)/8 rounded to FP32), so that c * S - L is the base-2 exponent of softmax with the
-1/sqrt(64) scale.
+The 64 entries are listed in the generated document "exp2 coefficients". The RTL table, that
+listing and the model's copy come from one function, so the three cannot differ. A[k] takes 21 bits, B[k] 15 and C[k] 7.
+
+The scale c is an FP32 register (``SCALE``), reset to 0x3E38AA3B (log2(e)/8 rounded to FP32),
+so that c * S - L is the base-2 exponent of softmax with the 1/sqrt(64) scale.
 
 Partition
 ---------
 
-Tile (``atb_tile``), eight copies, tile t owning head elements 8t to 8t+7:
+Tile (``atb_tile``), eight copies, tile t owning head elements 8t to 8t+7. E below is
+``ELEMS_PER_CYCLE`` (4 planned, 2 allowed, since each half of a pair needs at least two beats).
 
-- Dot unit: ELEMS_PER_CYCLE exact BF16 multipliers. In the first half of a pair it forms the S
-  slice from q and the active k row, in the second half the dP slice from dO and the active v
-  row. The eight products are aligned to the largest in an 80-bit window, summed in a carry-save
-  tree, added, normalized and rounded once. The sum is exact whenever the exponent sums ea + eb of
-  the slice's nonzero products differ by at most 64, since every product then lies inside the
-  window. Otherwise, for a slice whose products are all finite, the tile raises ``part_hold``,
-  which holds the whole block, sums the products on a serial long accumulator (17 words of 32
-  bits with a carry counter each), and releases the hold after 40 cycles with the exact result in
-  place. Such slices need an exponent spread beyond 64 binades and do not occur in ordinary data.
-  The register ``SLOW_SLICES`` counts them, masked pairs included. A slice sum leaves the tile 7
-  advancing cycles after the last beat of its half, and stays on the port while the block is
-  held.
-- Update unit: ELEMS_PER_CYCLE fused multiply-add lanes holding the current key row's eight dK
-  and eight dV accumulators. Each accumulator is revisited every PAIR_CYCLES cycles. A masked
-  pair runs its update beats with the product forced to +0, which leaves every accumulator as it
-  was, since no accumulator ever holds -0.
-- Delay line for the q and dO slices, which covers the round trip to the softmax-gradient unit.
-- Flush register, which drains the finished key row to the partial-sum buffer while the next
-  row accumulates.
+- Dot unit: E exact BF16 multipliers. In the first half of a pair it forms the S slice from q
+  and the active k row, in the second half the dP slice from dO and the active v row. Stages:
+  operand register, E multipliers into eight product slots with the beat's largest exponent,
+  window check, eight aligners with sign inversion and a 9-row carry-save tree, carry-propagate
+  add, magnitude and leading-zero count, normalize, round and pack. The exact path sits beside
+  it.
+- Update unit: E fused multiply-add lanes holding the current key row's eight dK and eight dV
+  accumulators. Each accumulator is revisited every PAIR_CYCLES cycles and is read a cycle
+  ahead of its adder, which needs PAIR_CYCLES >= 4. A masked pair runs its update beats with the
+  product forced to +0, which leaves every accumulator as it was, since no accumulator ever
+  holds -0.
+- Delay line: the q and dO beats of each pair, held from the dot unit's input until the pair's
+  p and ds arrive.
+- Flush register: the finished key row, drained one value a pop to the partial-sum buffer while
+  the next row accumulates.
 
 Top (``sanya_atb``):
 
 - Stream input: routes each K, V, Q and dO beat by half (head elements 0-31 to half A, 32-63 to
-  half B), and each seed beat to its partial-sum bank by beat number, and writes the SRAMs. It
-  sets each block's complete flag when the block's last word is written. It is never held by
-  the stall, only by buffers that are not yet free.
-- Query stager: for each half a Q and a dO SRAM holding the current and next query block, and
-  the L and D registers of both blocks.
-- Band store: for each half a K and a V SRAM of 128 rows (eight key blocks in slots j mod 8).
-- Sequencer: pair order, masking, k and v loads, markers to the tiles, stall checks.
-- Softmax-gradient unit: partial tree, exp2, ds, masking, and the p and ds broadcast register.
-- Circular partial-sum buffer: four banks, each a dK and a dV SRAM serving tiles 2b and 2b+1,
-  with one FP32 adder, which adds the flushes by read-modify-write, retires the oldest key block
+  half B) and each seed beat to its partial-sum bank by beat number, and writes the SRAMs. It
+  sets a buffer's complete flag after the block's last word is written. It is never held by the
+  stall, only by buffers that are not yet free.
+- Query stager: for each half a Q and a dO SRAM holding the current and next query block, the L
+  and D registers of both blocks, and the beat registers that drive the tiles.
+- Band store: for each half a K and a V SRAM of 128 rows (eight key blocks in slots j mod 8),
+  and the row registers that drive the tiles.
+- Sequencer: pass setup, pair order, masking, store reads, markers to the tiles, k and v loads,
+  buffer checks and releases.
+- Softmax-gradient unit: the partial tree on four time-shared FP32 adders, c * S, exp2, ds,
+  masking, and the p and ds broadcast register.
+- Circular partial-sum buffer: four banks, bank b a dK and a dV SRAM serving tiles 2b and 2b+1
+  with one FP32 adder. It adds the flushes by read-modify-write, retires the oldest key block
   and writes the seeds of the next.
 - Retire output: a four-entry skid buffer at the south-edge pins.
-- Stall register, register block with its clock-domain crossing, reset synchronizers.
+- Stall register and its replicas, the register block with its clock-domain crossing, and the
+  reset synchronizers.
 
 Tile ports
 ----------
 
-All tile inputs but ``stall`` and ``flush_pop`` are driven by top registers and captured by tile
-input registers, one cycle after the top register loads. ``stall`` goes straight to the tile's
-clock-gate and pipeline enables. E is ELEMS_PER_CYCLE.
+All tile inputs but ``stall``, ``kv_load_k``, ``kv_load_v`` and ``flush_pop`` are driven by top
+registers and captured by tile input registers one cycle after the top register loads.
+``stall`` goes straight to the tile's clock-gate and pipeline enables.
 
-========================  =====  ===========================================================
-port                      dir    meaning
-========================  =====  ===========================================================
-clk_core                  in     core clock
-rst_core_n                in     synchronous reset, active low, from the top's reset tree
-stall                     in     1: every pipeline register and clock-gate enable holds
-qd_data[16E-1:0]          in     Q or dO elements of this beat, element m at [16m+15:16m]
-ctl_valid                 in     a beat of a pair (masked pairs included)
-ctl_beat[2:0]             in     beat index in the pair, 0 to PAIR_CYCLES-1; the first half
-                                 carries q, the second dO
-ctl_row_first             in     with beat 0: first pair of a key row, the loaded k and v rows
-                                 become active
-kv_data[127:0]            in     a k or v row, element e at [16e+15:16e]
-kv_load_k, kv_load_v      in     load kv_data into the next k (or v) row register
-pds_valid                 in     p and ds of the oldest pair in the delay line
-pds_skip                  in     masked pair: no update
-pds_first                 in     first pair of a key row: accumulators start from +0
-pds_last                  in     last pair of a key row: the accumulators move to the flush
-                                 register after this update
-pds_p[15:0], pds_ds[15:0] in     BF16 p and ds
-part_valid                out    a slice sum is on part_data
-part_is_dp                out    0: S slice, 1: dP slice
-part_data[31:0]           out    FP32 slice sum
-part_hold                 out    exact path busy: hold the block
-flush_valid               out    the flush register holds a key row not yet drained
-flush_data[31:0]          out    the next value: dK[0] to dK[7], then dV[0] to dV[7]
-flush_pop                 in     take flush_data (any cycle, stalled or not)
-scan_en                   in     scan shift enable, test enable of the clock gates
-scan_in[3:0]              in     scan chains
-scan_out[3:0]             out    scan chains
-========================  =====  ===========================================================
+==========================  =====  ==============================================================
+port                        dir    meaning
+==========================  =====  ==============================================================
+clk_core                    in     core clock
+rst_core_n                  in     synchronous reset, active low, registered once in the tile
+stall                       in     1: every pipeline register and clock-gate enable holds
+qd_data[16E-1:0]            in     q or dO elements of this beat, element m at [16m+15:16m]
+ctl_valid                   in     a beat of a pair (masked pairs included)
+ctl_beat[2:0]               in     beat index in the pair, 0 to PAIR_CYCLES-1 (the first half
+                                   carries q, the second dO)
+ctl_row_first               in     with beat 0 of a key row's first pair: the loaded k and v
+                                   rows become active
+kv_data[127:0]              in     a k or v row, element e at [16e+15:16e]
+kv_load_k, kv_load_v        in     load kv_data into the next k (or v) row register
+pds_valid                   in     p and ds of the oldest pair in the delay line
+pds_skip                    in     masked pair, no update
+pds_first                   in     first pair of a key row, accumulators start from +0
+pds_last                    in     last pair of a key row, the row moves to the flush register
+pds_p[15:0], pds_ds[15:0]   in     BF16 p and ds
+part_valid                  out    a slice sum is on part_data
+part_is_dp                  out    0 for an S slice, 1 for a dP slice
+part_data[31:0]             out    FP32 slice sum
+part_hold                   out    exact path busy, hold the block
+flush_valid                 out    the flush register holds a key row not yet drained
+flush_data[31:0]            out    the next value, dK[0] to dK[7] and then dV[0] to dV[7]
+flush_pop                   in     take flush_data (any cycle, stalled or not)
+scan_en                     in     scan shift enable, test enable of the clock gates
+scan_in[3:0]                in     scan chains
+scan_out[3:0]               out    scan chains
+==========================  =====  ==============================================================
 
-Hold timing: ``part_hold`` high after edge n sets the stall register at edge n+1, so the
-pipelines in the top and the tiles do not load at edge n+2. ``part_hold`` falls after the exact
-result is in place.
+Rules at the tile boundary:
 
-The next k and v row registers load from ``kv_load_k`` and ``kv_load_v`` free of the stall, so
-a load is never lost. A row is loaded at least one cycle after the previous ``ctl_row_first`` beat
-and before the next; ``kv_data`` is held while the top is stalled. ``ELEMS_PER_CYCLE`` may be 2
-or 4, since each half of a pair needs at least two beats. ``pds_valid`` comes in pair order, at most one per PAIR_CYCLES cycles. A flush register is
-drained within 48 cycles, before the next key row ends.
+- The next k and v row registers load on ``kv_load_k`` and ``kv_load_v`` free of the stall, so a
+  load is never lost. ``kv_data`` is held while the top is stalled, so a load seen twice writes
+  the same row. A row is loaded at least one cycle after the previous ``ctl_row_first`` beat
+  and before the next.
+- The active rows load when ``ctl_valid`` and ``ctl_row_first`` are at the port and the stall is
+  clear.
+- ``pds_valid`` comes in pair order, one cycle per pair and at least PAIR_CYCLES advancing
+  cycles apart, and every ``pds_valid`` takes one delay-line entry. The ``pds_`` values are
+  loaded only with ``pds_valid`` and held for the whole update.
+- ``part_valid`` and ``part_data`` stay on the port while the block is held. The top takes a
+  partial only in an advancing cycle.
+- ``flush_valid`` rises once all 16 values are loaded, and a pop while it is low is ignored. The
+  register must be empty before the next row's values load, 60 advancing cycles after
+  ``flush_valid`` rises (see Pipeline).
 
-Pipeline and stall
-------------------
+Pipeline
+--------
+
+A pair takes PAIR_CYCLES = 16 / E cycles, four at E = 4. The sequencer issues one beat a cycle
+through three registers: the read stage, from which the store reads leave, the data stage,
+during which the read data arrives, and the tile stage, the top registers that drive the tile
+pins. Every stage moves only in advancing cycles (stall clear). Key-row, key-block and
+query-block boundaries cost no cycles, because the next k and v row, the next Q and dO block and
+the next L and D are loaded ahead.
+
+Latencies
+~~~~~~~~~
+
+Cycle 0 is the cycle in which the read stage issues the stager read of a pair's beat 0. Every
+count is in advancing cycles. The figures are those of the RTL at E = 4.
+
+======  ===========================================================================
+cycle   event
+======  ===========================================================================
+0-3     stager reads of beats 0 to 3 (Q part 0, Q part 1, dO part 0, dO part 1)
+1       read data of beat 0, and the pair (L, D, mask, tag) enters the softmax
+        unit's queue
+2       beat 0 and its markers on the tile pins
+3-6     beats 0 to 3 in the tile's beat register
+11      S slice sum on ``part_data``, 7 cycles after the S half's last beat
+12      S partials in the softmax unit's input registers (the unit's cycle 0)
+13      dP slice sum on ``part_data``
+31      p and ds in the broadcast register with ``pds_valid``, 20 cycles after the S
+        partials reach the unit's inputs and 18 after dP
+32      p and ds in the tile's pair register, and the flush target of a key row's
+        last pair in the banks
+32-35   delay-line reads of beats 0 to 3
+34      the bank's first reads of the row's partial words, one in each SRAM
+36-39   accumulator writes of beats 0 to 3, which load the flush register for a
+        key row's last pair
+40      ``flush_valid``, and the bank starts popping
+72      about here the bank's last pop, 32 values in about 33 cycles
+77      about here the row's last write-back to the partial-sum SRAMs
+======  ===========================================================================
+
+Other latencies:
+
+- k and v loads: the four beats of query row 8 of key row c read key row c+1 from the band
+  store (K part 0, K part 1, V part 0, V part 1). ``kv_data`` and the load strobes reach the
+  tile pins two cycles after each read. The pass's first row is read in four preload cycles
+  ahead of the first pair.
+- Pass start: the core performs the START write in cycle s. The pass is latched in s+1, BUSY is
+  set from s+2, the memory side sees the pass begin in s+3 and the stream inputs may raise
+  ``tready`` from s+5. The sequencer then sets up for nine cycles and preloads for four before
+  the first pair.
+- The softmax unit's queue holds the pairs pushed but not yet matched by their S partials.
+  Push to S partial is 10 cycles, so at most three pairs wait, against a queue of four.
+
+Softmax-gradient schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The unit's cycle 0 is the cycle in which a pair's S partials sit in its input registers. Four
+FP32 adders are shared by pairs four cycles apart, each adder taking one operation in each
+cycle modulo four:
+
+=====  =========  =========  ============  ================
+cycle  adder 0    adder 1    adder 2       adder 3
+=====  =========  =========  ============  ================
+0      s0 + s1    s2 + s3
+1      s4 + s5    s6 + s7
+2      d0 + d1    d2 + d3    S left
+3      d4 + d5    d6 + d7    S right
+4                            dP left
+5                            dP right
+6                                          S
+8                                          dP
+11                                         x = c * S - L
+13                                         t = dP - D
+=====  =========  =========  ============  ================
+
+- c * S starts in cycle 8 and is rounded in cycle 10. exp2 has four stages, so p is ready in
+  cycle 17. The ds product starts in cycle 17 and is rounded in cycle 18 into the broadcast
+  register, which shows ``pds_valid`` in cycle 19 for one cycle.
+- Adder inputs come straight from registers, with no multiplexer. The partials of lanes 4 to 7
+  wait a cycle in their own registers and then move into the registers of lanes 0 to 3.
+- Tile 0's ``part_valid`` and ``part_is_dp`` drive the control. Successive pairs' S partials
+  must be at least four advancing cycles apart and never exactly five or seven, and dP must
+  follow S by exactly two. The sequencer's one beat a cycle guarantees both, and assertions in
+  the unit check them.
+- A masked pair still passes through, and its partials are consumed. It leaves with
+  p = ds = +0 and ``pds_skip`` set.
+- The queue entry of a pair leaves with its S partials and follows it. L is read in cycle 10, D
+  in cycle 12, the mask and tag in cycle 18. The tag carries the markers (first and last pair of
+  a key row), the flush slot and row, the retire mark, the last-pair mark of a query block and
+  its stager buffer.
+- The broadcast register has two copies, one for each half of the tiles, kept apart in
+  synthesis. Their valid, skip and tag bits are reset, p and ds are not.
+
+Delay-line depth
+~~~~~~~~~~~~~~~~
+
+The round trip R runs from a pair's last beat in the tile's beat register (cycle 6) to its p and
+ds in the pair register (cycle 32), 26 cycles. A pair's entry is written over its beats and
+read over PAIR_CYCLES cycles after its p and ds arrive, so the line needs
+DELAY_PAIRS >= ceil((R - 1) / PAIR_CYCLES) + 1 = 8 entries. The RTL has
+DELAY_PAIRS = ceil(44 E / 16) + 1 = 12 at E = 4, which covers a round trip of up to 45 cycles
+and leaves 19 cycles for retiming of the one-cycle paths.
+
+Stall
+-----
 
 Every compute stage in the top and the tiles holds while the stall register is set. One stall
-register, replicated beside the softmax-gradient unit, drives every tile's ``stall`` port and
-the top's own pipeline enables. It resets to 1 and is 1 while no pass runs. It is set for the
-next cycle when any of these holds:
+register, with three copies placed beside the softmax-gradient unit, drives every tile's
+``stall`` port (one copy for each half) and the top's own pipeline enables (the third). It
+resets to 1 and is 1 while no pass runs. The register is set for the next cycle when any of
+these holds:
 
-- the retire output is blocked: ``m_ret_tvalid`` is 1 and the registered copy of
-  ``m_ret_tready`` is 0;
-- the sequencer is two cycles or less from a read whose data is not complete: the first Q read
-  of a query block, the k and v load of a key row, or the first flush of a key block into a
-  partial-sum slot that is not yet seeded;
-- a tile's ``part_hold`` is 1;
-- the pass is not running.
+- the pass is not running
+- the retire output is blocked, that is ``m_ret_tvalid`` is 1 and the registered copy of
+  ``m_ret_tready`` is 0
+- the sequencer waits for a buffer (below)
+- a tile's ``part_hold`` is 1
+
+The sequencer waits while a token about to enter its read stage, or held in it, needs a flag
+that is clear. Because the stall acts one cycle after the wait, the read that needs the flag is
+never issued before the flag is set. The flags checked are:
+
+- the stager buffer's complete flag, for every pair's beats
+- the band slot's complete flag, for every k and v load
+- the partial-sum slot's seeded flag, for the first pair of a key block's first block pair
+  (i = j + 8p), well ahead of its first flush
 
 With ``m_ret_tready`` falling before edge n, the ready register takes it at n, the stall register
 sets at n+1 and the block holds from n+2, within the required three cycles. The skid buffer
-takes the beats in flight.
+takes the beats in flight. Likewise ``part_hold`` high after edge n stops every pipeline load at
+edge n+2.
 
 The logic that must clear the stall runs free of it: the stream inputs and their SRAM writes,
 the retire readout with its skid buffer and ready register, the partial-sum banks (flush
-read-modify-write, retire and seed accesses), the stall logic and the register block.
+read-modify-write, retire and seed accesses), the tiles' flush pop side, the k and v row loads,
+the exact path, the stall logic and the register block.
 
-An SRAM read whose consumer is stalled must not lose its data, since the SRAM drives X after
-the read cycle. Its data goes to the stage register when the stall is low, and otherwise to a
-shadow register, from which the stage register loads when the stall clears.
+A store read made in the cycle before a stall must not lose its data, since the SRAM drives X
+after the read cycle. The data goes to the stage register when the stall is clear, and
+otherwise to a shadow register, from which the stage register loads when the stall clears.
+
+While the synchronized core reset is active, every clock-gate enable and pipeline enable is
+forced on, so that the synchronous reset reaches gated registers even when the stall is set.
 
 Buffers and their order
 -----------------------
 
-Each buffer has a complete flag. The stream input writes a block only into a buffer whose flag
-is clear, and sets the flag with the block's last word. The consumer clears it at its last use:
+Each buffer has a flag. The stream input writes a block only into a buffer whose flag is clear,
+and sets the flag after the block's last word. The consumer clears it at its last use:
 
-- Query stager buffer (i mod 2), L and D included: cleared by the softmax-gradient unit's last
-  use of query block i (its last pair), not by the stager's last read.
-- Band store slot (j mod 8): cleared after the last K and V read of key block j.
-- Partial-sum slot (j mod 8): seeded flag set by the last seed word of block j, cleared after
-  the last retire read of block j. A slot holding a block that is not yet fully retired is never
-  written, so new seeds cannot overwrite unretired dK and dV, within a pass or across passes.
+- Query stager buffer (i mod 2), L and D included: set after the packet's last Q, dO, L and D
+  words are written, cleared when the broadcast register sends the last pair of query block i,
+  not at the stager's last read.
+- Band store slot (j mod 8): set after the last V word is written, cleared after the last K and
+  V read of key block j (key row 15, read during key row 14 of block pair (ilast(j), j)).
+- Partial-sum slot (j mod 8): FREE, SEEDING from seed word 0, SEEDED after seed word 255,
+  RETIRING once all four banks have written back the retire-marked row 15 of block j, and FREE
+  again when the block's last word has entered the skid buffer. A slot that holds a block not
+  yet fully retired is never written, so new seeds cannot overwrite unretired dK and dV, within
+  a pass or across passes.
+
+The seeded flag does not name the block. It is sound because the first flush of key block j
+comes at least one block pair after the last flush of block j-8 in the same slot.
 
 A pass starts only when the previous one has retired every block, and the streams take beats
 only while a pass runs.
@@ -258,26 +413,149 @@ only while a pass runs.
 Memories
 --------
 
-All sixteen SRAMs are single-port with read data valid only in the cycle after the read.
+All sixteen SRAMs are single-port with read data valid only in the cycle after the read. Each
+is behind a wrapper, and a read and a write never share a cycle.
 
 ======================  ================  =====  ==========================================
-use                     macro             count  word
+use                     macro             count  word address
 ======================  ================  =====  ==========================================
-K, V band store         fakeram7_256x256  4      slot(3), row(4), part(1): 16 elements
-dK, dV partials         fakeram7_256x256  8      slot(3), row(4), tile(1): 8 FP32
-Q, dO stager            fakeram7_64x256   4      buffer(1), row(4), part(1): 4 tiles x 4
+K, V band store         fakeram7_256x256  4      slot(3), row(4), part(1)
+dK, dV partials         fakeram7_256x256  8      slot(3), row(4), tile bit(1)
+Q, dO stager            fakeram7_64x256   4      buffer(1), row(4), part(1)
 ======================  ================  =====  ==========================================
 
-- Band store word (slot s, key row c, part h) of half A holds head elements 16h to 16h+15 of
-  the K (or V) row, that is tiles 2h and 2h+1; half B adds 32.
-- Stager word (buffer b, query row r, part h) of half A holds, for each of tiles 0 to 3, the
-  elements 8t+4h to 8t+4h+3, tile t in bits [64t+63:64t]. A Q read in beat h gives every tile of
-  the half its 64-bit beat.
+Word layouts:
+
+- Band store word (slot s, key row c, part u) of half A holds head elements 16u to 16u+15 of
+  the K (or V) row, element e at [16e+15:16e], and feeds tiles 2u and 2u+1 (low 128 bits to the
+  even tile). Half B adds 32 to the element and 4 to the tile.
+- Stager word (buffer b, query row r, part u) of half A holds, for each of tiles 0 to 3, the
+  elements 8t+4u to 8t+4u+3 in bits [64t+63:64t]. A read in beat u of a half gives every tile
+  of the half its 64-bit beat. At E = 2 each word is read twice, 32 bits a tile each time.
 - Partial-sum word (slot s, key row c, tile bit u) of bank b holds the eight FP32 dK (or dV)
   values of tile 2b+u, element e in bits [32e+31:32e].
 
-The kit ships no model for fakeram7_64x256, so the project has one with the read behaviour of the
-kit's 256x256 model.
+The kit ships no model for fakeram7_64x256, so the project has one with the read behaviour of
+the kit's 256x256 model. Both macros have typical views only, so every SRAM timing figure is an
+estimate.
+
+Access schedule
+~~~~~~~~~~~~~~~
+
+A key row lasts 16 pairs, 64 cycles at E = 4. Reads from the pipeline always win, and writes
+from the stream input take the cycles that reads leave free.
+
+- Stager: in every pair the Q SRAMs of both halves are read in beats 0 and 1 and the dO SRAMs
+  in beats 2 and 3, so each is busy half of the time. A stream word waits for a cycle without a
+  read of its SRAM.
+- Band store: in each key row the K SRAMs are read in beats 0 and 1 and the V SRAMs in beats 2
+  and 3 of query row 8, four cycles of 64. The preload of a pass's first row takes the same
+  four reads. Stream words take any other cycle.
+- Partial-sum bank: flush accesses have absolute priority, then retire reads, then seed writes.
+  In each key row each of the bank's two SRAMs gets two flush reads and two flush write-backs
+  (tile 2b, then tile 2b+1), and the jobs run dK of tile 2b, dV of tile 2b, dK of tile 2b+1,
+  dV of tile 2b+1. Two word registers, one per SRAM, alternate, so the single adder is busy 32
+  of 64 cycles. A bank queues two flush targets, and a target arrives at most once per key row.
+  Retire reads are issued one word at a time, at least two cycles apart, in the retire beat
+  order.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+- A pair is 2 x 8 products a tile at E products a cycle: PAIR_CYCLES = 4.
+- A block pair is 256 pairs, 1,024 cycles. A query block with a full band of eight key blocks
+  takes 8,192 cycles.
+- The figure ``block_pair_cycles`` is the cycles per block pair over query blocks 8 to 15 of a
+  16-block sequence in pass 0, feeder and consumer always ready, rounded up. Its limit is 1,054
+  (1,024 plus 3%). With no boundary cost and no stall the pipeline gives 1,024.
+
+Streams
+~~~~~~~
+
+In steady state each query block moves one packet on each stream. The peak rates of the stream
+input and the retire readout, and the share of a query block's 8,192 cycles that they take, are:
+
+=========  =====  ============================================  ==============  ======
+stream     beats  peak rate                                     cycles          share
+=========  =====  ============================================  ==============  ======
+s_kv\_     768    K and V 1 beat a cycle, seeds 2 beats in 3    about 1,030     13%
+s_qd\_     264    4 beats in 6 cycles                           about 400       5%
+m_ret\_    512    0.55 to 0.8 beats a cycle                     640 to 930      8-11%
+=========  =====  ============================================  ==============  ======
+
+The streams only have to stay ahead of the pipeline:
+
+- Q and dO of block i+1 have the whole of query block i to arrive, since the stager buffer of
+  block i-1 is freed as block i starts.
+- K and V of key block i+1 may arrive once block i-7 has had its last K and V read, about 930
+  cycles into query block i, and are first read at the end of query block i+1, about 14,000
+  cycles later.
+- The seeds of key block i+1 may arrive once block i-7 has been retired, about 2,000 cycles into
+  query block i with a ready consumer, and are first needed at the last block pair of query
+  block i+1. This is the ordering that the stall rate depends on, and it leaves about 13,000
+  cycles.
+
+Bank budget per key row
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each bank SRAM has 4 flush accesses in 64 cycles. Over a query block it also has 32 retire
+  reads and 32 seed writes (256 words of a key block over 8 SRAMs), 576 accesses in 8,192
+  cycles, 7%.
+- The adder takes 32 values a key row, 50% of 64 cycles.
+- A bank drains both of its tiles' flush registers in about 33 cycles from ``flush_valid``,
+  against the 60 advancing cycles before the next row's values load. Stalls only lengthen that
+  budget, since the pop side runs free of the stall.
+
+Cells and area
+~~~~~~~~~~~~~~
+
+The plan was sized from estimates:
+
+- A tile of 26,000 cells is about 3,700 um2 after scan and the clock tree, so about 6,400 um2
+  at 58% utilization, about 100 x 64 um with the long side along the arm.
+- The top holds 8 tiles (51,000 um2), 16 SRAMs (39,700 um2) and its own cells (about 4,000
+  um2), so 52% gives a core of about 183,000 um2. The 2:1 rectangle with its northeast quarter
+  notched out holds 1.5 H^2, so H is about 350 um: the L is about 700 x 350 um, with the notch
+  350 x 175 um and each arm 175 um tall.
+
+The first synthesis of the current RTL counts more:
+
+=================================  ========  ==========================================
+level or unit                      cells     note
+=================================  ========  ==========================================
+tile                               27,513    4,363 um2, 4,907 um2 after the scan swap
+dot unit with exact path (tile)    14,136
+update unit (tile)                 8,094
+delay line (tile)                  3,219
+flush register (tile)              881
+tile registers and gates (tile)    1,183
+top, without tiles and SRAMs       43,861    7,445 um2 after the scan swap
+partial-sum buffer (top)           16,993    four banks, slot states, retire readout
+softmax-gradient unit (top)        10,064
+query stager (top)                 5,354
+band store (top)                   2,656
+sequencer (top)                    2,405
+stream input (top)                 1,377
+retire output (top)                1,350
+register block and port (top)      1,260
+stall, resets, top glue (top)      2,402
+=================================  ========  ==========================================
+
+The tile is 6% over its cell estimate but 33% over its area estimate, and the top is 2.7 times
+its cell estimate. The outline follows from the same rules:
+
+- Tile: 4,907 um2 at 58% with a height of 0.64 of the width, plus margins, gives 116.1 x 75.1
+  um.
+- Top: 8 tiles of 8,714 um2 and 16 SRAMs (109,456 um2 of macros) with 7,445 um2 of cells give
+  224,800 um2 at 52%, so H is 387 um and the L is 774.4 x 387.2 um, the notch 387.2 x 193.6 um.
+- A 2 x 2 cluster is 242.2 x 160.1 um with its 10 um channels, in a 193.6 um arm.
+
+Cell area grows 8 to 24% from the scan netlist to routing, so the tile's outline is set from
+the first routed tile, not from placement, and the top's from the first routed top. These
+figures are from synthesis and the floorplan, not from a routed layout.
 
 Clocks and resets
 -----------------
@@ -285,24 +563,32 @@ Clocks and resets
 ``clk_core`` (960 MHz) clocks everything but the register port's logic. ``clk_csr`` (200 MHz)
 clocks only that logic at the west edge. The two are asynchronous.
 
-Resets are active low and asynchronous at the port. Each is synchronized in its own domain and
-is synchronous inside. While the synchronized core reset is active every clock-gate enable is
-forced on, so that the synchronous reset reaches gated registers even when the stall is set.
+Each data register group is clocked through its own clock gate (an ICG behind the wrapper,
+enabled by its load condition or the reset), and control registers use plain enables on the
+ungated clock.
 
-Register accesses cross by toggles: a four-phase request at the port toggles a request flag,
-which is synchronized into the core, where the access is performed and an acknowledge flag
-toggles back with the read data held. Each reset is also brought into the other domain by a
-synchronizer that asserts at once and releases on the other clock. The handshake of both domains
-is held clear while either reset is active in that domain's view, so a core reset of any length,
-even shorter than a ``clk_csr`` period, clears both sides and no stale toggle can complete or
-repeat an access.
+Resets are active low and asynchronous at the port. Each is synchronized in its own domain by a
+two-stage synchronizer that asserts at once and releases on the second edge, and is synchronous
+inside. The tiles register the core reset once more, so they leave reset one cycle after the
+top. While the synchronized core reset is active, the stream ``tready`` outputs and
+``m_ret_tvalid`` are forced low directly, because the synchronizer asserts without a clock edge.
 
-- Core reset alone: the pass is abandoned, every buffer and slot is empty, the registers take
-  their reset values, the streams hold ``tready`` and ``tvalid`` low, and ``csr_ack`` stays low.
-  A register request pending across the core reset is performed after the reset ends.
-- Register-port reset alone: the port's side of the handshake is cleared and ``csr_ack`` is low.
-  The core keeps its registers and any running pass. An access that the core had taken and
-  not yet acknowledged is not acknowledged; ``csr_req`` high after the reset is a new request.
+Register accesses cross by toggles. A four-phase request at the port toggles a request flag,
+held address and data stay stable, the flag is synchronized into the core, the core performs the
+access in one cycle and toggles an acknowledge flag back, and the port raises ``csr_ack`` with
+the read data. The handshake has two resets of its own:
+
+- The port side is cleared by a synchronizer on ``clk_csr`` whose input is ``rst_csr_n`` AND
+  ``rst_core_n``, so either reset asserts it at once, however short the pulse.
+- The core side is cleared by the core reset and by the port side's reset brought into the core
+  through a second synchronizer, so it is released only after the port side, when the request
+  flag seen through the core's synchronizer is already the cleared one.
+- While the core side is cleared, the core performs no access. Otherwise a request flag from
+  before the reset, still in the core's synchronizer, would repeat the last access.
+
+So a reset of either domain, of any length, clears both sides and no stale toggle can complete
+or repeat an access. What each reset alone does at the ports is tabulated in the interface
+document (Sanya-ATB interface, section Resets).
 
 Scan
 ----
@@ -311,5 +597,85 @@ Full scan with four chains a tile, four core chains and one ``clk_csr`` chain at
 chain within one clock domain: ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]`` for tile t,
 indices 32 to 35 for the top's core chains and 36 for the ``clk_csr`` chain. Clock gates are
 ICG cells behind a wrapper, with their test enable on ``scan_en``. Reset synchronizers are
-bypassed under ``scan_mode``. In the RTL the scan outputs are tied low until the chains are
-stitched after placement.
+bypassed under ``scan_mode``. The first stages of synchronizers stay plain flops, so that no
+chain ends on one. In the RTL the scan outputs are tied low until the chains are stitched after
+placement. Shift runs at 100 MHz on both clocks.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with its northeast quarter notched out for the core's matrix
+engine, sized as derived above. The data flow decides the placement:
+
+- The southwest quarter (the elbow) holds the stream inputs and the band store SRAMs at the
+  west edge, the stager SRAMs of each half beside the cluster that they feed, and the
+  softmax-gradient unit, sequencer and stall registers at the inner corner.
+- Tiles 0 to 3 (half A) form a 2 x 2 cluster in the north arm just above the inner corner, pin
+  edges facing south. Tiles 4 to 7 (half B) form a cluster in the east arm just beside it,
+  turned by 180 degrees so that their pin edges face north. Channels between tiles are plain
+  and 10 um wide.
+- Each arm's partial-sum banks sit beyond its cluster. Half B's banks are at the east end near
+  the retire pins on the south edge, and half A's retire words take one register on the way.
+  The retire output is kept to the strip under tile 7 and beside bank 3.
+- SRAM pins (all on one edge, M4) face the logic that they serve, with a channel for about 512
+  signals at each pin edge.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+The tile's ports are timed against budgets, given as the share of the 1,041.6 ps period that
+the top takes outside the tile, counted from the mean clock arrival at the registers. These are
+the plan's budgets, derived from the floorplan, and flat timing across the hierarchy checks
+them.
+
+- The tile's pins are on its south edge on M5 (north edge in cluster B). From the corner end
+  they run stall, pds\_, part\_, ctl\_, clk_core, qd\_, kv\_, flush\_, rst_core_n and scan\_, so
+  the one-cycle ports land nearest the inner corner.
+- The corner-end pins of the eight tiles lie 11 to 225 um from the corner. The stager's beat
+  registers are up to about 240 um from the qd\_ pins of their cluster, and the band store up
+  to about 520 um from the kv\_ pins of tile 7.
+- At SS a repaired wire on M6 and M7 costs about 80 ps per 100 um, and a register's
+  clock-to-output 60 to 100 ps. A 225 um broadcast therefore needs 300 to 350 ps of the top,
+  and the 520 um kv\_ path about 500 ps.
+
+====================================  =======  ==============================================
+ports                                 outside  reason
+====================================  =======  ==============================================
+qd\_, kv\_, ctl\_, pds\_, rst_core_n  60%      top register to tile input register, 300 to
+                                               500 ps in the top, a buffer or two in the tile
+stall                                 45%      the tile spreads it to about 100 clock-gate
+                                               enables and the pipeline enables, and keeps
+                                               55%
+flush_pop                             50%      decided by the bank in the cycle in which the
+                                               flush register drains, shared evenly
+part\_, flush_valid, flush_data       60%      tile output registers to the softmax unit at
+                                               the corner or the bank beyond the cluster
+scan_in, scan_out                     40%      shift mode only, cut in the functional mode
+====================================  =======  ==============================================
+
+Every tile port is driven by BUFx4_ASAP7_75t_R and loaded with 4 fF in the tile's constraints,
+as at the top, and minimum delays are zero.
+
+The two one-cycle paths are the stall into the tiles' enable logic and p and ds from their top
+register into each tile's pair register. Both start at the inner corner of the L, which is why
+the tiles sit around it.
+
+Clock tree
+~~~~~~~~~~
+
+``clk_core`` enters near the inner corner. A tile's clock pin is reached earlier than the top's
+registers by the tile's own insertion delay, taken from its timing view, so that the registers
+of both levels meet within the 100 ps of skew across the hierarchy. SRAM clock pins are taken
+off the macro tree and driven from a tap about 50 ps ahead of the register leaves, as hold at FF
+needs, which also helps reads.
+
+Power and layers
+~~~~~~~~~~~~~~~~
+
+Tiles route signals on M1 to M5 and carry their grid to M5 straps as pins. The top routes signals
+to M7, its grid runs M6 and M7 straps down to the tiles and SRAMs, and the mesh is on M8 and M9.
+The 3% static drop per rail is shared as 2% at the top and 1% in the tile, at the typical
+corner. The top is fed at points on its M9 straps that stand for the core's bumps, at most 35 um
+apart over the tile clusters, whose power density (about 4 to 5 W/mm2) is far above the
+average. For the drop, each 256x256 SRAM counts 12 mW and each 64x256 4 mW. Expected power is
+0.4 to 0.5 W, an estimate. At most 28% of cells are SLVT at each level.

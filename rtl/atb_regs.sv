@@ -64,7 +64,8 @@ module atb_regs (
     .q   (req_sync)
   );
 
-  assign access = req_sync != ack_toggle;
+  // No access while the handshake is held clear: the synchronizer may still show the old toggle
+  assign access = hs_rst_n && (req_sync != ack_toggle);
   assign write  = access && held_we;
 
   always_ff @(posedge clk) begin
