@@ -1,0 +1,125 @@
+include tools/tools.mk
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+
+.DELETE_ON_ERROR:
+.PHONY: all tile top pictures check-layout clean-tile clean-top FORCE
+
+all: tile top
+
+# SOURCES
+RTL_PACKAGES := rtl/atb_pkg.sv
+RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+
+# Clock gates and scan flops come only from the RTL wrapper and the scan swap. DFFHQx4 has
+# no scan twin, and the x1p/xp cells are left out as the platform does.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG* DFFL* DHL* DLL*
+SYNTH_EFFORT   := high
+
+SRAM_MASTERS := fakeram7_256x256 fakeram7_64x256
+SRAM_LEFS    := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(sram).lef)
+SRAM_LIBS    := $(foreach sram,$(SRAM_MASTERS),$(PLATFORM_DIR)/lib/NLDM/$(sram).lib)
+
+# Each stage keeps a sum of its inputs' content, rewritten only when that content changes,
+# so a stage is redone for a new input and never for a new date.
+define content_sum
+	@mkdir -p $(@D)/logs
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_logged
+	@echo "$(notdir $(2:.log=))"
+	@$(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# TILE
+TILE     := $(BUILD)/tile
+TILE_SDC := constraints/atb_tile_func.sdc
+TILE_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile LEVEL_DIR=$(TILE) SDC_FUNC=$(TILE_SDC) \
+               MACRO_LEFS= MACRO_LIBS= DONT_USE_CELLS="$(DONT_USE_CELLS)"
+TILE_SYNTH  := $(TILE_LAYOUT) SYNTH_BLACKBOXES= RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
+TILE_ENV    := $(TILE_SYNTH) THREADS=$(THREADS)
+
+tile: $(TILE)/4_place.def $(TILE)/atb_tile.lef
+
+$(TILE)/synth.sum: FORCE
+	$(call content_sum,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH))
+$(TILE)/1_synth.v: $(TILE)/synth.sum
+	$(call run_logged,$(TILE_ENV) $(SYNTH),$(TILE)/logs/1_synth.log)
+
+$(TILE)/floorplan.sum: $(TILE)/1_synth.v FORCE
+	$(call content_sum,$< $(TILE_SDC) flow/setup.tcl flow/unit_cells.tcl flow/scan_swap.tcl flow/tile/floorplan.tcl,$(TILE_LAYOUT))
+$(TILE)/2_floorplan.odb: $(TILE)/floorplan.sum
+	$(call run_logged,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl,$(TILE)/logs/2_floorplan.log)
+
+$(TILE)/pdn.sum: $(TILE)/floorplan.sum FORCE
+	$(call content_sum,$< flow/tile/pdn.tcl)
+$(TILE)/3_pdn.odb: $(TILE)/pdn.sum | $(TILE)/2_floorplan.odb
+	$(call run_logged,$(TILE_ENV) $(PNR) flow/tile/pdn.tcl,$(TILE)/logs/3_pdn.log)
+
+$(TILE)/place.sum: $(TILE)/pdn.sum FORCE
+	$(call content_sum,$< flow/tile/place.tcl flow/scan_stitch.tcl)
+$(TILE)/4_place.odb: $(TILE)/place.sum | $(TILE)/3_pdn.odb
+	$(call run_logged,$(TILE_ENV) $(PNR) flow/tile/place.tcl,$(TILE)/logs/4_place.log)
+$(TILE)/4_place.def: $(TILE)/4_place.odb
+
+$(TILE)/views.sum: $(TILE)/place.sum FORCE
+	$(call content_sum,$< flow/tile/views.tcl)
+$(TILE)/atb_tile.lef: $(TILE)/views.sum | $(TILE)/4_place.odb
+	$(call run_logged,$(TILE_ENV) CORNER=SS $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_ss.log)
+	$(call run_logged,$(TILE_ENV) CORNER=TT $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_tt.log)
+	$(call run_logged,$(TILE_ENV) CORNER=FF $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_ff.log)
+$(TILE)/atb_tile_ss.lib $(TILE)/atb_tile_tt.lib $(TILE)/atb_tile_ff.lib: $(TILE)/atb_tile.lef
+
+# TOP
+TOP     := $(BUILD)/top
+TOP_SDC := constraints/sanya_atb_func.sdc
+TOP_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sanya_atb LEVEL_DIR=$(TOP) SDC_FUNC=$(TOP_SDC) \
+              MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" MACRO_LIBS="$(SRAM_LIBS) $(TILE)/atb_tile_ss.lib" \
+              DONT_USE_CELLS="$(DONT_USE_CELLS)"
+TOP_SYNTH  := $(TOP_LAYOUT) SYNTH_BLACKBOXES=atb_tile RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
+TOP_ENV    := $(TOP_SYNTH) THREADS=$(THREADS)
+
+top: $(TOP)/4_place.def
+
+$(TOP)/synth.sum: $(TILE)/views.sum FORCE
+	$(call content_sum,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $<,$(TOP_SYNTH))
+$(TOP)/1_synth.v: $(TOP)/synth.sum | $(TILE)/atb_tile_ss.lib
+	$(call run_logged,$(TOP_ENV) $(SYNTH),$(TOP)/logs/1_synth.log)
+
+$(TOP)/floorplan.sum: $(TOP)/1_synth.v FORCE
+	$(call content_sum,$< $(TOP_SDC) $(TILE)/views.sum flow/setup.tcl flow/unit_cells.tcl flow/scan_swap.tcl flow/top/floorplan.tcl,$(TOP_LAYOUT))
+$(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
+	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+
+$(TOP)/pdn.sum: $(TOP)/floorplan.sum FORCE
+	$(call content_sum,$< flow/top/pdn.tcl)
+$(TOP)/3_pdn.odb: $(TOP)/pdn.sum | $(TOP)/2_floorplan.odb
+	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/pdn.tcl,$(TOP)/logs/3_pdn.log)
+
+$(TOP)/place.sum: $(TOP)/pdn.sum FORCE
+	$(call content_sum,$< flow/top/place.tcl flow/scan_stitch.tcl)
+$(TOP)/4_place.odb: $(TOP)/place.sum | $(TOP)/3_pdn.odb
+	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/place.tcl,$(TOP)/logs/4_place.log)
+$(TOP)/4_place.def: $(TOP)/4_place.odb
+
+# PICTURES AND CHECKS
+pictures: $(TILE)/4_place.png $(TOP)/4_place.png
+
+$(TILE)/4_place.png: $(TILE)/4_place.def
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(IMAGE) flow/picture.tcl,$(TILE)/logs/picture.log)
+$(TOP)/4_place.png: $(TOP)/4_place.def
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/picture.log)
+
+check-layout: $(TILE)/4_place.def $(TOP)/4_place.def
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tile DEF=$(TILE)/4_place.def MACRO_LEFS= $(LAYOUT_CHECK) scripts/check_layout.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" $(LAYOUT_CHECK) scripts/check_layout.tcl
+
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)
+
+include scripts/checks.mk

@@ -1,0 +1,34 @@
+set platform $::env(PLATFORM_DIR)
+set level_dir $::env(LEVEL_DIR)
+
+# TECHNOLOGY AND CELLS
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach lef [split [string trim $::env(MACRO_LEFS)]] {
+  read_lef $lef
+}
+
+# LIBERTY
+# Layout runs at the slow corner. A view of the tile is written in a session of its own for
+# each corner, since a session with several corners gives every view the slow clock-to-output.
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
+foreach vt {LVT RVT SLVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
+  }
+}
+foreach lib [split [string trim $::env(MACRO_LIBS)]] {
+  read_liberty $lib
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc read_stage {name} {
+  read_db $::level_dir/$name.odb
+  read_sdc $::env(SDC_FUNC)
+  source $::platform/setRC.tcl
+  # Clock nets are routed on M5 and above, where the wire is about a third of the platform's estimate.
+  set_wire_rc -clock -layer M5
+}
