@@ -1,0 +1,49 @@
+# PROJECT CHECKS
+# The rules below use the level variables of the Makefile, so this file is included after them.
+CHECKS := $(BUILD)/checks
+
+.PHONY: checks flat-timing slvt-share equivalence reset-4state
+
+checks: slvt-share equivalence reset-4state flat-timing
+
+# FLAT TIMING
+# Each level's parasitics are estimated from its own placement, then the tiles' are read under
+# every tile instance of the flat design.
+$(CHECKS)/tile_place.spef: $(TILE)/4_place.odb scripts/placed_parasitics.tcl flow/setup.tcl $(TILE_SDC)
+	@mkdir -p $(CHECKS)/logs
+	$(call run_logged,$(TILE_ENV) SPEF=$@ $(PNR) scripts/placed_parasitics.tcl,$(CHECKS)/logs/tile_parasitics.log)
+
+$(CHECKS)/top_place.spef: $(TOP)/4_place.odb scripts/placed_parasitics.tcl flow/setup.tcl $(TOP_SDC)
+	@mkdir -p $(CHECKS)/logs
+	$(call run_logged,$(TOP_ENV) SPEF=$@ $(PNR) scripts/placed_parasitics.tcl,$(CHECKS)/logs/top_parasitics.log)
+
+FLAT_LOG := $(CHECKS)/logs/flat_timing.log
+FLAT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TOP_SDC) \
+            TILE_NETLIST=$(TILE)/4_place.v TILE_SPEF=$(CHECKS)/tile_place.spef \
+            TOP_NETLIST=$(TOP)/4_place.v TOP_SPEF=$(CHECKS)/top_place.spef
+
+flat-timing: $(CHECKS)/tile_place.spef $(CHECKS)/top_place.spef
+	@echo flat_timing
+	@$(FLAT_ENV) $(PNR) scripts/flat_timing.tcl > $(FLAT_LOG) 2>&1 || { \
+	  if grep -q '^FAIL flat_timing' $(FLAT_LOG); then sed -n '/^FAIL flat_timing:/p; /^Flat timing/,$$p' $(FLAT_LOG); \
+	  else tail -20 $(FLAT_LOG); fi; exit 1; }
+	@sed -n '/^Flat timing/,$$p' $(FLAT_LOG)
+
+# SLVT SHARE
+slvt-share: $(TILE)/4_place.def $(if $(wildcard rtl/sanya_atb.sv),$(TOP)/4_place.def)
+	@mkdir -p $(CHECKS)/logs
+	@PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TILE)/4_place.def MACRO_LEFS= \
+	  $(LAYOUT_CHECK) scripts/slvt_share.tcl > $(CHECKS)/logs/slvt_tile.log 2>&1; \
+	  status=$$?; grep -E '^(cells|PASS|FAIL|Error)' $(CHECKS)/logs/slvt_tile.log; exit $$status
+	$(if $(wildcard rtl/sanya_atb.sv),@PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" \
+	  $(LAYOUT_CHECK) scripts/slvt_share.tcl > $(CHECKS)/logs/slvt_top.log 2>&1; \
+	  status=$$?; grep -E '^(cells|PASS|FAIL|Error)' $(CHECKS)/logs/slvt_top.log; exit $$status)
+
+# EQUIVALENCE
+# The last netlist of the tile's flow against the tile's RTL.
+equivalence: $(TILE)/4_place.odb
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/equivalence_tile.sh $(TILE)/4_place.v $(CHECKS)/equivalence
+
+# FOUR-STATE RESET
+reset-4state:
+	@THREADS=$(THREADS) tools/reset_4state.sh $(CHECKS)/reset_4state
