@@ -23,10 +23,9 @@ module atb_psum_bank (
   output logic             seed_done,
 
   // RETIRE READS
-  input  logic             read_valid,
+  input  logic             read_request,        // one cycle, always taken at once
   input  logic             read_is_dv,
   input  logic [7:0]       read_addr,
-  output logic             read_done,
   output logic             read_data_valid,
   output logic [255:0]     read_data,
 
@@ -35,11 +34,42 @@ module atb_psum_bank (
   output logic [2:0]       retire_slot
 );
 
-  localparam logic [2:0] IDLE    = 3'd0;
-  localparam logic [2:0] READ    = 3'd1;
-  localparam logic [2:0] CAPTURE = 3'd2;
-  localparam logic [2:0] LOADED  = 3'd3;
-  localparam logic [2:0] WRITE   = 3'd4;
+  localparam int IDLE    = 0;
+  localparam int READ    = 1;
+  localparam int CAPTURE = 2;
+  localparam int LOADED  = 3;
+  localparam int WRITE   = 4;
+
+  // LOCAL RESET
+  // The banks sit at the far ends of both arms, so each takes the core reset one cycle
+  // late from a register of its own.
+  logic bank_reset;
+
+  always_ff @(posedge clk) begin
+    bank_reset <= reset;
+  end
+
+  // TARGET INPUT
+  logic       target_valid;
+  logic [2:0] target_slot;
+  logic [3:0] target_row;
+  logic       target_retire;
+
+  always_ff @(posedge clk) begin
+    if (bank_reset) begin
+      target_valid <= 1'b0;
+    end else begin
+      target_valid <= tgt_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tgt_valid) begin
+      target_slot   <= tgt_slot;
+      target_row    <= tgt_row;
+      target_retire <= tgt_retire;
+    end
+  end
 
   // TARGET QUEUE
   // Targets come one per key row, at least 64 cycles apart, and a row takes about 40 cycles
@@ -54,11 +84,11 @@ module atb_psum_bank (
   assign push_second = queue_valid[1] | (queue_valid[0] & ~head_pop);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       queue_valid <= 2'b00;
     end else begin
-      queue_valid[0] <= (queue_valid[0] & ~head_pop) | queue_valid[1] | tgt_valid;
-      queue_valid[1] <= (queue_valid[1] & ~head_pop) | (tgt_valid & push_second);
+      queue_valid[0] <= (queue_valid[0] & ~head_pop) | queue_valid[1] | target_valid;
+      queue_valid[1] <= (queue_valid[1] & ~head_pop) | (target_valid & push_second);
     end
   end
 
@@ -68,15 +98,15 @@ module atb_psum_bank (
       queue_row[0]    <= queue_row[1];
       queue_retire[0] <= queue_retire[1];
     end
-    if (tgt_valid & ~push_second) begin
-      queue_slot[0]   <= tgt_slot;
-      queue_row[0]    <= tgt_row;
-      queue_retire[0] <= tgt_retire;
+    if (target_valid & ~push_second) begin
+      queue_slot[0]   <= target_slot;
+      queue_row[0]    <= target_row;
+      queue_retire[0] <= target_retire;
     end
-    if (tgt_valid & push_second) begin
-      queue_slot[1]   <= tgt_slot;
-      queue_row[1]    <= tgt_row;
-      queue_retire[1] <= tgt_retire;
+    if (target_valid & push_second) begin
+      queue_slot[1]   <= target_slot;
+      queue_row[1]    <= target_row;
+      queue_retire[1] <= target_retire;
     end
   end
 
@@ -93,38 +123,44 @@ module atb_psum_bank (
   // WORD REGISTERS
   // Register 0 serves the dK SRAM and register 1 the dV SRAM. The jobs of a row run dK of
   // tile 0, dV of tile 0, dK of tile 1, dV of tile 1, so the two registers alternate and one
-  // word is read while the other is being added.
-  logic [2:0]       word_state [2];
+  // word is read while the other is being added. States are one-hot.
+  logic [4:0]       word_state [2];
   logic [1:0]       words_read [2];        // jobs of the head row read into the register
   logic             word_tile  [2];        // tile bit of the job in the register
   logic [7:0][31:0] word       [2];
+  logic [1:0]       flush_read_want;
+  logic [1:0]       flush_write_want;
   logic [1:0]       flush_read;
   logic [1:0]       flush_write;
+  logic [1:0]       write_pending;         // a write-back put off by a retire read
+  logic [1:0]       retire_take;
   logic [255:0]     sram_rdata [2];
-
-  logic             result_valid;
-  logic             result_word;
-  logic [2:0]       result_element;
+  logic [1:0][7:0]  result_hit;            // the sum on the adder output belongs here
   logic [31:0]      sum;
 
   for (genvar x = 0; x < 2; x++) begin : g_word
+    logic [4:0] state_next;
 
-    assign flush_read[x]  = head_valid & (words_read[x] != 2'd2)
-                          & ((word_state[x] == IDLE) | (word_state[x] == WRITE));
-    assign flush_write[x] = result_valid & (result_word == x) & (result_element == 3'd7);
+    assign flush_read_want[x]  = head_valid & ~words_read[x][1]
+                               & (word_state[x][IDLE] | word_state[x][WRITE]);
+    assign flush_write_want[x] = result_hit[x][7] | write_pending[x];
+    assign flush_read[x]       = flush_read_want[x] & ~retire_take[x];
+    assign flush_write[x]      = flush_write_want[x] & ~retire_take[x];
+
+    assign state_next[IDLE]    = (word_state[x][IDLE] | word_state[x][WRITE]) & ~flush_read[x];
+    assign state_next[READ]    = flush_read[x];
+    assign state_next[CAPTURE] = word_state[x][READ];
+    assign state_next[LOADED]  = word_state[x][CAPTURE] | (word_state[x][LOADED] & ~flush_write[x]);
+    assign state_next[WRITE]   = word_state[x][LOADED] & flush_write[x];
 
     always_ff @(posedge clk) begin
-      if (reset) begin
-        word_state[x] <= IDLE;
-        words_read[x] <= 2'd0;
+      if (bank_reset) begin
+        word_state[x]    <= 5'b00001;
+        words_read[x]    <= 2'd0;
+        write_pending[x] <= 1'b0;
       end else begin
-        case (word_state[x])
-          IDLE:    word_state[x] <= flush_read[x] ? READ : IDLE;
-          READ:    word_state[x] <= CAPTURE;
-          CAPTURE: word_state[x] <= LOADED;
-          LOADED:  word_state[x] <= flush_write[x] ? WRITE : LOADED;
-          default: word_state[x] <= flush_read[x] ? READ : IDLE;
-        endcase
+        word_state[x]    <= state_next;
+        write_pending[x] <= flush_write_want[x] & retire_take[x];
         if (head_pop) begin
           words_read[x] <= 2'd0;
         end else if (flush_read[x]) begin
@@ -144,18 +180,17 @@ module atb_psum_bank (
       logic        element_clk;
       logic [31:0] element;
 
-      assign element_write = (word_state[x] == CAPTURE)
-                           | (result_valid & (result_word == x) & (result_element == e));
+      assign element_write = word_state[x][CAPTURE] | result_hit[x][e];
 
       atb_clock_gate u_gate (
         .clk         (clk),
-        .enable      (element_write | reset),
+        .enable      (element_write | bank_reset),
         .test_enable (scan_en),
         .gated_clk   (element_clk)
       );
 
       always_ff @(posedge element_clk) begin
-        element <= (word_state[x] == CAPTURE) ? sram_rdata[x][32*e +: 32] : sum;
+        element <= word_state[x][CAPTURE] ? sram_rdata[x][32*e +: 32] : sum;
       end
 
       assign word[x][e] = element;
@@ -166,11 +201,11 @@ module atb_psum_bank (
   // HEAD COMPLETION
   // Both registers idle with two jobs read means the tile 1 words have been written back.
   assign head_pop = head_valid
-                  & (words_read[0] == 2'd2) & (word_state[0] == IDLE)
-                  & (words_read[1] == 2'd2) & (word_state[1] == IDLE);
+                  & words_read[0][1] & word_state[0][IDLE]
+                  & words_read[1][1] & word_state[1][IDLE];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
       retire_written <= 1'b0;
     end else begin
       retire_written <= head_pop & head_retire & (head_row == 4'd15);
@@ -183,7 +218,10 @@ module atb_psum_bank (
 
   // FLUSH POPS
   // A pop is decided one cycle ahead. The word must be captured by the pop cycle, so its
-  // register is at least in CAPTURE when the pop is decided.
+  // register is at least in CAPTURE when the pop is decided. flush_valid is taken a cycle
+  // late from the tile pins, which is safe because a tile's register is not looked at again
+  // until the next row, many cycles after its last pop.
+  logic [1:0] flush_ready;
   logic [1:0] job;                         // tile bit, word register
   logic [2:0] pop_count;
   logic       pops_finished;
@@ -196,19 +234,21 @@ module atb_psum_bank (
 
   assign job_word = job[0];
   assign job_tile = job[1];
-  assign pop_go   = head_valid & ~pops_finished & flush_valid[job_tile]
+  assign pop_go   = head_valid & ~pops_finished & flush_ready[job_tile]
                   & (word_tile[job_word] == job_tile)
-                  & ((word_state[job_word] == CAPTURE) | (word_state[job_word] == LOADED));
+                  & (word_state[job_word][CAPTURE] | word_state[job_word][LOADED]);
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (bank_reset) begin
+      flush_ready   <= 2'b00;
       job           <= 2'd0;
       pop_count     <= 3'd0;
       pops_finished <= 1'b0;
       pop_q         <= 2'b00;
     end else begin
-      pop_q[0] <= pop_go & ~job_tile;
-      pop_q[1] <= pop_go & job_tile;
+      flush_ready <= flush_valid;
+      pop_q[0]    <= pop_go & ~job_tile;
+      pop_q[1]    <= pop_go & job_tile;
       if (head_pop) begin
         pops_finished <= 1'b0;
       end else if (pop_go & (pop_count == 3'd7) & (job == 2'd3)) begin
@@ -233,6 +273,16 @@ module atb_psum_bank (
   assign flush_pop = pop_q;
 
   // ADD PIPELINE
+  // The popped value and its partial are captured beside the word registers and the tile
+  // pins, and copied into the operand registers beside the adder a cycle later, so the
+  // adder's first stage starts from registers next to it. The write target of each sum is
+  // decoded a stage ahead, so the SRAM arbitration and the element clock gates start from
+  // registers too.
+  logic        capture_valid;
+  logic        capture_word;
+  logic [2:0]  capture_element;
+  logic [31:0] capture_part;
+  logic [31:0] capture_flush;
   logic        issue_valid;
   logic        issue_word;
   logic [2:0]  issue_element;
@@ -243,38 +293,57 @@ module atb_psum_bank (
   logic [2:0]  middle_element;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      issue_valid  <= 1'b0;
-      middle_valid <= 1'b0;
-      result_valid <= 1'b0;
+    if (bank_reset) begin
+      capture_valid <= 1'b0;
+      issue_valid   <= 1'b0;
+      middle_valid  <= 1'b0;
+      result_hit    <= '0;
     end else begin
-      issue_valid  <= |pop_q;
-      middle_valid <= issue_valid;
-      result_valid <= middle_valid;
+      capture_valid <= |pop_q;
+      issue_valid   <= capture_valid;
+      middle_valid  <= issue_valid;
+      for (int x = 0; x < 2; x++) begin
+        for (int e = 0; e < 8; e++) begin
+          result_hit[x][e] <= middle_valid & (middle_word == x) & (middle_element == e);
+        end
+      end
     end
   end
 
+  logic capture_clk;
   logic operand_clk;
+
+  atb_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      ((|pop_q) | bank_reset),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    capture_word    <= pop_word;
+    capture_element <= pop_element;
+    capture_part    <= word[pop_word][pop_element];
+    capture_flush   <= flush_data[pop_q[1]];
+  end
 
   atb_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      ((|pop_q) | reset),
+    .enable      (capture_valid | bank_reset),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   always_ff @(posedge operand_clk) begin
-    issue_word    <= pop_word;
-    issue_element <= pop_element;
-    operand_part  <= word[pop_word][pop_element];
-    operand_flush <= flush_data[pop_q[1]];
+    issue_word    <= capture_word;
+    issue_element <= capture_element;
+    operand_part  <= capture_part;
+    operand_flush <= capture_flush;
   end
 
   always_ff @(posedge clk) begin
     middle_word    <= issue_word;
     middle_element <= issue_element;
-    result_word    <= middle_word;
-    result_element <= middle_element;
   end
 
   atb_fp32_add #(
@@ -288,10 +357,11 @@ module atb_psum_bank (
   );
 
   // SRAM ARBITRATION
-  // Flush accesses always win, so the read-modify-write timing above never slips. Retire
-  // reads come next and seed writes last. The requesters hold valid until they see done,
-  // which is registered, so a request is not taken again in its done cycle.
-  logic [1:0] retire_take;
+  // A retire read is taken in the cycle it arrives, so its data reaches the retire output a
+  // fixed time after the request and words from all four banks stay in order. Reads come at
+  // most every other cycle, and a flush access that meets one waits a cycle, which the
+  // read-modify-write absorbs. Seed writes come last. The seed requester holds valid until
+  // it sees done, which is registered, so a request is not taken again in its done cycle.
   logic [1:0] seed_take;
   logic [1:0] sram_ce;
   logic [1:0] sram_we;
@@ -299,28 +369,30 @@ module atb_psum_bank (
   logic [1:0] sram_seed;
 
   for (genvar x = 0; x < 2; x++) begin : g_port
-    assign retire_take[x] = read_valid & ~read_done & (read_is_dv == x)
-                          & ~flush_read[x] & ~flush_write[x];
-    assign seed_take[x]   = seed_valid & ~seed_done & (seed_is_dv == x)
-                          & ~flush_read[x] & ~flush_write[x] & ~retire_take[x];
+    logic flush_access;
+
+    assign flush_access   = flush_read[x] | flush_write[x];
+    assign retire_take[x] = read_request & (read_is_dv == x);
+    assign seed_take[x]   = seed_valid & ~seed_done & (seed_is_dv == x) & ~retire_take[x]
+                          & ~flush_read_want[x] & ~flush_write_want[x];
 
     always_ff @(posedge clk) begin
-      if (reset) begin
+      if (bank_reset) begin
         sram_ce[x] <= 1'b0;
         sram_we[x] <= 1'b0;
       end else begin
-        sram_ce[x] <= flush_read[x] | flush_write[x] | retire_take[x] | seed_take[x];
+        sram_ce[x] <= retire_take[x] | flush_access | seed_take[x];
         sram_we[x] <= flush_write[x] | seed_take[x];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (flush_read[x]) begin
+      if (retire_take[x]) begin
+        sram_addr[x] <= read_addr;
+      end else if (flush_read[x]) begin
         sram_addr[x] <= {head_slot, head_row, words_read[x][0]};
       end else if (flush_write[x]) begin
         sram_addr[x] <= {head_slot, head_row, word_tile[x]};
-      end else if (retire_take[x]) begin
-        sram_addr[x] <= read_addr;
       end else if (seed_take[x]) begin
         sram_addr[x] <= seed_addr;
       end
@@ -338,24 +410,25 @@ module atb_psum_bank (
   end
 
   // RETIRE READ DATA
-  // read_done marks the cycle of the SRAM read, so the data follows one cycle later.
+  // The SRAM reads in the cycle after the request, and its data follows one cycle later.
+  logic read_access;
   logic read_access_dv;
   logic read_data_dv;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      read_done       <= 1'b0;
+    if (bank_reset) begin
+      read_access     <= 1'b0;
       seed_done       <= 1'b0;
       read_data_valid <= 1'b0;
     end else begin
-      read_done       <= |retire_take;
+      read_access     <= read_request;
       seed_done       <= |seed_take;
-      read_data_valid <= read_done;
+      read_data_valid <= read_access;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_access_dv <= retire_take[1];
+    read_access_dv <= read_request & read_is_dv;
     read_data_dv   <= read_access_dv;
   end
 

@@ -1,4 +1,4 @@
-// Retire stream output with a four-entry skid buffer at the pins.
+// Retire stream output: an eight-entry skid buffer behind an output register at the pins.
 module atb_retire_out (
   input  logic         clk,
   input  logic         reset,
@@ -21,49 +21,74 @@ module atb_retire_out (
   output logic         out_blocked
 );
 
-  // ENTRIES
-  logic [127:0] entry_data [4];
-  logic [3:0]   entry_last;
-  logic         write_pair;               // entries 0 and 1, or 2 and 3
-  logic [1:0]   read_pointer;
-  logic [2:0]   count;
-  logic [2:0]   credits;                  // entries neither filled nor reserved
-  logic         transfer;
-  logic [2:0]   count_next;
-  logic         valid;
+  // LOCAL RESET
+  // The core reset synchronizer sits at the west edge. This second one asserts with it and
+  // releases two cycles later, so the reset that forces tvalid low comes from beside the
+  // pins. The core reset is already bypassed under scan_mode, and this copy follows it.
+  logic retire_rst_n;
+  logic retire_reset;
 
-  assign transfer   = m_ret_tvalid & m_ret_tready;
-  assign count_next = count + (word_valid ? 3'd2 : 3'd0) - {2'd0, transfer};
+  atb_reset_sync u_reset_sync (
+    .clk         (clk),
+    .rst_async_n (~reset),
+    .scan_mode   (1'b0),
+    .rst_sync_n  (retire_rst_n)
+  );
+
+  assign retire_reset = ~retire_rst_n;
+
+  // ENTRIES
+  // Words are requested up to 7 cycles before they arrive, and their entries are reserved
+  // then, so four words of room keep the readout near one beat a cycle.
+  logic [127:0] entry_data [8];
+  logic [7:0]   entry_last;
+  logic [1:0]   write_pair;               // entries 2k and 2k+1
+  logic [2:0]   read_pointer;
+  logic [3:0]   count;
+  logic [3:0]   credits;                  // entries neither filled nor reserved
+  logic         filled;                   // count is not zero
+  logic         pop;                      // the head entry moves to the output register
+  logic [3:0]   count_next;
+  logic [3:0]   credits_next;
+  logic         out_valid;
+
+  assign pop          = filled & (~out_valid | m_ret_tready);
+  assign count_next   = count + (word_valid ? 4'd2 : 4'd0) - {3'd0, pop};
+  assign credits_next = credits - (word_reserve ? 4'd2 : 4'd0) + {3'd0, pop};
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      write_pair    <= 1'b0;
-      read_pointer  <= 2'd0;
-      count         <= 3'd0;
-      credits       <= 3'd4;
-      valid         <= 1'b0;
+    if (retire_reset) begin
+      write_pair   <= 2'd0;
+      read_pointer <= 3'd0;
+      count        <= 4'd0;
+      credits      <= 4'd8;
+      filled       <= 1'b0;
+      word_space   <= 1'b1;
+      out_valid    <= 1'b0;
     end else begin
       if (word_valid) begin
-        write_pair <= ~write_pair;
+        write_pair <= write_pair + 2'd1;
       end
-      if (transfer) begin
-        read_pointer <= read_pointer + 2'd1;
+      if (pop) begin
+        read_pointer <= read_pointer + 3'd1;
       end
-      count        <= count_next;
-      credits      <= credits - (word_reserve ? 3'd2 : 3'd0) + {2'd0, transfer};
-      valid        <= (count_next != 3'd0);
+      count      <= count_next;
+      credits    <= credits_next;
+      filled     <= (count_next != 4'd0);
+      word_space <= (credits_next >= 4'd2);
+      out_valid  <= pop | (out_valid & ~m_ret_tready);
     end
   end
 
   // The low half of a word is the earlier beat.
-  for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     logic         pair_clk;
     logic [127:0] early_beat;
     logic [127:0] late_beat;
 
     atb_clock_gate u_gate (
       .clk         (clk),
-      .enable      ((word_valid & (write_pair == pair)) | reset),
+      .enable      ((word_valid & (write_pair == pair)) | retire_reset),
       .test_enable (scan_en),
       .gated_clk   (pair_clk)
     );
@@ -78,32 +103,56 @@ module atb_retire_out (
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      entry_last <= 4'd0;
+    if (retire_reset) begin
+      entry_last <= 8'd0;
     end else if (word_valid) begin
       entry_last[{write_pair, 1'b0}] <= 1'b0;
       entry_last[{write_pair, 1'b1}] <= word_last;
     end
   end
 
+  // OUTPUT REGISTER
+  // The stream pins come straight from these registers.
+  logic         out_clk;
+  logic [127:0] out_data;
+  logic         out_last;
+
+  atb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (pop | retire_reset),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= entry_data[read_pointer];
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_reset) begin
+      out_last <= 1'b0;
+    end else if (pop) begin
+      out_last <= entry_last[read_pointer];
+    end
+  end
+
   // The core reset asserts without waiting for a clock edge, so it also gates tvalid directly.
-  assign m_ret_tvalid = valid & ~reset;
-  assign word_space   = (credits >= 3'd2);
-  assign m_ret_tdata  = entry_data[read_pointer];
-  assign m_ret_tlast  = entry_last[read_pointer];
+  assign m_ret_tvalid = out_valid & retire_rst_n;
+  assign m_ret_tdata  = out_data;
+  assign m_ret_tlast  = out_last;
 
   // READY REGISTER
   // The registered ready feeds the stall only. Transfers use the pin in the same cycle.
   logic ready_q;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (retire_reset) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= m_ret_tready;
     end
   end
 
-  assign out_blocked = valid & ~ready_q;
+  assign out_blocked = out_valid & ~ready_q;
 
 endmodule

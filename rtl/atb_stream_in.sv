@@ -175,14 +175,31 @@ module atb_stream_in (
 
   // K/V READY
   // Beat 0 waits for its band slot and beat 256 for its partial-sum slot. An odd beat needs
-  // the word register, which is free once the last word has been taken. The core reset
-  // asserts without waiting for a clock edge, so it also gates the ready output directly.
-  logic kv_ready_next;
+  // the word register, which is free once the last word has been taken. Each term is formed
+  // for the three outcomes of this cycle's handshake (none, a beat, the packet's last beat),
+  // so the late s_kv_tvalid only selects among them.
+  logic [12:0] kv_block_plus;
+  logic        kv_pending_kept;
+  logic        kv_ready_stay;
+  logic        kv_ready_step;
+  logic        kv_ready_wrap;
+  logic        kv_ready_next;
 
-  assign kv_ready_next = pass_running & ~pass_start & (kv_block_next < pass_nkb)
-                       & ~((kv_beat_next == 10'd0) & band_complete[kv_block_next[2:0]])
-                       & ~((kv_beat_next == 10'd256) & ~psum_free[kv_block_next[2:0]])
-                       & ~(kv_beat_next[0] & kv_pending_next);
+  assign kv_block_plus   = kv_block + 13'd1;
+  assign kv_pending_kept = kv_pending & ~kv_word_taken;
+
+  assign kv_ready_stay = (kv_block < pass_nkb)
+                       & ~((kv_beat == 10'd0) & band_complete[kv_block[2:0]])
+                       & ~((kv_beat == 10'd256) & ~psum_free[kv_block[2:0]])
+                       & ~(kv_beat[0] & kv_pending_kept);
+  assign kv_ready_step = (kv_block < pass_nkb)
+                       & ~((kv_beat == 10'd255) & ~psum_free[kv_block[2:0]])
+                       & ~(~kv_beat[0] & kv_pending_kept);
+  assign kv_ready_wrap = (kv_block_plus < pass_nkb) & ~band_complete[kv_block_plus[2:0]];
+
+  assign kv_ready_next = pass_running & ~pass_start
+                       & (~kv_transfer ? kv_ready_stay
+                          : (kv_packet_end ? kv_ready_wrap : kv_ready_step));
 
   logic kv_ready;
 
@@ -237,6 +254,7 @@ module atb_stream_in (
   logic [3:0][63:0] qd_high;
   logic [1:0]       qd_pending;           // part 1, part 0 not yet written
   logic [1:0]       qd_pending_next;
+  logic [1:0]       qd_pending_drain;      // pending words after this cycle's write
   logic             qd_half;
   logic             qd_is_do;
   logic [3:0]       qd_row;
@@ -244,9 +262,9 @@ module atb_stream_in (
   logic             qd_group_end;
 
   assign qd_group_end    = qd_transfer & (qd_slot == 2'd3) & ~qd_beat[8];
-  assign qd_pending_next = qd_group_end ? 2'b11
-                         : {qd_pending[1] & ~(stg_wr_ready & ~qd_pending[0]),
-                            qd_pending[0] & ~stg_wr_ready};
+  assign qd_pending_drain = {qd_pending[1] & ~(stg_wr_ready & ~qd_pending[0]),
+                             qd_pending[0] & ~stg_wr_ready};
+  assign qd_pending_next  = qd_group_end ? 2'b11 : qd_pending_drain;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -323,12 +341,26 @@ module atb_stream_in (
 
   // Q/DO READY
   // Beat 0 waits for its stager buffer, and the first beat of every group of four for the
-  // words of the previous group.
-  logic qd_ready_next;
+  // words of the previous group. As for K and V, s_qd_tvalid only selects among the terms.
+  logic [12:0] qd_block_plus;
+  logic        qd_ready_stay;
+  logic        qd_ready_step;
+  logic        qd_ready_wrap;
+  logic        qd_ready_next;
 
-  assign qd_ready_next = pass_running & ~pass_start & (qd_block_next < pass_nqb)
-                       & ~((qd_beat_next == 9'd0) & stg_complete[qd_block_next[0]])
-                       & ~((qd_beat_next[1:0] == 2'd0) & (qd_pending_next != 2'b00));
+  assign qd_block_plus = qd_block + 13'd1;
+
+  assign qd_ready_stay = (qd_block < pass_nqb)
+                       & ~((qd_beat == 9'd0) & stg_complete[qd_block[0]])
+                       & ~((qd_beat[1:0] == 2'd0) & (qd_pending_drain != 2'b00));
+  assign qd_ready_step = (qd_block < pass_nqb)
+                       & ~((qd_beat[1:0] == 2'd3) & (~qd_beat[8] | (qd_pending_drain != 2'b00)));
+  assign qd_ready_wrap = (qd_block_plus < pass_nqb) & ~stg_complete[qd_block_plus[0]]
+                       & (qd_pending_drain == 2'b00);
+
+  assign qd_ready_next = pass_running & ~pass_start
+                       & (~qd_transfer ? qd_ready_stay
+                          : (qd_packet_end ? qd_ready_wrap : qd_ready_step));
 
   logic qd_ready;
 
