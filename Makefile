@@ -4,7 +4,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 
 .DELETE_ON_ERROR:
-.PHONY: all tile top pictures check-layout clean-tile clean-top FORCE
+.PHONY: all tile top pictures check-layout check-layout-tile check-layout-top ci clean-tile clean-top FORCE
 
 all: tile top
 
@@ -113,9 +113,17 @@ $(TILE)/4_place.png: $(TILE)/4_place.def
 $(TOP)/4_place.png: $(TOP)/4_place.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/picture.log)
 
-check-layout: $(TILE)/4_place.def $(TOP)/4_place.def
+check-layout: check-layout-tile check-layout-top
+
+check-layout-tile: $(TILE)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tile DEF=$(TILE)/4_place.def MACRO_LEFS= $(LAYOUT_CHECK) scripts/check_layout.tcl
+
+check-layout-top: $(TOP)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" $(LAYOUT_CHECK) scripts/check_layout.tcl
+
+# LANDING CHECKS
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 clean-tile:
 	rm -rf $(TILE)
