@@ -1,7 +1,7 @@
 // Compute tile for eight head elements: slice sums of S and dP, and the key row's dK and dV.
 module atb_tile #(
   parameter int ELEMS_PER_CYCLE = atb_pkg::ELEMS_PER_CYCLE,
-  parameter int DELAY_PAIRS     = (44 * ELEMS_PER_CYCLE + 15) / 16 + 1  // round trip of up to 45 cycles
+  parameter int DELAY_PAIRS     = (28 + 16 / ELEMS_PER_CYCLE) / (16 / ELEMS_PER_CYCLE) + 1  // round trip of up to 30 cycles
 ) (
   input  logic                           clk_core,
   input  logic                           rst_core_n,

@@ -488,9 +488,7 @@ module sanya_atb (
   // Tiles 4h to 4h+3 take half h's beat registers, markers, broadcast copy and stall copy.
   // Tile t takes the row register's 128-bit half t mod 2.
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile0 (
+  atb_tile u_tile0 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[0]),
@@ -519,9 +517,7 @@ module sanya_atb (
     .scan_out      (scan_out[3:0])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile1 (
+  atb_tile u_tile1 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[0]),
@@ -550,9 +546,7 @@ module sanya_atb (
     .scan_out      (scan_out[7:4])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile2 (
+  atb_tile u_tile2 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[0]),
@@ -581,9 +575,7 @@ module sanya_atb (
     .scan_out      (scan_out[11:8])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile3 (
+  atb_tile u_tile3 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[0]),
@@ -612,9 +604,7 @@ module sanya_atb (
     .scan_out      (scan_out[15:12])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile4 (
+  atb_tile u_tile4 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[1]),
@@ -643,9 +633,7 @@ module sanya_atb (
     .scan_out      (scan_out[19:16])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile5 (
+  atb_tile u_tile5 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[1]),
@@ -674,9 +662,7 @@ module sanya_atb (
     .scan_out      (scan_out[23:20])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile6 (
+  atb_tile u_tile6 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[1]),
@@ -705,9 +691,7 @@ module sanya_atb (
     .scan_out      (scan_out[27:24])
   );
 
-  atb_tile #(
-    .ELEMS_PER_CYCLE (ELEMS)
-  ) u_tile7 (
+  atb_tile u_tile7 (
     .clk_core      (clk_core),
     .rst_core_n    (core_rst_n),
     .stall         (stall_tile[1]),
