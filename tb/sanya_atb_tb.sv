@@ -1148,6 +1148,21 @@ module sanya_atb_tb;
       repeat (300) @(posedge clk_core);
     end
 
+    // a core reset while the retire output is blocked, so the stall is set and the gates shut
+    load_case("len2");
+    clear_stimulus();
+    ready_mode         = READY_HOLDS;
+    ret_hold_count     = 1;
+    ret_hold_beat[0]   = 10;
+    ret_hold_length[0] = 1000000;
+    program_pass();
+    start_pass(0);
+    wait_for_stall("the retire output is blocked", 20000);
+    pulse_core_reset(17.9);
+    expect_register(ADDR_STATUS, '0, "STATUS after a core reset with the stall set");
+    expect_register(ADDR_ERROR, '0, "ERROR after a core reset with the stall set");
+    idle_watch = 1'b1;
+
     // a fresh pass after the resets
     run_case("pad20", GAPS_NONE, READY_ALWAYS);
   endtask
