@@ -82,8 +82,9 @@ set_output_delay {*}$csr_outside -max [expr {0.40 * $csr_period}] $csr_outputs
 set_output_delay {*}$csr_outside -min 0 $csr_outputs
 
 # SCAN
-# Chains 0 to 35 shift on clk_core and chain 36 on clk_csr. In this mode they only feed the
-# flops' scan inputs, which stay timed so that the shift paths are repaired for hold.
+# Chains 0 to 35 shift on clk_core and chain 36 on clk_csr. They carry data only in shift,
+# which its own mode times, so their ports are cut here. The flop-to-flop shift paths stay
+# timed.
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -98,3 +99,5 @@ set_input_delay {*}$csr_outside -max [expr {0.40 * $csr_period}] [get_ports {sca
 set_input_delay {*}$csr_outside -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$csr_outside -max [expr {0.40 * $csr_period}] [get_ports {scan_out[36]}]
 set_output_delay {*}$csr_outside -min 0 [get_ports {scan_out[36]}]
+set_false_path -from [get_ports scan_in*]
+set_false_path -to [get_ports scan_out*]
