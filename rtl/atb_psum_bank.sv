@@ -346,11 +346,14 @@ module atb_psum_bank (
     middle_element <= issue_element;
   end
 
+  // The adder runs free. Its operands hold between issues and each sum is taken exactly two
+  // cycles after its issue, so its stages need no enable, which keeps a multiplexer off the
+  // first stage's path.
   atb_fp32_add #(
     .STAGES (2)
   ) u_add (
     .clk    (clk),
-    .enable (issue_valid | middle_valid),
+    .enable (1'b1),
     .a      (operand_part),
     .b      (operand_flush),
     .sum    (sum)

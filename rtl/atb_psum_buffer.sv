@@ -49,22 +49,52 @@ module atb_psum_buffer (
     buffer_reset <= reset;
   end
 
-  // SEED DATA FOR HALF B
-  // Half B's banks sit at the east end, about 700 um from the stream input. Its seed words
-  // are copied into a register there while the request waits, and the SRAM write, two
-  // cycles after the bank takes the request, reads the copy.
+  // SEED REQUESTS FOR HALF B
+  // Half B's banks sit at the east end, about 700 um from the stream input, so its seed
+  // requests and words take a register on the way and the words a second one beside the
+  // banks. A bank of half B sees a request from its second cycle, through a register that
+  // drops in the cycle after seed_done. Its SRAM write, two cycles after the take, then reads
+  // a copy of the word that is always in place.
+  logic [3:2]   seed_b_valid;
+  logic         seed_b_is_dv;
+  logic [7:0]   seed_b_addr;
+  logic         seed_b_middle_clk;
   logic         seed_b_clk;
+  logic [255:0] seed_b_middle;
   logic [255:0] seed_b_data;
+
+  always_ff @(posedge clk) begin
+    if (buffer_reset) begin
+      seed_b_valid <= '0;
+    end else begin
+      for (int b = 2; b < 4; b++) begin
+        seed_b_valid[b] <= seed_valid & (seed_bank == b) & ~seed_done;
+      end
+    end
+  end
+
+  atb_clock_gate u_seed_b_middle_gate (
+    .clk         (clk),
+    .enable      ((seed_valid & seed_bank[1]) | buffer_reset),
+    .test_enable (scan_en),
+    .gated_clk   (seed_b_middle_clk)
+  );
+
+  always_ff @(posedge seed_b_middle_clk) begin
+    seed_b_is_dv  <= seed_is_dv;
+    seed_b_addr   <= seed_addr;
+    seed_b_middle <= seed_data;
+  end
 
   atb_clock_gate u_seed_b_gate (
     .clk         (clk),
-    .enable      ((seed_valid & seed_bank[1]) | buffer_reset),
+    .enable      ((|seed_b_valid) | buffer_reset),
     .test_enable (scan_en),
     .gated_clk   (seed_b_clk)
   );
 
   always_ff @(posedge seed_b_clk) begin
-    seed_b_data <= seed_data;
+    seed_b_data <= seed_b_middle;
   end
 
   // RETIRE REQUESTS
@@ -171,18 +201,27 @@ module atb_psum_buffer (
     logic         read_request;
     logic         read_is_dv;
     logic [7:0]   read_addr;
+    logic         bank_seed_valid;
+    logic         bank_seed_is_dv;
+    logic [7:0]   bank_seed_addr;
     logic [255:0] bank_seed_data;
 
     if (b < 2) begin : g_half_a
-      assign read_request   = half_a_request_pulse[b];
-      assign read_is_dv     = half_a_request_is_dv;
-      assign read_addr      = half_a_request_addr;
-      assign bank_seed_data = seed_data;
+      assign read_request    = half_a_request_pulse[b];
+      assign read_is_dv      = half_a_request_is_dv;
+      assign read_addr       = half_a_request_addr;
+      assign bank_seed_valid = seed_valid & (seed_bank == b);
+      assign bank_seed_is_dv = seed_is_dv;
+      assign bank_seed_addr  = seed_addr;
+      assign bank_seed_data  = seed_data;
     end else begin : g_half_b
-      assign read_request   = half_b_request_pulse[b-2];
-      assign read_is_dv     = half_b_request_is_dv;
-      assign read_addr      = half_b_request_addr;
-      assign bank_seed_data = seed_b_data;
+      assign read_request    = half_b_request_pulse[b-2];
+      assign read_is_dv      = half_b_request_is_dv;
+      assign read_addr       = half_b_request_addr;
+      assign bank_seed_valid = seed_b_valid[b];
+      assign bank_seed_is_dv = seed_b_is_dv;
+      assign bank_seed_addr  = seed_b_addr;
+      assign bank_seed_data  = seed_b_data;
     end
 
     atb_psum_bank u_bank (
@@ -196,9 +235,9 @@ module atb_psum_buffer (
       .flush_valid     (flush_valid[2*b +: 2]),
       .flush_data      (flush_data[2*b +: 2]),
       .flush_pop       (flush_pop[2*b +: 2]),
-      .seed_valid      (seed_valid & (seed_bank == b)),
-      .seed_is_dv      (seed_is_dv),
-      .seed_addr       (seed_addr),
+      .seed_valid      (bank_seed_valid),
+      .seed_is_dv      (bank_seed_is_dv),
+      .seed_addr       (bank_seed_addr),
       .seed_data       (bank_seed_data),
       .seed_done       (bank_seed_done[b]),
       .read_request    (read_request),

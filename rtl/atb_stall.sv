@@ -11,9 +11,14 @@ module atb_stall (
   output logic       advance
 );
 
-  logic stall_next;
+  // CAUSES
+  // The tiles' part_hold pins are up to 250 um away, so their OR is kept apart from the
+  // other causes and meets them only in the last gate before each register.
+  (* keep *) logic stall_cause;
+  (* keep *) logic hold_any;
 
-  assign stall_next = ~pass_running | out_blocked | seq_wait | (|part_hold);
+  assign stall_cause = ~pass_running | out_blocked | seq_wait;
+  assign hold_any    = |part_hold;
 
   // REPLICAS
   // Three equal registers on purpose, each driving its own region. The attribute stops
@@ -26,7 +31,7 @@ module atb_stall (
     if (reset) begin
       stall_top_q <= 1'b1;
     end else begin
-      stall_top_q <= stall_next;
+      stall_top_q <= stall_cause | hold_any;
     end
   end
 
@@ -34,7 +39,7 @@ module atb_stall (
     if (reset) begin
       stall_half_a_q <= 1'b1;
     end else begin
-      stall_half_a_q <= stall_next;
+      stall_half_a_q <= stall_cause | hold_any;
     end
   end
 
@@ -42,7 +47,7 @@ module atb_stall (
     if (reset) begin
       stall_half_b_q <= 1'b1;
     end else begin
-      stall_half_b_q <= stall_next;
+      stall_half_b_q <= stall_cause | hold_any;
     end
   end
 

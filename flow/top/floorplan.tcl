@@ -160,19 +160,61 @@ foreach {x y} [list $cluster_a_x $cluster_a_y $cluster_b_x $cluster_b_y] {
   create_blockage -soft -region [list $x [expr {$y + $tile_height}] [expr {$x + $cluster_width}] [expr {$y + $tile_height + $channel}]]
 }
 
-# RETIRE OUTPUT
+# PLACEMENT REGIONS
+# Each region holds the instances whose names match one of its patterns, with the escapes of
+# the netlist removed.
+proc place_group {name box patterns} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box x0 y0 x1 y1
+  odb::dbBox_create $region [expr {round($x0 * 1000)}] [expr {round($y0 * 1000)}] \
+    [expr {round($x1 * 1000)}] [expr {round($y1 * 1000)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
+  }
+  if {$members == 0} {
+    error "floorplan: region $name matches no instance"
+  }
+  puts [format "region %s: %d instances in (%.1f, %.1f) to (%.1f, %.1f)" $name $members $x0 $y0 $x1 $y1]
+}
+
 # The skid buffer drives the retire pins within half a period, so the unit is held to the
 # strip under tile 7 and beside bank 3, where those pins are.
 set retire_x0 [expr {$cluster_b_x + 2 * $tile_width + $channel - 60}]
 set retire_x1 [expr {$bank_b_x0 - 2}]
 set retire_y1 [expr {$cluster_b_y - 1}]
-set region [odb::dbRegion_create $block retire]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($retire_x0 * 1000)}] [expr {round($margin * 1000)}] \
-  [expr {round($retire_x1 * 1000)}] [expr {round($retire_y1 * 1000)}]
-set group [odb::dbGroup_create $region retire]
-foreach inst [$block getInsts] {
-  if {[string match u_retire/* [$inst getName]]} { $group addInst $inst }
+place_group retire [list $retire_x0 $margin $retire_x1 $retire_y1] {u_retire/*}
+
+# The stall registers and their OR sit at the inner corner, which every tile's stall and
+# part_hold pin faces. The softmax-gradient unit lies beside them, so that its broadcast
+# registers start from the corner too.
+set stall_size 14.0
+set corner_x1 [expr {$corner_x - $margin}]
+set corner_y1 [expr {$corner_y - $margin}]
+place_group stall [list [expr {$corner_x1 - $stall_size}] [expr {$corner_y1 - $stall_size}] $corner_x1 $corner_y1] {u_stall/*}
+place_group softmax [list [expr {$corner_x1 - $stall_size - 96}] [expr {$corner_y1 - 48}] \
+  [expr {$corner_x1 - $stall_size}] $corner_y1] {u_softmax/*}
+
+# Each bank's adder and its operand registers stay in the middle of the channel between the
+# bank's two SRAMs, beside both pin edges, because the adder's first stage uses nearly the
+# whole period.
+set adder_size 24.0
+foreach {bank x0 y0} [list 0 $bank_a_x0 $bank_a_y0 1 $bank_a_x0 $bank_a_y1 2 $bank_b_x0 $bank_b_y1 3 $bank_b_x0 $bank_b_y0] {
+  set center_x [expr {$x0 + $ram_width + $facing_channel / 2}]
+  set center_y [expr {$y0 + $ram_height / 2}]
+  place_group bank${bank}_adder [list [expr {$center_x - $adder_size / 2}] [expr {$center_y - $adder_size / 2}] \
+    [expr {$center_x + $adder_size / 2}] [expr {$center_y + $adder_size / 2}]] \
+    [list "u_psum/g_bank\\\[$bank\\\].u_bank/u_add/*" "u_psum/g_bank\\\[$bank\\\].u_bank/operand_*"]
 }
 
 # TAPS
