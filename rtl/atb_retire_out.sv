@@ -1,7 +1,8 @@
 // Retire stream output: an eight-entry skid buffer behind an output register at the pins.
 module atb_retire_out (
   input  logic         clk,
-  input  logic         reset,
+  input  logic         rst_core_n,          // the port, not yet synchronized
+  input  logic         scan_mode,
   input  logic         scan_en,
 
   // RETIRE WORDS
@@ -22,16 +23,15 @@ module atb_retire_out (
 );
 
   // LOCAL RESET
-  // The core reset synchronizer sits at the west edge. This second one asserts with it and
-  // releases two cycles later, so the reset that forces tvalid low comes from beside the
-  // pins. The core reset is already bypassed under scan_mode, and this copy follows it.
+  // The core reset synchronizer sits at the west edge, a cycle of wire away. This one takes
+  // the port's reset itself, so the reset that forces tvalid low comes from beside the pins.
   logic retire_rst_n;
   logic retire_reset;
 
   atb_reset_sync u_reset_sync (
     .clk         (clk),
-    .rst_async_n (~reset),
-    .scan_mode   (1'b0),
+    .rst_async_n (rst_core_n),
+    .scan_mode   (scan_mode),
     .rst_sync_n  (retire_rst_n)
   );
 

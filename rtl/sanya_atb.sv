@@ -470,7 +470,8 @@ module sanya_atb (
 
   atb_retire_out u_retire (
     .clk          (clk_core),
-    .reset        (reset),
+    .rst_core_n   (rst_core_n),
+    .scan_mode    (scan_mode),
     .scan_en      (scan_en),
     .word_valid   (ret_word_valid),
     .word_last    (ret_word_last),
@@ -484,13 +485,21 @@ module sanya_atb (
     .out_blocked  (out_blocked)
   );
 
+  // TILE RESETS
+  // One register a half, placed by its cluster, so that the reset crosses the die in two cycles.
+  logic [1:0] tile_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    tile_rst_n <= {2{core_rst_n}};
+  end
+
   // TILES
   // Tiles 4h to 4h+3 take half h's beat registers, markers, broadcast copy and stall copy.
   // Tile t takes the row register's 128-bit half t mod 2.
 
   atb_tile u_tile0 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[0]),
     .stall         (stall_tile[0]),
     .qd_data       (qd_data[0][0*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[0]),
@@ -519,7 +528,7 @@ module sanya_atb (
 
   atb_tile u_tile1 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[0]),
     .stall         (stall_tile[0]),
     .qd_data       (qd_data[0][1*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[0]),
@@ -548,7 +557,7 @@ module sanya_atb (
 
   atb_tile u_tile2 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[0]),
     .stall         (stall_tile[0]),
     .qd_data       (qd_data[0][2*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[0]),
@@ -577,7 +586,7 @@ module sanya_atb (
 
   atb_tile u_tile3 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[0]),
     .stall         (stall_tile[0]),
     .qd_data       (qd_data[0][3*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[0]),
@@ -606,7 +615,7 @@ module sanya_atb (
 
   atb_tile u_tile4 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[1]),
     .stall         (stall_tile[1]),
     .qd_data       (qd_data[1][0*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[1]),
@@ -635,7 +644,7 @@ module sanya_atb (
 
   atb_tile u_tile5 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[1]),
     .stall         (stall_tile[1]),
     .qd_data       (qd_data[1][1*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[1]),
@@ -664,7 +673,7 @@ module sanya_atb (
 
   atb_tile u_tile6 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[1]),
     .stall         (stall_tile[1]),
     .qd_data       (qd_data[1][2*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[1]),
@@ -693,7 +702,7 @@ module sanya_atb (
 
   atb_tile u_tile7 (
     .clk_core      (clk_core),
-    .rst_core_n    (core_rst_n),
+    .rst_core_n    (tile_rst_n[1]),
     .stall         (stall_tile[1]),
     .qd_data       (qd_data[1][3*BEAT_WIDTH +: BEAT_WIDTH]),
     .ctl_valid     (ctl_valid[1]),
