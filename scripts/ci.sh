@@ -29,16 +29,17 @@ mkdir -p build/ci
 
 step model_check ${PYTHON:-/usr/bin/python3} model/check_model.py
 
-step top_function signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/signoff_top --only lock,design,bench
-step tile_function signoff run signoff/atb_tile.toml -j "$THREADS" --out build/ci/signoff_tile --only lock,design
+step top_function signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/signoff_top --only lock,design,bench,mutants
+step tile_function signoff run signoff/atb_tile.toml -j "$THREADS" --out build/ci/signoff_tile --only lock,design,bench
 
 step tile_placement make THREADS="$THREADS" build/tile/4_place.def build/tile/atb_tile.lef
 step tile_layout_check make THREADS="$THREADS" check-layout-tile
 step tile_equivalence make THREADS="$THREADS" equivalence
 step tile_early signoff run signoff/atb_tile.toml -j "$THREADS" --out build/ci/early_tile --early build/tile/4_place.def
 
-step top_synthesis make THREADS="$THREADS" build/top/1_synth.v
-step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/early_top --early build/top/1_synth.v
+step top_placement make THREADS="$THREADS" build/top/4_place.def
+step top_layout_check make THREADS="$THREADS" check-layout-top
+step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/early_top --early build/top/4_place.def
 
 step reset_4state make THREADS="$THREADS" reset-4state
 

@@ -43,3 +43,10 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after placement; the functional mode holds scan_en and scan_mode at 0"
