@@ -172,6 +172,41 @@ def case_seeded(name, window, first_name=None):
     return cases
 
 
+def mixed_sequence(rng, n_tokens):
+    """Slices of wide exponent spread, and dO rows of alternating sign, with p held at 1.
+
+    With c = 0 and L = 0 every unmasked pair has p = exp2(0) = 1, so each dV accumulator sums
+    dO rows whose signs alternate and whose magnitudes nearly match, and cancels to many depths.
+    The q and k slices spread their exponents over up to 60 binades, inside the fast window, so
+    their sums end at many different bit positions, half of them negative.
+    """
+    tokens = BLOCK_ROWS * ((n_tokens + BLOCK_ROWS - 1) // BLOCK_ROWS)
+
+    def wide(low, high):
+        sign = rng.choice((-1.0, 1.0))
+        return bf16(sign * (1.0 + rng.randrange(128) / 128.0) * 2.0 ** rng.randint(low, high))
+
+    q = [[wide(-15, 15) for _ in range(HEAD_DIM)] for _ in range(tokens)]
+    k = [[wide(-15, 15) for _ in range(HEAD_DIM)] for _ in range(tokens)]
+    v = [[wide(-6, 6) for _ in range(HEAD_DIM)] for _ in range(tokens)]
+    base = [(1.0 + rng.randrange(128) / 128.0) * 2.0 ** rng.randint(-4, 4) for _ in range(HEAD_DIM)]
+    do = []
+    for row in range(tokens):
+        sign = -1.0 if row % 2 else 1.0
+        do.append([bf16(sign * base[e] * (1.0 + rng.randint(-6, 6) / 128.0)) for e in range(HEAD_DIM)])
+    l_bits = [0] * tokens
+    d_bits = [fp32(rng.gauss(0.0, 4.0)) for _ in range(tokens)]
+    return model.Sequence(q, k, v, do, l_bits, d_bits)
+
+
+def case_mixed(name, n_tokens):
+    rng = random.Random(name)
+    seq = mixed_sequence(rng, n_tokens)
+    seed_dk, seed_dv = zero_seeds(len(seq.q))
+    result = model.run_pass(seq, n_tokens, 0, 128, 0, seed_dk, seed_dv)
+    return [(name, n_tokens, 0, 128, 0, result)]
+
+
 def case_no_work(name, n_tokens, pass_index, window):
     rng = random.Random(name)
     seq = make_sequence(rng, n_tokens, window)
@@ -489,6 +524,7 @@ CASES = {
     "arith_edge": lambda: case_diagonal("arith_edge", edge_rows()),
     "arith_scale": lambda: case_diagonal("arith_scale", scale_rows(random.Random("arith_scale"), 16), SCALE_RESET),
     "arith_exp2": lambda: case_probe("arith_exp2", 48),
+    "arith_mix": lambda: case_mixed("arith_mix", 32),
     "win0": lambda: case_plain("win0", 32, window=0, seeds="odd"),
     "nowork_empty": lambda: case_no_work("nowork_empty", 0, 0, 128),
     "nowork_len": lambda: case_no_work("nowork_len", 100, 1, 256),

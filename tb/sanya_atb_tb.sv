@@ -1268,6 +1268,7 @@ module sanya_atb_tb;
       run_case("arith_edge", GAPS_NONE, READY_ALWAYS);
       run_case("arith_scale", GAPS_NONE, READY_ALWAYS);
       run_case("arith_exp2", GAPS_NONE, READY_ALWAYS);
+      run_case("arith_mix", GAPS_NONE, READY_ALWAYS);
       run_case("win0", GAPS_NONE, READY_ALWAYS);
     end else if (test_name == "reset_core")
       test_reset_core();
