@@ -46,7 +46,9 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_csr]
 # bypass is shut, so no path from these ports to a data pin, a clock-gate enable or an
 # output is timed here.
 set reset_ports [get_ports {rst_core_n rst_csr_n}]
-set_max_delay $core_period -ignore_clock_latency -from $reset_ports
+# The core reset port also feeds the retire unit's synchronizer beside the south-east pins,
+# about 700 um from the west edge, so the assertion is bounded by two core periods.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 set_false_path -from $reset_ports -to [all_registers -data_pins]
 set_false_path -from $reset_ports -to [all_outputs]

@@ -81,7 +81,9 @@ proc put_macro {pattern x y orientation} {
 # Tile clusters. Half A (tiles 0-3) sits in the north arm just above the inner corner with
 # its pin edges facing south; half B (tiles 4-7) sits in the east arm just beside it, turned
 # by 180 degrees so that its pin edges face north and its corner-end pins face west.
-set channel 10.0
+# The channel is drawn a little under the 10 um limit, since the macro placer snaps each tile
+# to the site grid and can widen a channel by a hundredth of a micron.
+set channel 9.9
 set pin_gap 6.0
 set cluster_a_x [expr {$corner_x - $margin - 4 - 2 * $tile_width - $channel}]
 set cluster_a_y [expr {$corner_y + $pin_gap}]
