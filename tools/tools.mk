@@ -7,3 +7,4 @@ PNR         = laypnr -threads $(THREADS) -no_splash -exit
 PNR_VERSION = laypnr -version
 IMAGE       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_CHECK = openroad -no_init -no_splash -exit
+STREAM      = klayout -zz
