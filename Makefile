@@ -42,7 +42,7 @@ TILE_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile LEVEL_DIR=$(TILE) SD
 TILE_SYNTH  := $(TILE_LAYOUT) SYNTH_BLACKBOXES= RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
 TILE_ENV    := $(TILE_SYNTH) THREADS=$(THREADS)
 
-tile: $(TILE)/4_place.def $(TILE)/atb_tile.lef
+tile: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 
 $(TILE)/synth.sum: FORCE
 	$(call content_sum,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH))
@@ -65,13 +65,47 @@ $(TILE)/4_place.odb: $(TILE)/place.sum | $(TILE)/3_pdn.odb
 	$(call run_logged,$(TILE_ENV) $(PNR) flow/tile/place.tcl,$(TILE)/logs/4_place.log)
 $(TILE)/4_place.def: $(TILE)/4_place.odb
 
-$(TILE)/views.sum: $(TILE)/place.sum FORCE
+# From the clock tree on, both modes are timed, and repair holds setup at SS and hold at SS
+# and FF in one session.
+TILE_SHIFT_SDC := constraints/atb_tile_shift.sdc
+TILE_REPAIR    := CORNERS="SS FF" SDC_SHIFT=$(TILE_SHIFT_SDC)
+$(TILE)/cts.sum: $(TILE)/place.sum FORCE
+	$(call content_sum,$< $(TILE_SHIFT_SDC) flow/tile/modes.tcl flow/tile/cts.tcl)
+$(TILE)/5_cts.odb: $(TILE)/cts.sum | $(TILE)/4_place.odb
+	@mkdir -p $(TILE)/reports
+	$(call run_logged,$(TILE_ENV) $(TILE_REPAIR) $(PNR) flow/tile/cts.tcl,$(TILE)/logs/5_cts.log)
+
+$(TILE)/route.sum: $(TILE)/cts.sum FORCE
+	$(call content_sum,$< flow/tile/route.tcl)
+$(TILE)/6_route.odb: $(TILE)/route.sum | $(TILE)/5_cts.odb
+	$(call run_logged,$(TILE_ENV) $(TILE_REPAIR) $(PNR) flow/tile/route.tcl,$(TILE)/logs/6_route.log)
+
+$(TILE)/finish.sum: $(TILE)/route.sum FORCE
+	$(call content_sum,$< flow/tile/finish.tcl)
+$(TILE)/6_final.odb: $(TILE)/finish.sum | $(TILE)/6_route.odb
+	$(call run_logged,$(TILE_ENV) $(TILE_REPAIR) $(PNR) flow/tile/finish.tcl,$(TILE)/logs/6_finish.log)
+$(TILE)/6_final.def $(TILE)/6_final.v $(TILE)/6_final.spef: $(TILE)/6_final.odb ;
+
+# The stream's technology file names the LEFs relative to the DEF's folder.
+TILE_CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+                  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+TILE_CELL_GDS  := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(TILE)/klayout.lyt: $(TILE)/finish.sum
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TILE_CELL_LEFS) --reference-dir $(TILE)
+$(TILE)/6_final.gds: $(TILE)/6_final.def $(TILE)/klayout.lyt
+	$(call run_logged,$(STREAM) -rd design_name=atb_tile -rd in_def=$(TILE)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TILE)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(TILE)/logs/6_gds.log)
+
+# Views are written from the routed tile, one corner a session.
+$(TILE)/views.sum: $(TILE)/finish.sum FORCE
 	$(call content_sum,$< flow/tile/views.tcl)
-$(TILE)/atb_tile.lef: $(TILE)/views.sum | $(TILE)/4_place.odb
-	$(call run_logged,$(TILE_ENV) CORNER=SS $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_ss.log)
-	$(call run_logged,$(TILE_ENV) CORNER=TT $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_tt.log)
-	$(call run_logged,$(TILE_ENV) CORNER=FF $(PNR) flow/tile/views.tcl,$(TILE)/logs/5_views_ff.log)
-$(TILE)/atb_tile_ss.lib $(TILE)/atb_tile_tt.lib $(TILE)/atb_tile_ff.lib: $(TILE)/atb_tile.lef
+$(TILE)/atb_tile.lef: $(TILE)/views.sum | $(TILE)/6_final.odb
+	$(call run_logged,$(TILE_ENV) CORNER=SS $(PNR) flow/tile/views.tcl,$(TILE)/logs/7_views_ss.log)
+	$(call run_logged,$(TILE_ENV) CORNER=TT $(PNR) flow/tile/views.tcl,$(TILE)/logs/7_views_tt.log)
+	$(call run_logged,$(TILE_ENV) CORNER=FF $(PNR) flow/tile/views.tcl,$(TILE)/logs/7_views_ff.log)
+$(TILE)/atb_tile_ss.lib $(TILE)/atb_tile_tt.lib $(TILE)/atb_tile_ff.lib $(TILE)/atb_tile.v: $(TILE)/atb_tile.lef ;
 
 # TOP
 TOP     := $(BUILD)/top
@@ -106,10 +140,12 @@ $(TOP)/4_place.odb: $(TOP)/place.sum | $(TOP)/3_pdn.odb
 $(TOP)/4_place.def: $(TOP)/4_place.odb
 
 # PICTURES AND CHECKS
-pictures: $(TILE)/4_place.png $(TOP)/4_place.png
+pictures: $(TILE)/4_place.png $(TILE)/6_final.png $(TOP)/4_place.png
 
 $(TILE)/4_place.png: $(TILE)/4_place.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(IMAGE) flow/picture.tcl,$(TILE)/logs/picture.log)
+$(TILE)/6_final.png: $(TILE)/6_final.def
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 $(IMAGE) flow/picture.tcl,$(TILE)/logs/6_picture.log)
 $(TOP)/4_place.png: $(TOP)/4_place.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/picture.log)
 

@@ -14,13 +14,24 @@ foreach lef [split [string trim $::env(MACRO_LEFS)]] {
 # Layout runs at the slow corner. A view of the tile is written in a session of its own for
 # each corner, since a session with several corners gives every view the slow clock-to-output.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*]] 0]
-  }
+
+# Repair after the clock tree loads the slow and the fast corner together (CORNERS="SS FF"),
+# so that setup and hold are mended in one pass.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+set corner_option {}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach lib [split [string trim $::env(MACRO_LIBS)]] {
-  read_liberty $lib
+foreach view $corners {
+  if {[llength $corners] > 1} { set corner_option [list -corner $view] }
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_*]] 0]
+    }
+  }
+  foreach lib [split [string trim $::env(MACRO_LIBS)]] {
+    read_liberty {*}$corner_option $lib
+  }
 }
 
 set_dont_use $::env(DONT_USE_CELLS)

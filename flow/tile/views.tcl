@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $level_dir/4_place.odb
+read_db $level_dir/6_final.odb
 
 # The clock port's driving cell would be counted into every arc of the model, so the
 # view is timed from a copy of the SDC without set_driving_cell.
@@ -10,13 +10,16 @@ foreach line [split [read $sdc_in] \n] {
 }
 close $sdc_in
 close $sdc_out
+set ::clock_tree_built 1
 read_sdc $level_dir/views.sdc
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $level_dir/6_final.spef
 
+# One corner is loaded in each session, so that every view gets its own clock-to-output.
 set view [string tolower $corner]
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $level_dir/$::env(DESIGN).lef
+  write_verilog $level_dir/$::env(DESIGN).v
 }
 write_timing_model -library_name $::env(DESIGN)_$view $level_dir/$::env(DESIGN)_$view.lib
+report_clock_min_period
