@@ -6,12 +6,13 @@ and a second time by reading the plan against the requirements. Each row is a fa
 was shown on the plan, with the fix now in the specification and the test or run that covers
 it. Rows R2-1 to R2-6 come from the second reading.
 
-"Bench run" names a run of the top testbench by the value of its ``+test`` plusarg:
-``registers``, ``lengths``, ``sustained_workload``, ``seeded``, ``backpressure``, ``starve``,
-``stall_boundary``, ``window``, ``arithmetic``, ``reset_core`` and ``reset_csr``. "Case" names a
-file set in tests/cases written by the reference model. The bench is still being extended, so
-the run list is not final. Rows whose check needs a layout are open until the first routed
-levels exist.
+"Bench run" names a run of the top testbench by the value of its ``+test`` plusarg. The
+sign-off configuration runs ``registers``, ``lengths``, ``sustained_workload``, ``seeded``,
+``backpressure`` (twice, with cases win40 and pad20), ``starve``, ``stall_boundary``,
+``arithmetic``, ``reset_core`` and ``reset_csr``, on every landing. "Case" names a file set in
+tests/cases written by the reference model. "Layout check" is scripts/check_layout.tcl on the
+placed tile and top, also run on every landing. A row whose check needs a routed layout says
+that it is not yet run.
 
 First review
 ------------
@@ -49,8 +50,9 @@ First review
      - high
      - Key block j lives in slot j mod 8, and a slot is reused only after its block's last
        use.
-     - Bench runs ``lengths`` (1, 2, 7 and 8 blocks), ``starve`` (9 blocks) and
-       ``sustained_workload`` (16 blocks), all against the model.
+     - Bench runs ``registers`` (case len1, 1 block), ``seeded`` (len2, 2 blocks), ``lengths``
+       (len7 and len8), ``starve`` (len9) and ``sustained_workload`` (16 blocks), all against
+       the model.
    * - DR-4
      - A windowed slice sum drops a result that survives only after heavy cancellation.
      - high
@@ -63,8 +65,9 @@ First review
      - medium
      - One dK and dV layout for ``m_ret_`` and the seeds, and seed beats go to banks by beat
        number.
-     - Bench run ``seeded``: pass 1 (seed256_p1) fed with the retire stream of pass 0
-       (seed256_p0) unchanged.
+     - Bench run ``seeded``: the retire stream of case len2 goes back unchanged as the seeds
+       of case win0 (same length, every pair masked), which must then return exactly the
+       stream that it was fed.
    * - DR-6
      - A toggle crossing reset from one side only completes, hangs or repeats an access.
      - high
@@ -76,22 +79,26 @@ First review
      - A stall register that resets to 0 lets the sequencer read unwritten SRAM words.
      - high
      - The stall register resets to 1 and stays set until a pass starts.
-     - Four-state reset simulation and gate-level runs from random and all-ones starts. Not
-       yet run.
+     - Four-state reset simulation (tools/reset_4state.sh, on every landing): from all
+       registers unknown, every control output must be known for 200 cycles after reset and
+       the three stall copies must be 1. Gate-level runs from random and all-ones starts are
+       not yet run.
    * - DR-8
      - A stager half freed at its last read is refilled while the softmax-gradient unit still
        uses its L and D.
      - high
      - A stager buffer, L and D included, is freed when the broadcast register sends the
        block's last pair.
-     - Bench run ``stall_boundary`` (case seed128_p1): ready held low across every query-block
-       boundary while the Q/dO feeder runs ahead.
+     - Bench run ``stall_boundary`` (case seed128_p1, one block pair a query block): ready is
+       held low at a different beat of every retire and the K/V feeder is starved before key
+       blocks 3 and 6, so the block stops at or just past a query-block boundary while the
+       Q/dO feeder runs ahead.
    * - DR-9
      - Masked pairs still add 0 x NaN from padding rows.
      - medium
      - Masked pairs skip the update.
-     - Bench run ``backpressure`` (cases pad20 and pad200, NaN padding, lengths not a multiple
-       of 16).
+     - Bench run ``backpressure`` with case pad20 (20 tokens, padding rows and their L and D
+       all ones).
    * - DR-10
      - A skid buffer popped on the registered ready loses or repeats beats.
      - medium
@@ -102,32 +109,36 @@ First review
      - A square tile grows after routing and the 2 x 2 cluster no longer fits the arm.
      - high
      - Tile with its long side along the arm, outline set from the first routed tile.
-     - Layout check in CI (outline, clusters, channels) and the first routed tile's
-       utilization. The floorplan from the first synthesis gives a 116.1 x 75.1 um tile and a
-       242.2 x 160.1 um cluster in a 193.6 um arm.
+     - Layout check at placement (utilization, outline and notch, tile orientations, channels
+       of at most 10 um, SRAM pin edges, pin sides, routing layers, scan chains). The first
+       tile netlist gave a 116.1 x 75.06 um tile and a 242.2 x 160.1 um cluster in a
+       193.6 um arm. The routed tile's utilization is not yet run.
    * - DR-12
      - The top's units as first planned exceed the 16,000-cell estimate.
      - high
      - Time-shared adder tree on four adders, L and D held once.
-     - Cell count per unit at the first synthesis: 43,861 top cells, 7,445 um2 after the scan
-       swap, against 4,000 um2 planned. The outline grows to 774.4 x 387.2 um (specification,
-       section Sizes and margins).
+     - Cell count per unit at synthesis: 43,861 top cells at the first synthesis (7,445 um2
+       after the scan swap, against 4,000 um2 planned), 44,166 at the latest. The outline grows
+       to 774.4 x 387.2 um (specification, section Floorplan).
    * - DR-13
      - Balancing the top's registers to the tiles' clock pins breaks the 100 ps skew across
        the hierarchy.
      - high
      - Each tile's clock pin is reached earlier by its insertion delay.
-     - Flat timing and skew across the hierarchy at every corner. Needs the first clock tree.
+     - Flat timing of the one-cycle paths on the placed levels (scripts/flat_timing.tcl). Skew
+       across the hierarchy at every corner needs the clock trees of both levels and is not
+       yet run.
    * - DR-14
      - SRAM inputs clocked from a register leaf need thousands of hold buffers at FF.
      - medium
      - SRAM clock pins from a tap about 50 ps ahead of the register leaves.
-     - Hold buffer count and hold slack at FF in the first routed top.
+     - Hold buffer count and hold slack at FF in the routed top. Not yet run.
    * - DR-15
      - Feed points 50 um apart give 2.9 to 4.4% drop over the tile clusters.
      - medium
      - Feed areas at most 35 um apart over the clusters.
-     - Static drop per rail at each level with the stated feed points.
+     - Static drop per rail at each level in sign-off, with M9 feed straps at a 30 um pitch.
+       Needs routed levels and is not yet run.
 
 Second reading
 --------------
@@ -155,9 +166,9 @@ Second reading
      - The stall closes the clock gates during a reset, so gated registers keep stale state.
      - high
      - While the synchronized core reset is active every clock-gate enable is forced on.
-     - Bench run ``reset_core``, reset during a pass with feeder gaps and then fresh passes
-       checked against the model. A reset while ``m_ret_tready`` holds the stall is not yet a
-       run of its own.
+     - Bench run ``reset_core``: a reset during a pass with feeder gaps, and a reset while
+       ``m_ret_tready`` has been low from beat 10, so that the stall is set and the gates are
+       shut. A fresh pass (case pad20) is then checked against the model.
    * - R2-3
      - The window with a sticky bit rounds 1 + 2^-24 + 2^-80 - 2^-80 to 1 + 2^-23, and loses
        1 - 1 + 2^-80.
@@ -172,8 +183,9 @@ Second reading
      - high
      - Pass p takes query blocks 8p to NB-1 and key blocks 0 to NB-1-8p, and a pass without
        work completes at once.
-     - Bench runs ``seeded`` and ``stall_boundary`` (pass 1), and ``registers`` (cases
-       nowork_empty, nowork_len and nowork_win, no transfer allowed).
+     - Bench runs ``stall_boundary`` (case seed128_p1, pass 1 taking query blocks 8 to 15 and
+       key blocks 0 to 7) and ``registers`` (cases nowork_empty, nowork_len and nowork_win,
+       which must end at once with no transfer).
    * - R2-5
      - A core reset shorter than a ``clk_csr`` period leaves the request toggle set, so the
        start write is repeated after the reset.
@@ -187,5 +199,5 @@ Second reading
      - medium
      - A window register W masks pairs at a distance of W or more and skips block pairs wholly
        outside it. A token-exact window of 128 runs pass 1 for the ninth block.
-     - Bench runs ``window`` (case win100), ``backpressure`` (win40), ``arithmetic`` (win0)
-       and ``stall_boundary`` (seed128_p1, W = 128).
+     - Bench runs ``backpressure`` (case win40), ``arithmetic`` (win0) and ``stall_boundary``
+       (seed128_p1, pass 1 with W = 128).

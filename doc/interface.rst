@@ -95,8 +95,9 @@ Handshake
 - During a pass ``tready`` also drops while the buffer that the next beat goes to is still in
   use (beat 0 of a query block waits for its stager buffer, beat 0 of a key block for its band
   slot, beat 256 of a key block for its partial-sum slot) and for internal write cycles inside
-  a packet. The peak rates are one beat a cycle for K and V, two beats in three cycles for the
-  seeds and four beats in six cycles on ``s_qd_``. The feeder may hold ``tvalid`` low at any
+  a packet. The peak rates are one beat a cycle for K and V, four beats in six cycles on
+  ``s_qd_``, and for the seeds two beats in three cycles for the words of tiles 0 to 3 and two
+  beats in four cycles for those of tiles 4 to 7. The feeder may hold ``tvalid`` low at any
   beat.
 - The stall never lowers ``s_kv_tready`` or ``s_qd_tready``.
 - ``m_ret_tvalid`` is 0 during a core reset (from its assertion) and while no retire beat is
@@ -211,8 +212,9 @@ handshake. What each does alone:
      - never acknowledged. The core may have performed it before the reset, and never performs
        it again.
    * - release
-     - core logic on the second ``clk_core`` edge after the release, the tiles one edge later,
-       and the port on the second ``clk_csr`` edge after both resets are high
+     - core logic on the second ``clk_core`` edge after the release, the partial-sum buffer
+       one edge later and the tiles two edges later, and the port on the second ``clk_csr``
+       edge after both resets are high
      - the port on the second ``clk_csr`` edge after both resets are high
 
 - No stream transfers and no register access is taken while the logic behind the port is in

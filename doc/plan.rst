@@ -92,16 +92,19 @@ Dot unit window and exact path
 The slice sum above is exact by definition. We reach it in two ways:
 
 - Fast path. The eight products are aligned to the largest in an 80-bit window (at least 78
-  bits below the largest product's leading bit), summed in a carry-save tree into 84 bits
+  bits below the largest product's leading bit), summed in carry-save form into 84 bits
   (window, three carry bits and the sign), added, normalized and rounded once. This is exact
   whenever the exponent sums ea + eb of the slice's nonzero products lie within 64 of the
   largest, because every product bit then falls inside the window.
 - Exact path. A slice with a nonzero product more than 64 exponent steps below the largest (64
   itself stays on the fast path) goes to a serial accumulator of 17 words of 32 bits, each word
   with a 6-bit signed carry counter. The tile raises ``part_hold`` for 40 cycles, which holds
-  the whole block, and the rounded result replaces the fast result in the pipeline. The 40
-  cycles are 18 of accumulation (two word additions per product), 18 of carry resolution, 3 of
-  extraction and 1 of rounding.
+  the whole block: 17 of accumulation (product k is placed in step 2k and its two words are
+  added in the next two steps), 19 of carry resolution, 3 of extraction and 1 to hand over the
+  result. The path returns the leading 64 bits of the exact magnitude, a sticky bit, the sign
+  and the index of the leading word, which are written into the fast path's second stage.
+  The fast path's own add, normalize and round stages then produce the slice sum, so the
+  rounding logic exists once and the latency stays 7 cycles.
 - A slice that contains a NaN product or an infinite product never takes the exact path,
   because the special value decides the result.
 
@@ -152,11 +155,14 @@ Tile (``atb_tile``), eight copies, tile t owning head elements 8t to 8t+7. E bel
 ``ELEMS_PER_CYCLE`` (4 planned, 2 allowed, since each half of a pair needs at least two beats).
 
 - Dot unit: E exact BF16 multipliers. In the first half of a pair it forms the S slice from q
-  and the active k row, in the second half the dP slice from dO and the active v row. Stages:
-  operand register, E multipliers into eight product slots with the beat's largest exponent,
-  window check, eight aligners with sign inversion and a 9-row carry-save tree, carry-propagate
-  add, magnitude and leading-zero count, normalize, round and pack. The exact path sits beside
-  it.
+  and the active k row, in the second half the dP slice from dO and the active v row. The
+  exponent sums are registered with the operands, so the half's largest exponent and the shift
+  distances are known by the end of the last beat's multiply stage. Four aligners serve two
+  rounds: slots 0 to 3 in the cycle after the last beat's products, slots 4 to 7 in the next,
+  added to the first round's sum and carry in a six-row carry-save tree of three levels.
+  Carry-propagate add, magnitude and leading-zero count, normalize, round and pack follow. A
+  window check on the half's exponents sends a slice to the exact path beside it. An S or dP
+  slice sum leaves 7 cycles after its half's last beat.
 - Update unit: E fused multiply-add lanes holding the current key row's eight dK and eight dV
   accumulators. Each accumulator is revisited every PAIR_CYCLES cycles and is read a cycle
   ahead of its adder, which needs PAIR_CYCLES >= 4. A masked pair runs its update beats with the
@@ -172,11 +178,13 @@ Top (``sanya_atb``):
 - Stream input: routes each K, V, Q and dO beat by half (head elements 0-31 to half A, 32-63 to
   half B) and each seed beat to its partial-sum bank by beat number, and writes the SRAMs. It
   sets a buffer's complete flag after the block's last word is written. It is never held by the
-  stall, only by buffers that are not yet free.
+  stall, only by buffers that are not yet free. Its registered ``tready`` is formed for every
+  outcome of the cycle's handshake, so the late ``tvalid`` only selects among them.
 - Query stager: for each half a Q and a dO SRAM holding the current and next query block, the L
   and D registers of both blocks, and the beat registers that drive the tiles.
 - Band store: for each half a K and a V SRAM of 128 rows (eight key blocks in slots j mod 8),
-  and the row registers that drive the tiles.
+  and one 256-bit row register that drives the half's tiles. Each tile takes its 128 bits
+  with its own ``kv_load_k`` and ``kv_load_v`` strobes.
 - Sequencer: pass setup, pair order, masking, store reads, markers to the tiles, k and v loads,
   buffer checks and releases.
 - Softmax-gradient unit: the partial tree on four time-shared FP32 adders, c * S, exp2, ds,
@@ -184,7 +192,8 @@ Top (``sanya_atb``):
 - Circular partial-sum buffer: four banks, bank b a dK and a dV SRAM serving tiles 2b and 2b+1
   with one FP32 adder. It adds the flushes by read-modify-write, retires the oldest key block
   and writes the seeds of the next.
-- Retire output: a four-entry skid buffer at the south-edge pins.
+- Retire output: an eight-entry skid buffer (four words) behind an output register at the
+  south-edge pins, with its own reset synchronizer.
 - Stall register and its replicas, the register block with its clock-domain crossing, and the
   reset synchronizers.
 
@@ -253,11 +262,18 @@ pins. Every stage moves only in advancing cycles (stall clear). Key-row, key-blo
 query-block boundaries cost no cycles, because the next k and v row, the next Q and dO block and
 the next L and D are loaded ahead.
 
+A pair's L and D are picked from the stager's registers as its beat 0 leaves the read stage,
+after the flag check. Its mask comes from limits of the block pair (query rows and key rows
+before N, and the distance limit W - 16(i - j)) clipped to the range -16 to 16, which keeps
+the mask exact. The limits of the next block pair are formed in two register stages while the
+current one runs.
+
 Latencies
 ~~~~~~~~~
 
 Cycle 0 is the cycle in which the read stage issues the stager read of a pair's beat 0. Every
-count is in advancing cycles. The figures are those of the RTL at E = 4.
+count is in advancing cycles. The figures are those of the RTL at E = 4, read from a
+simulation of the top testbench without stalls.
 
 ======  ===========================================================================
 cycle   event
@@ -273,14 +289,15 @@ cycle   event
 31      p and ds in the broadcast register with ``pds_valid``, 20 cycles after the S
         partials reach the unit's inputs and 18 after dP
 32      p and ds in the tile's pair register, and the flush target of a key row's
-        last pair in the banks
+        last pair leaves the sequencer (each bank registers it on arrival)
 32-35   delay-line reads of beats 0 to 3
 34      the bank's first reads of the row's partial words, one in each SRAM
 36-39   accumulator writes of beats 0 to 3, which load the flush register for a
         key row's last pair
-40      ``flush_valid``, and the bank starts popping
-72      about here the bank's last pop, 32 values in about 33 cycles
-77      about here the row's last write-back to the partial-sum SRAMs
+40      ``flush_valid``
+42      the bank's first pop, since it takes ``flush_valid`` a cycle late
+73      the bank's last pop, 16 values of each of its two tiles
+77      the row's last write-back to the partial-sum SRAMs
 ======  ===========================================================================
 
 Other latencies:
@@ -292,7 +309,8 @@ Other latencies:
 - Pass start: the core performs the START write in cycle s. The pass is latched in s+1, BUSY is
   set from s+2, the memory side sees the pass begin in s+3 and the stream inputs may raise
   ``tready`` from s+5. The sequencer then sets up for nine cycles and preloads for four before
-  the first pair.
+  the first pair, so the first beat reaches the tile pins 20 cycles after the START write at
+  the earliest.
 - The softmax unit's queue holds the pairs pushed but not yet matched by their S partials.
   Push to S partial is 10 cycles, so at most three pairs wait, against a queue of four.
 
@@ -342,24 +360,27 @@ Delay-line depth
 The round trip R runs from a pair's last beat in the tile's beat register (cycle 6) to its p and
 ds in the pair register (cycle 32), 26 cycles. A pair's entry is written over its beats and
 read over PAIR_CYCLES cycles after its p and ds arrive, so the line needs
-DELAY_PAIRS >= ceil((R - 1) / PAIR_CYCLES) + 1 = 8 entries. The RTL has
-DELAY_PAIRS = ceil(44 E / 16) + 1 = 12 at E = 4, which covers a round trip of up to 45 cycles
-and leaves 19 cycles for retiming of the one-cycle paths.
+DELAY_PAIRS >= ceil((R - 1) / PAIR_CYCLES) + 1 entries. The RTL sizes it for a round trip of
+up to 30 cycles, DELAY_PAIRS = floor((28 + PAIR_CYCLES) / PAIR_CYCLES) + 1, which gives 9
+entries at E = 4 and 5 at E = 2. That leaves 4 cycles for a register added on the one-cycle
+paths. A longer round trip needs a deeper line.
 
 Stall
 -----
 
-Every compute stage in the top and the tiles holds while the stall register is set. One stall
-register, with three copies placed beside the softmax-gradient unit, drives every tile's
-``stall`` port (one copy for each half) and the top's own pipeline enables (the third). It
-resets to 1 and is 1 while no pass runs. The register is set for the next cycle when any of
-these holds:
+Every compute stage in the top and the tiles holds while the stall register is set. The
+register has three equal copies, one for the top's own pipeline enables and one for the
+``stall`` ports of each half's tiles, kept apart in synthesis. They reset to 1 and are 1 while
+no pass runs. The register is set for the next cycle when any of these holds:
 
 - the pass is not running
 - the retire output is blocked, that is ``m_ret_tvalid`` is 1 and the registered copy of
   ``m_ret_tready`` is 0
 - the sequencer waits for a buffer (below)
 - a tile's ``part_hold`` is 1
+
+The first three causes form one net and the eight ``part_hold`` inputs, which come from up to
+250 um away, form another. The two meet only in the last gate before each copy.
 
 The sequencer waits while a token about to enter its read stage, or held in it, needs a flag
 that is clear. Because the stall acts one cycle after the wait, the read that needs the flag is
@@ -386,6 +407,7 @@ otherwise to a shadow register, from which the stage register loads when the sta
 
 While the synchronized core reset is active, every clock-gate enable and pipeline enable is
 forced on, so that the synchronous reset reaches gated registers even when the stall is set.
+The tiles do the same with their own registered reset.
 
 Buffers and their order
 -----------------------
@@ -394,21 +416,34 @@ Each buffer has a flag. The stream input writes a block only into a buffer whose
 and sets the flag after the block's last word. The consumer clears it at its last use:
 
 - Query stager buffer (i mod 2), L and D included: set after the packet's last Q, dO, L and D
-  words are written, cleared when the broadcast register sends the last pair of query block i,
-  not at the stager's last read.
-- Band store slot (j mod 8): set after the last V word is written, cleared after the last K and
-  V read of key block j (key row 15, read during key row 14 of block pair (ilast(j), j)).
-- Partial-sum slot (j mod 8): FREE, SEEDING from seed word 0, SEEDED after seed word 255,
-  RETIRING once all four banks have written back the retire-marked row 15 of block j, and FREE
-  again when the block's last word has entered the skid buffer. A slot that holds a block not
-  yet fully retired is never written, so new seeds cannot overwrite unretired dK and dV, within
-  a pass or across passes.
+  words are written, cleared in the cycle after the last pair of query block i leaves the
+  broadcast register on an advancing edge, not at the stager's last read.
+- Band store slot (j mod 8): set after the last V word is written, cleared in the cycle after
+  the last K and V read of key block j (key row 15, read during key row 14 of block pair
+  (ilast(j), j)).
+- Partial-sum slot (j mod 8), held one-hot in four states, every event reaching it through a
+  register:
+
+  ========  ====================================================================
+  state     entered
+  ========  ====================================================================
+  FREE      at reset, and two cycles after the block's last word reaches the
+            retire output
+  SEEDING   when the request for the block's seed word 0 is seen
+  SEEDED    after bank 3 has written the last seed word (word 383 of the packet)
+  RETIRING  once all four banks have written back the retire-marked row 15
+  ========  ====================================================================
+
+  A slot that holds a block not yet fully retired is never written, so new seeds cannot
+  overwrite unretired dK and dV, within a pass or across passes.
 
 The seeded flag does not name the block. It is sound because the first flush of key block j
 comes at least one block pair after the last flush of block j-8 in the same slot.
 
-A pass starts only when the previous one has retired every block, and the streams take beats
-only while a pass runs.
+A pass ends when the sequencer has issued its last pair, the partial-sum buffer has reported
+the last word of the last key block in the skid buffer, and ``m_ret_tvalid`` is 0. A pass
+without work goes straight to that wait, and the buffer reports at once. A pass starts only
+when the previous one has ended, and the streams take beats only while a pass runs.
 
 Memories
 --------
@@ -442,8 +477,10 @@ estimate.
 Access schedule
 ~~~~~~~~~~~~~~~
 
-A key row lasts 16 pairs, 64 cycles at E = 4. Reads from the pipeline always win, and writes
-from the stream input take the cycles that reads leave free.
+A key row lasts 16 pairs, 64 cycles at E = 4. In the stager and the band store, reads from
+the pipeline always win, and writes from the stream input take the cycles that reads leave
+free. A read is issued only in an advancing cycle, so a stalled pipeline leaves every cycle to
+the writes.
 
 - Stager: in every pair the Q SRAMs of both halves are read in beats 0 and 1 and the dO SRAMs
   in beats 2 and 3, so each is busy half of the time. A stream word waits for a cycle without a
@@ -451,13 +488,24 @@ from the stream input take the cycles that reads leave free.
 - Band store: in each key row the K SRAMs are read in beats 0 and 1 and the V SRAMs in beats 2
   and 3 of query row 8, four cycles of 64. The preload of a pass's first row takes the same
   four reads. Stream words take any other cycle.
-- Partial-sum bank: flush accesses have absolute priority, then retire reads, then seed writes.
-  In each key row each of the bank's two SRAMs gets two flush reads and two flush write-backs
-  (tile 2b, then tile 2b+1), and the jobs run dK of tile 2b, dV of tile 2b, dK of tile 2b+1,
-  dV of tile 2b+1. Two word registers, one per SRAM, alternate, so the single adder is busy 32
-  of 64 cycles. A bank queues two flush targets, and a target arrives at most once per key row.
-  Retire reads are issued one word at a time, at least two cycles apart, in the retire beat
-  order.
+- Partial-sum bank: a retire read is taken in the cycle in which it arrives, a flush read or
+  write-back that meets one waits a cycle, and seed writes take what is left. In each key row
+  each of the bank's two SRAMs gets two flush reads and two flush write-backs (tile 2b, then
+  tile 2b+1), and the jobs run dK of tile 2b, dV of tile 2b, dK of tile 2b+1, dV of tile 2b+1.
+  Two word registers, one per SRAM, alternate, so the single adder is busy 32 of 64 cycles.
+  The adder has no enable: its operands hold between issues and each sum is taken exactly two
+  cycles after its issue. A bank registers each flush target and the tiles' ``flush_valid``
+  on arrival, queues two targets, and gets a target at most once per key row.
+- Retire reads are requested in the retire beat order, at most every other cycle, without
+  waiting for the previous word. Because every bank takes a read at once, a word reaches the
+  retire output a fixed time after its request: 4 cycles from half B's banks and 7 from half
+  A's, whose words cross the L through three registers. A half B request therefore follows
+  the last half A request by at least 4 cycles, so that no word overtakes another. The skid
+  buffer's entries are reserved at the request, and a request is made only while four entries
+  are neither filled nor reserved.
+- Seed words of half A are written at up to 2 beats in 3 cycles. Half B's seed requests and
+  words take a register on the way east and a copy register beside the banks, so they run at
+  2 beats in 4 cycles.
 
 Sizes and margins
 -----------------
@@ -478,13 +526,14 @@ Streams
 In steady state each query block moves one packet on each stream. The peak rates of the stream
 input and the retire readout, and the share of a query block's 8,192 cycles that they take, are:
 
-=========  =====  ============================================  ==============  ======
-stream     beats  peak rate                                     cycles          share
-=========  =====  ============================================  ==============  ======
-s_kv\_     768    K and V 1 beat a cycle, seeds 2 beats in 3    about 1,030     13%
-s_qd\_     264    4 beats in 6 cycles                           about 400       5%
-m_ret\_    512    0.55 to 0.8 beats a cycle                     640 to 930      8-11%
-=========  =====  ============================================  ==============  ======
+=========  =====  ==================================================  ============  =====
+stream     beats  peak rate                                           cycles        share
+=========  =====  ==================================================  ============  =====
+s_kv\_     768    K and V 1 beat a cycle, seeds 2 beats in 3 cycles   about 1,160   14%
+                  (half A words) or in 4 cycles (half B words)
+s_qd\_     264    4 beats in 6 cycles                                 about 400     5%
+m_ret\_    512    about 0.8 beats a cycle                             about 640     8%
+=========  =====  ==================================================  ============  =====
 
 The streams only have to stay ahead of the pipeline:
 
@@ -512,50 +561,32 @@ Bank budget per key row
 Cells and area
 ~~~~~~~~~~~~~~
 
-The plan was sized from estimates:
+The plan was sized from estimates: a tile of 26,000 cells, about 3,700 um2 after scan and the
+clock tree, and about 4,000 um2 of top cells beside 8 tiles and 16 SRAMs. Synthesis counts
+more:
 
-- A tile of 26,000 cells is about 3,700 um2 after scan and the clock tree, so about 6,400 um2
-  at 58% utilization, about 100 x 64 um with the long side along the arm.
-- The top holds 8 tiles (51,000 um2), 16 SRAMs (39,700 um2) and its own cells (about 4,000
-  um2), so 52% gives a core of about 183,000 um2. The 2:1 rectangle with its northeast quarter
-  notched out holds 1.5 H^2, so H is about 350 um: the L is about 700 x 350 um, with the notch
-  350 x 175 um and each arm 175 um tall.
-
-The first synthesis of the current RTL counts more:
-
-=================================  ========  ==========================================
+=================================  ========  ==============================================
 level or unit                      cells     note
-=================================  ========  ==========================================
-tile                               27,513    4,363 um2, 4,907 um2 after the scan swap
-dot unit with exact path (tile)    14,136
-update unit (tile)                 8,094
-delay line (tile)                  3,219
+=================================  ========  ==============================================
+tile, first synthesis              27,513    4,363 um2, 4,907 um2 after the scan swap
+tile, dot unit's area round        24,902    dot unit 7,131 and exact path 4,358, with
+                                             the 12-entry delay line
+tile, nine-entry delay line        23,700    3,740 um2, 4,220 um2 after the scan swap
+dot unit (tile)                    7,210
+exact path (tile)                  4,483
+update unit, four lanes (tile)     7,481
+delay line, 9 entries (tile)       2,354
 flush register (tile)              881
-tile registers and gates (tile)    1,183
-top, without tiles and SRAMs       43,861    7,445 um2 after the scan swap
-partial-sum buffer (top)           16,993    four banks, slot states, retire readout
-softmax-gradient unit (top)        10,064
-query stager (top)                 5,354
-band store (top)                   2,656
-sequencer (top)                    2,405
-stream input (top)                 1,377
-retire output (top)                1,350
-register block and port (top)      1,260
-stall, resets, top glue (top)      2,402
-=================================  ========  ==========================================
+tile registers and gates (tile)    1,291
+top, without tiles and SRAMs       44,166    latest synthesis, about 44,000
+=================================  ========  ==============================================
 
-The tile is 6% over its cell estimate but 33% over its area estimate, and the top is 2.7 times
-its cell estimate. The outline follows from the same rules:
-
-- Tile: 4,907 um2 at 58% with a height of 0.64 of the width, plus margins, gives 116.1 x 75.1
-  um.
-- Top: 8 tiles of 8,714 um2 and 16 SRAMs (109,456 um2 of macros) with 7,445 um2 of cells give
-  224,800 um2 at 52%, so H is 387 um and the L is 774.4 x 387.2 um, the notch 387.2 x 193.6 um.
-- A 2 x 2 cluster is 242.2 x 160.1 um with its 10 um channels, in a 193.6 um arm.
-
-Cell area grows 8 to 24% from the scan netlist to routing, so the tile's outline is set from
-the first routed tile, not from placement, and the top's from the first routed top. These
-figures are from synthesis and the floorplan, not from a routed layout.
+At the first synthesis the top's 43,861 cells split as follows: partial-sum buffer 16,993 (four
+banks, slot states, retire readout), softmax-gradient unit 10,064, query stager 5,354, band
+store 2,656, sequencer 2,405, stream input 1,377, retire output 1,350, register block and port
+1,260, and stall, resets and top glue 2,402. After the scan swap the top's cells take 7,445
+um2, against 4,000 um2 planned. The top is 2.7 times its cell estimate and sets the outline
+below (Floorplan). These figures are from synthesis and placement, not from a routed layout.
 
 Clocks and resets
 -----------------
@@ -569,9 +600,23 @@ ungated clock.
 
 Resets are active low and asynchronous at the port. Each is synchronized in its own domain by a
 two-stage synchronizer that asserts at once and releases on the second edge, and is synchronous
-inside. The tiles register the core reset once more, so they leave reset one cycle after the
-top. While the synchronized core reset is active, the stream ``tready`` outputs and
-``m_ret_tvalid`` are forced low directly, because the synchronizer asserts without a clock edge.
+inside. The core reset reaches the far parts of the L through registers, so that no reset path
+crosses the die in one cycle:
+
+==============================  ==========================================================
+logic                           core reset
+==============================  ==========================================================
+top logic at the west edge      the core synchronizer, released on the second edge
+retire output                   its own synchronizer beside the south-edge pins, fed by
+                                ``rst_core_n``, released on the same edge as the core's
+partial-sum buffer and banks    a register of their own, one cycle after the top
+tiles                           one register a half at the top, placed by its cluster, and
+                                one in the tile, two cycles after the top
+==============================  ==========================================================
+
+While the core reset is active, ``s_kv_tready`` and ``s_qd_tready`` are forced low by the core
+synchronizer's output and ``m_ret_tvalid`` by the retire output's, because both synchronizers
+assert without a clock edge.
 
 Register accesses cross by toggles. A four-phase request at the port toggles a request flag,
 held address and data stay stable, the flag is synchronized into the core, the core performs the
@@ -605,20 +650,71 @@ Floorplan
 ---------
 
 The outline is a 2:1 rectangle with its northeast quarter notched out for the core's matrix
-engine, sized as derived above. The data flow decides the placement:
+engine. The data flow decides the placement: the streams enter at the west edge, the two
+one-cycle paths start at the inner corner of the L, and the retire stream leaves on the south
+edge towards the consumer past the notch. The floorplan scripts find every macro and region by
+its instance name and derive every size from the netlist and the macros.
 
-- The southwest quarter (the elbow) holds the stream inputs and the band store SRAMs at the
-  west edge, the stager SRAMs of each half beside the cluster that they feed, and the
-  softmax-gradient unit, sequencer and stall registers at the inner corner.
-- Tiles 0 to 3 (half A) form a 2 x 2 cluster in the north arm just above the inner corner, pin
-  edges facing south. Tiles 4 to 7 (half B) form a cluster in the east arm just beside it,
-  turned by 180 degrees so that their pin edges face north. Channels between tiles are plain
-  and 10 um wide.
-- Each arm's partial-sum banks sit beyond its cluster. Half B's banks are at the east end near
-  the retire pins on the south edge, and half A's retire words take one register on the way.
-  The retire output is kept to the strip under tile 7 and beside bank 3.
-- SRAM pins (all on one edge, M4) face the logic that they serve, with a channel for about 512
-  signals at each pin edge.
+Outline
+~~~~~~~
+
+- Tile: the core holds the scan netlist's cell area at 58% utilization, with a height of 0.64
+  of the width so that the long side runs along the arm. Width and height are rounded up to
+  whole sites and to an even number of rows, and a margin of 10 sites and 2 rows is added on
+  each side. The first tile netlist (4,907 um2 after the scan swap) gave 116.1 x 75.06 um.
+- Top: the L holds 1.5 H^2 for a height H, sized for 52% utilization of the tiles, the SRAMs
+  and the top's cells, but never below the height at which both arms fit a cluster and a bank
+  channel, 2 x (2 x tile height + 10 + 30) um. H is rounded to an even number of rows, the
+  width is 2H, and the core keeps a margin of 4 rows. With the 116.1 x 75.06 um tile, 109,456
+  um2 of macros and 7,438 um2 of cells, that is 774.4 x 387.2 um with the notch 387.2 x 193.6
+  um and the inner corner at (387.2, 193.6).
+- A 2 x 2 cluster is 242.2 x 160.1 um with its 10 um channels, in a 193.6 um arm.
+
+The current tile netlist (4,220 um2 after the scan swap) gives 107.73 x 69.66 um by the same
+rule. The same rule at the top then gives an L of about 742 x 371 um. The top placed so far
+was floorplanned with the 116.1 x 75.06 um tile, and its outline follows the tile at the
+next floorplan.
+
+Cell area grows 8 to 24% from the scan netlist to routing, so the tile's outline is finally
+set from the first routed tile, and the top's from the first routed top.
+
+Placement
+~~~~~~~~~
+
+- Tiles 0 to 3 (half A) form a 2 x 2 cluster in the north arm, 6 um above the inner corner's
+  height and ending just west of it, in R0 with their pin edges facing south. Tiles 4 to 7
+  (half B) form a cluster in the east arm, 6 um east of the corner and just below it, turned
+  by 180 degrees (R180) so that their pin edges face north and their corner-end pins face
+  west. The channels inside a cluster are 10 um wide and carry soft blockages, so that the
+  tiles' pins and the top's wires over the tiles stay reachable.
+- The band store's four SRAMs stand at the west edge of the elbow, half A above half B, with
+  the K column at the edge and the V column 20 um east of it, pins east.
+- Half A's stager SRAMs sit in the elbow under cluster A, the Q and the dO SRAM facing each
+  other across a 40 um channel. Half B's stand west of cluster B, just west of the inner
+  corner and below the corner logic, pins east.
+- Banks 0 and 1 sit at the west end of the north arm, beyond cluster A, and banks 2 and 3 at
+  the east end of the east arm, bank 3 on the south edge by the retire pins. Each bank's dK
+  and dV SRAMs face each other across a 30 um channel.
+- SRAM pins (all on one edge, M4) face the logic that they serve. Cell rows keep 2 um from
+  every macro, which leaves room for hold buffers at the SRAM pins.
+- Four placement regions hold logic that needs a fixed place: the stall registers and their
+  OR in a 14 x 14 um square at the inner corner, the softmax-gradient unit in a 96 x 48 um
+  region beside them, each bank's adder with its operand registers in a 24 x 24 um square in
+  the middle of its SRAM channel, and the retire output in the strip under tile 7 and beside
+  bank 3.
+- Half A's retire words cross the L through three registers, one beside the banks and two on
+  the way.
+
+Pins
+~~~~
+
+- Top: every port but the retire stream is on the west edge on M6, above the SRAMs' M4
+  obstructions that line that edge. From south to north the groups are ``scan_``, ``s_kv_``,
+  the clocks and resets, ``s_qd_`` and ``csr_``, each with a span in proportion to its pin
+  count. The ``m_ret_`` pins are on the east half of the south edge on M5, within the retire
+  region's width.
+- Tile: every pin is on M5 along the south edge, which faces the inner corner in both
+  clusters (see Tile port budgets for the order).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -628,7 +724,7 @@ the top takes outside the tile, counted from the mean clock arrival at the regis
 the plan's budgets, derived from the floorplan, and flat timing across the hierarchy checks
 them.
 
-- The tile's pins are on its south edge on M5 (north edge in cluster B). From the corner end
+- The tile's pins are on its south edge on M5 (facing north in cluster B). From the corner end
   they run stall, pds\_, part\_, ctl\_, clk_core, qd\_, kv\_, flush\_, rst_core_n and scan\_, so
   the one-cycle ports land nearest the inner corner.
 - The corner-end pins of the eight tiles lie 11 to 225 um from the corner. The stager's beat
@@ -672,10 +768,19 @@ needs, which also helps reads.
 Power and layers
 ~~~~~~~~~~~~~~~~
 
-Tiles route signals on M1 to M5 and carry their grid to M5 straps as pins. The top routes signals
-to M7, its grid runs M6 and M7 straps down to the tiles and SRAMs, and the mesh is on M8 and M9.
-The 3% static drop per rail is shared as 2% at the top and 1% in the tile, at the typical
-corner. The top is fed at points on its M9 straps that stand for the core's bumps, at most 35 um
-apart over the tile clusters, whose power density (about 4 to 5 W/mm2) is far above the
-average. For the drop, each 256x256 SRAM counts 12 mW and each 64x256 4 mW. Expected power is
-0.4 to 0.5 W, an estimate. At most 28% of cells are SLVT at each level.
+- Tile: M1 and M2 rails along the rows, and M5 straps (0.12 um wide, 5.4 um pitch) to the
+  tile's edges, which are its supply pins. No ring is drawn, since the top reaches the M5
+  straps from its M6 straps.
+- Top: M1 and M2 rails, M5 straps (10.8 um pitch) between the macros, M6 (10.8 um) and M7
+  (21.6 um) straps over everything, down to the tiles' and the SRAMs' M5 straps, and a mesh of
+  1.6 um M8 and M9 straps at a 30 um pitch, whose M9 straps are the supply pins. The SRAMs get
+  M5 straps of their own at 5.4 um, tied to their M4 pins.
+- The top is fed at points on its M9 straps that stand for the core's bumps. A 30 um pitch
+  keeps every feed within 35 um of the tile clusters, whose power density (about 4 to 5
+  W/mm2) is far above the average.
+- The 3% static drop per rail is shared as 2% at the top and 1% in the tile, at the typical
+  corner. For the drop, each 256x256 SRAM counts 12 mW and each 64x256 4 mW. Expected power
+  is 0.4 to 0.5 W, an estimate.
+- Signals route on M2 to M5 in the tile and on M2 to M7 at the top, clocks from M4 up. M8
+  and M9 carry only power.
+- At most 28% of cells are SLVT at each level.
