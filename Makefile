@@ -4,13 +4,18 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BUILD        := build
 
 .DELETE_ON_ERROR:
-.PHONY: all tile top pictures check-layout check-layout-tile check-layout-top ci clean-tile clean-top FORCE
+.PHONY: tcl-tile tcl-top all tile top pictures check-layout check-layout-tile check-layout-top ci clean-tile clean-top FORCE
 
 all: tile top
 
 # SOURCES
 RTL_PACKAGES := rtl/atb_pkg.sv
 RTL_FILES    := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+# The tile's own sources, so that a change above the tile leaves the tile's stages alone.
+TILE_MODULES   := atb_tile atb_update_unit atb_fma_lane atb_fp32_add atb_dot_unit atb_dot_exact \
+                  atb_bf16_mul atb_bf16_mul_fp32 atb_prefix_adder atb_lzc atb_delay_line atb_flush_reg \
+                  atb_clock_gate
+TILE_RTL_FILES := $(RTL_PACKAGES) $(foreach m,$(TILE_MODULES),rtl/$(m).sv)
 
 # Clock gates and scan flops come only from the RTL wrapper and the scan swap. DFFHQx4 has
 # no scan twin, and the x1p/xp cells are left out as the platform does.
@@ -39,13 +44,13 @@ TILE     := $(BUILD)/tile
 TILE_SDC := constraints/atb_tile_func.sdc
 TILE_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile LEVEL_DIR=$(TILE) SDC_FUNC=$(TILE_SDC) \
                MACRO_LEFS= MACRO_LIBS= DONT_USE_CELLS="$(DONT_USE_CELLS)"
-TILE_SYNTH  := $(TILE_LAYOUT) SYNTH_BLACKBOXES= RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
+TILE_SYNTH  := $(TILE_LAYOUT) SYNTH_BLACKBOXES= RTL_FILES="$(TILE_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
 TILE_ENV    := $(TILE_SYNTH) THREADS=$(THREADS)
 
 tile: $(TILE)/6_final.def $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 
 $(TILE)/synth.sum: FORCE
-	$(call content_sum,$(RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH))
+	$(call content_sum,$(TILE_RTL_FILES) $(TILE_SDC) tools/synth.tcl,$(TILE_SYNTH))
 $(TILE)/1_synth.v: $(TILE)/synth.sum
 	$(call run_logged,$(TILE_ENV) $(SYNTH),$(TILE)/logs/1_synth.log)
 
@@ -116,7 +121,7 @@ TOP_LAYOUT := PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sanya_atb LEVEL_DIR=$(TOP) SDC
 TOP_SYNTH  := $(TOP_LAYOUT) SYNTH_BLACKBOXES=atb_tile RTL_FILES="$(RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
 TOP_ENV    := $(TOP_SYNTH) THREADS=$(THREADS)
 
-top: $(TOP)/4_place.def
+top: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 
 $(TOP)/synth.sum: $(TILE)/views.sum FORCE
 	$(call content_sum,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $<,$(TOP_SYNTH))
@@ -139,6 +144,47 @@ $(TOP)/4_place.odb: $(TOP)/place.sum | $(TOP)/3_pdn.odb
 	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/place.tcl,$(TOP)/logs/4_place.log)
 $(TOP)/4_place.def: $(TOP)/4_place.odb
 
+# From the clock tree on, both modes are timed at SS and FF, each corner with its own view
+# of the tile. The SRAMs have one view, derated in the constraints.
+TOP_SHIFT_SDC := constraints/sanya_atb_shift.sdc
+TOP_REPAIR    := CORNERS="SS FF" SDC_SHIFT=$(TOP_SHIFT_SDC) \
+                 MACRO_LIBS_SS="$(SRAM_LIBS) $(TILE)/atb_tile_ss.lib" MACRO_LIBS_FF="$(SRAM_LIBS) $(TILE)/atb_tile_ff.lib"
+$(TOP)/cts.sum: $(TOP)/place.sum FORCE
+	$(call content_sum,$< $(TOP_SHIFT_SDC) $(TILE)/atb_tile_ff.lib flow/top/modes.tcl flow/top/cts.tcl)
+$(TOP)/5_cts.odb: $(TOP)/cts.sum | $(TOP)/4_place.odb
+	@mkdir -p $(TOP)/reports
+	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/cts.tcl,$(TOP)/logs/5_cts.log)
+
+$(TOP)/route.sum: $(TOP)/cts.sum FORCE
+	$(call content_sum,$< flow/top/route.tcl)
+$(TOP)/6_route.odb: $(TOP)/route.sum | $(TOP)/5_cts.odb
+	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/route.tcl,$(TOP)/logs/6_route.log)
+
+$(TOP)/finish.sum: $(TOP)/route.sum FORCE
+	$(call content_sum,$< flow/top/finish.tcl)
+$(TOP)/6_final.odb: $(TOP)/finish.sum | $(TOP)/6_route.odb
+	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
+$(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
+
+# The tile's GDS comes in whole. The SRAMs have no layout in the kit and stay as their
+# abstracts.
+TOP_LEFS := $(TILE_CELL_LEFS) $(SRAM_LEFS) $(TILE)/atb_tile.lef
+$(TOP)/klayout.lyt: $(TOP)/finish.sum
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $@ --lef-files $(TOP_LEFS) --reference-dir $(TOP)
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(TOP)/klayout.lyt $(TILE)/6_final.gds
+	$(call run_logged,GDS_ALLOW_EMPTY='fakeram7_.*' $(STREAM) -rd design_name=sanya_atb -rd in_def=$(TOP)/6_final.def \
+	  -rd in_files="$(TILE_CELL_GDS) $(TILE)/6_final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(TOP)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(TOP)/logs/6_gds.log)
+
+$(TOP)/views.sum: $(TOP)/finish.sum FORCE
+	$(call content_sum,$< flow/tile/views.tcl)
+$(TOP)/sanya_atb.lef: $(TOP)/views.sum | $(TOP)/6_final.odb
+	$(call run_logged,$(TOP_ENV) CORNER=SS MACRO_LIBS_SS="$(SRAM_LIBS) $(TILE)/atb_tile_ss.lib" $(PNR) flow/tile/views.tcl,$(TOP)/logs/7_views_ss.log)
+	$(call run_logged,$(TOP_ENV) CORNER=TT MACRO_LIBS_TT="$(SRAM_LIBS) $(TILE)/atb_tile_tt.lib" $(PNR) flow/tile/views.tcl,$(TOP)/logs/7_views_tt.log)
+	$(call run_logged,$(TOP_ENV) CORNER=FF MACRO_LIBS_FF="$(SRAM_LIBS) $(TILE)/atb_tile_ff.lib" $(PNR) flow/tile/views.tcl,$(TOP)/logs/7_views_ff.log)
+$(TOP)/sanya_atb_ss.lib $(TOP)/sanya_atb_tt.lib $(TOP)/sanya_atb_ff.lib $(TOP)/sanya_atb.v: $(TOP)/sanya_atb.lef ;
+
 # PICTURES AND CHECKS
 pictures: $(TILE)/4_place.png $(TILE)/6_final.png $(TOP)/4_place.png
 
@@ -154,7 +200,7 @@ check-layout: check-layout-tile check-layout-top
 check-layout-tile: $(TILE)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tile DEF=$(TILE)/4_place.def MACRO_LEFS= $(LAYOUT_CHECK) scripts/check_layout.tcl
 
-check-layout-top: $(TOP)/4_place.def
+check-layout-top: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" $(LAYOUT_CHECK) scripts/check_layout.tcl
 
 # LANDING CHECKS
@@ -167,3 +213,9 @@ clean-top:
 	rm -rf $(TOP)
 
 include scripts/checks.mk
+
+# A script of one's own in a level's setting: make tcl-top SCRIPT=path
+tcl-tile:
+	$(TILE_ENV) $(PNR) $(SCRIPT)
+tcl-top:
+	$(TOP_ENV) $(PNR) $(SCRIPT)

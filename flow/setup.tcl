@@ -26,11 +26,18 @@ foreach view $corners {
   if {[llength $corners] > 1} { set corner_option [list -corner $view] }
   foreach vt {LVT RVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA SEQ} {
-      read_liberty {*}$corner_option [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_*]] 0]
+      set lib [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${view}_nldm_*]] 0]
+      read_liberty {*}$corner_option $lib
+      lappend corner_libs($view) $lib
     }
   }
-  foreach lib [split [string trim $::env(MACRO_LIBS)]] {
+  # A hardened block has a view for each corner, MACRO_LIBS_SS and so on; other macros
+  # have one view for every corner.
+  set macro_libs $::env(MACRO_LIBS)
+  if {[info exists ::env(MACRO_LIBS_$view)]} { set macro_libs $::env(MACRO_LIBS_$view) }
+  foreach lib [regexp -all -inline {\S+} $macro_libs] {
     read_liberty {*}$corner_option $lib
+    lappend corner_libs($view) $lib
   }
 }
 
