@@ -186,7 +186,7 @@ $(TOP)/sanya_atb.lef: $(TOP)/views.sum | $(TOP)/6_final.odb
 $(TOP)/sanya_atb_ss.lib $(TOP)/sanya_atb_tt.lib $(TOP)/sanya_atb_ff.lib $(TOP)/sanya_atb.v: $(TOP)/sanya_atb.lef ;
 
 # PICTURES AND CHECKS
-pictures: $(TILE)/4_place.png $(TILE)/6_final.png $(TOP)/4_place.png
+pictures: $(TILE)/4_place.png $(TILE)/6_final.png $(TOP)/4_place.png $(TOP)/6_final.png
 
 $(TILE)/4_place.png: $(TILE)/4_place.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 $(IMAGE) flow/picture.tcl,$(TILE)/logs/picture.log)
@@ -194,6 +194,9 @@ $(TILE)/6_final.png: $(TILE)/6_final.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 $(IMAGE) flow/picture.tcl,$(TILE)/logs/6_picture.log)
 $(TOP)/4_place.png: $(TOP)/4_place.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/picture.log)
+
+$(TOP)/6_final.png: $(TOP)/6_final.def
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/6_picture.log)
 
 check-layout: check-layout-tile check-layout-top
 

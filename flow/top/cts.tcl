@@ -25,73 +25,115 @@ set max_skew 40
 clock_tree_synthesis -max_skew $max_skew -sink_clustering_size 24 -apply_ndr half
 
 # SRAM TAPS
-# From the SRAM's old net, the tree is followed through buffers and inverters. A net that
-# feeds a leaf buffer, with the root's polarity, is a tap about one buffer ahead of the
-# registers; the tap nearest the SRAM's clock pin takes it.
+# Each SRAM gets a buffer of its own beside its clock pin, fed from a net of the tree whose
+# arrival puts the pin about 50 ps ahead of the registers' median. A tap is followed from the
+# SRAM's old net through buffers and inverters, with the root's polarity. Hung straight on a
+# tree net, the pin's load had slowed that net's whole branch.
 proc buffer_like {inst} {
   return [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]
 }
 proc inverting {inst} {
   return [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
 }
-proc net_sinks {net} {
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-      if {![$iterm isOutputSignal]} { lappend sinks $iterm }
-    }
-  }
-  return $sinks
-}
-proc leaf_buffer {inst} {
-  set out [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-  set net [$out getNet]
-  if {$net eq "NULL"} { return 0 }
-  foreach sink [net_sinks $net] {
-    if {![buffer_like [$sink getInst]]} { return 1 }
-  }
-  return 0
-}
 proc tree_taps {root_net} {
   set taps {}
   set queue [list $root_net 0]
   while {[llength $queue] > 0} {
     set queue [lassign $queue net parity]
-    set feeds_leaf 0
-    foreach sink [net_sinks $net] {
+    if {$parity == 0} { lappend taps $net }
+    foreach sink [$net getITerms] {
       set inst [$sink getInst]
-      if {![buffer_like $inst]} { continue }
-      if {[leaf_buffer $inst]} { set feeds_leaf 1 }
+      if {![$sink isInputSignal] || ![buffer_like $inst]} { continue }
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
           lappend queue [$iterm getNet] [expr {$parity ^ [inverting $inst]}]
         }
       }
     }
-    if {$feeds_leaf && $parity == 0} { lappend taps $net }
   }
   return $taps
 }
-proc tap_distance {net pin} {
-  lassign [$pin getAvgXY] found x y
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} { return 1e12 }
-  lassign [$driver getAvgXY] found dx dy
-  return [expr {abs($dx - $x) + abs($dy - $y)}]
+proc pin_place {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
+proc driver_pin {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return "" }
+  return [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+}
+
+estimate_parasitics -placement
+set arrivals {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+  if {[string match */u_icg/* [get_full_name $pin]]} { continue }
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set register_median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set sram_lead 50.0
+set sram_buffer_delay 45.0
+set tap_aim [expr {$register_median - $sram_lead - $sram_buffer_delay}]
+puts [format "sram taps: register median %.1f ps, taps aimed at %.1f ps" $register_median $tap_aim]
+
+# A tap costs its miss of the aim and 0.3 ps for each micron from the SRAM's pin, since a
+# long wire to the buffer has a slow edge.
+proc choose_tap {taps aim pin_x pin_y} {
+  set best ""
+  set best_cost 1e12
+  foreach tap $taps {
+    set miss [expr {abs([get_property [driver_pin $tap] arrival_max_rise] - $aim)}]
+    lassign [pin_place [$tap getFirstOutput]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set cost [expr {$miss + 0.3 * $distance}]
+    if {$cost < $best_cost} {
+      set best $tap
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
+set sram_buffers {}
 foreach {pin net_name} $sram_clocks {
-  set taps [tree_taps [$block findNet $net_name]]
-  if {[llength $taps] == 0} {
+  set taps [lmap tap [tree_taps [$block findNet $net_name]] {
+    expr {[driver_pin $tap] eq "" ? [continue] : $tap}
+  }]
+  lassign [pin_place $pin] pin_x pin_y
+  set best [choose_tap $taps $tap_aim $pin_x $pin_y]
+  if {$best eq ""} {
     error "cts: no tap on $net_name for [[$pin getInst] getName]"
   }
-  set best [lindex $taps 0]
-  foreach tap $taps {
-    if {[tap_distance $tap $pin] < [tap_distance $best $pin]} { set best $tap }
-  }
   $pin connect $best
-  puts [format "sram tap: %s on %s, %.1f um from its driver" [[$pin getInst] getName] [$best getName] \
-    [expr {[tap_distance $best $pin] / 1000.0}]]
+  set sram [[$pin getInst] getName]
+  set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $sram/clk] \
+    -location [list $pin_x $pin_y] -buffer_name sram_clock -net_name sram_clock]
+  lappend sram_buffers $sram [get_full_name $buffer] $taps
 }
+
+# The wire from the tap to the buffer adds a delay that the aim can't know, so each SRAM
+# moves once or twice to the tap that corrects its measured arrival.
+set sram_aim [expr {$register_median - $sram_lead}]
+foreach round {1 2} {
+  estimate_parasitics -placement
+  foreach {sram buffer taps} $sram_buffers {
+    set error [expr {[get_property [get_pins $sram/clk] arrival_max_rise] - $sram_aim}]
+    if {abs($error) < 15.0} { continue }
+    set input [[$block findInst $buffer] findITerm A]
+    set driver_arrival [get_property [driver_pin [$input getNet]] arrival_max_rise]
+    lassign [pin_place [[$block findInst $sram] findITerm clk]] pin_x pin_y
+    set tap [choose_tap $taps [expr {$driver_arrival - $error}] $pin_x $pin_y]
+    $input disconnect
+    $input connect $tap
+  }
+}
+estimate_parasitics -placement
+foreach {sram buffer taps} $sram_buffers {
+  set input [[$block findInst $buffer] findITerm A]
+  puts [format "sram tap: %s on %s, clock pin at %.1f ps for an aim of %.1f ps" $sram \
+    [[$input getNet] getName] [get_property [get_pins $sram/clk] arrival_max_rise] $sram_aim]
+}
+detailed_placement
 
 # PORT BUDGETS ON THE TREE
 set ::clock_tree_built 1
@@ -119,6 +161,9 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach pin [get_pins -hierarchical */u_ram/clk] {
+  puts [format "sram clock: %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
