@@ -206,6 +206,38 @@ check-layout-tile: $(TILE)/4_place.def
 check-layout-top: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" $(LAYOUT_CHECK) scripts/check_layout.tcl
 
+# HAND-OFF VIEWS
+# Each level's GDS, abstract, timing views, netlist, parasitics and constraints, gathered from
+# the routed level.
+VIEWS := $(BUILD)/views
+.PHONY: views views-tile views-top
+views: views-tile views-top
+views-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
+	@mkdir -p $(VIEWS)/atb_tile
+	cp $(TILE)/6_final.gds $(VIEWS)/atb_tile/atb_tile.gds
+	cp $(TILE)/6_final.spef $(VIEWS)/atb_tile/atb_tile.spef
+	cp $(TILE)/atb_tile.lef $(TILE)/atb_tile.v $(TILE)/atb_tile_ss.lib $(TILE)/atb_tile_tt.lib $(TILE)/atb_tile_ff.lib $(VIEWS)/atb_tile/
+	cp constraints/atb_tile_func.sdc constraints/atb_tile_shift.sdc $(VIEWS)/atb_tile/
+views-top: $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
+	@mkdir -p $(VIEWS)/sanya_atb
+	cp $(TOP)/6_final.gds $(VIEWS)/sanya_atb/sanya_atb.gds
+	cp $(TOP)/6_final.spef $(VIEWS)/sanya_atb/sanya_atb.spef
+	cp $(TOP)/sanya_atb.lef $(TOP)/sanya_atb.v $(TOP)/sanya_atb_ss.lib $(TOP)/sanya_atb_tt.lib $(TOP)/sanya_atb_ff.lib $(VIEWS)/sanya_atb/
+	cp constraints/sanya_atb_func.sdc constraints/sanya_atb_shift.sdc $(VIEWS)/sanya_atb/
+
+# SIGN-OFF
+# Both levels to GDS, the project's own checks on the routed levels, then the sign-off
+# command on the tile and on the top, one after the other. Each run's report.json is in
+# build/signoff/NAME.
+.PHONY: signoff signoff-tile signoff-top checks-final
+checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state
+flat-timing-final clock-skew: $(TOP)/6_final.odb $(TILE)/6_final.odb
+signoff: views checks-final signoff-tile signoff-top
+signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
+	signoff run signoff/atb_tile.toml -j $(THREADS) --out $(BUILD)/signoff/atb_tile
+signoff-top: $(TOP)/6_final.gds signoff-tile
+	signoff run signoff/sanya_atb.toml -j $(THREADS) --out $(BUILD)/signoff/sanya_atb
+
 # LANDING CHECKS
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

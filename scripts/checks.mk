@@ -47,3 +47,5 @@ equivalence: $(TILE)/4_place.odb
 # FOUR-STATE RESET
 reset-4state:
 	@THREADS=$(THREADS) tools/reset_4state.sh $(CHECKS)/reset_4state
+include scripts/checks_timing.mk
+include scripts/checks_scan.mk
