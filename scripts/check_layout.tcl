@@ -11,7 +11,7 @@ set targets {
   top {
     design sanya_atb utilization 52 channel 10
     pins {s_kv_* {left M6} s_qd_* {left M6} csr_* {left M6} scan_* {left M6}
-          clk_* {left M6} rst_* {left M6} m_ret_* {bottom_east M5}}
+          clk_core {bottom M5} clk_csr {left M6} rst_* {left M6} m_ret_* {bottom_east M5}}
     chains {clk_core {32 33 34 35} clk_csr {36}}
     tiles {u_tile0 R0 u_tile1 R0 u_tile2 R0 u_tile3 R0
            u_tile4 R180 u_tile5 R180 u_tile6 R180 u_tile7 R180}
@@ -236,6 +236,7 @@ if {[dict exists $target tiles]} {
 
   # Tiles of a cluster stand in a 2 x 2 grid with plain channels of at most 10 um.
   set wide {}
+  set gaps {}
   foreach {first second} {u_tile0 u_tile1 u_tile0 u_tile2 u_tile1 u_tile3 u_tile2 u_tile3
                            u_tile4 u_tile5 u_tile4 u_tile6 u_tile5 u_tile7 u_tile6 u_tile7} {
     set a [[$block findInst $first] getBBox]
@@ -243,9 +244,11 @@ if {[dict exists $target tiles]} {
     set gap_x [expr {max([$b xMin] - [$a xMax], [$a xMin] - [$b xMax]) / double($dbu)}]
     set gap_y [expr {max([$b yMin] - [$a yMax], [$a yMin] - [$b yMax]) / double($dbu)}]
     set gap [expr {max($gap_x, $gap_y)}]
+    lappend gaps $gap
     if {$gap > [dict get $target channel] || $gap < 0} { lappend wide "$first-$second [format %.2f $gap]" }
   }
-  result [expr {[llength $wide] == 0}] tile_channels "channels within 0 to [dict get $target channel] um [lrange $wide 0 3]"
+  result [expr {[llength $wide] == 0}] tile_channels [format "%.2f to %.2f um over %d neighbour pairs, within 0 to %s um %s" \
+    [tcl::mathfunc::min {*}$gaps] [tcl::mathfunc::max {*}$gaps] [llength $gaps] [dict get $target channel] [lrange $wide 0 3]]
 
   # SRAM pins lie on the west edge in R0; each pin edge needs 10 um of free channel.
   set blocked {}
