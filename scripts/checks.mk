@@ -49,3 +49,4 @@ reset-4state:
 	@THREADS=$(THREADS) tools/reset_4state.sh $(CHECKS)/reset_4state
 include scripts/checks_timing.mk
 include scripts/checks_scan.mk
+include scripts/checks_layout.mk
