@@ -708,11 +708,12 @@ Placement
 Pins
 ~~~~
 
-- Top: every port but the retire stream is on the west edge on M6, above the SRAMs' M4
-  obstructions that line that edge. From south to north the groups are ``scan_``, ``s_kv_``,
-  the clocks and resets, ``s_qd_`` and ``csr_``, each with a span in proportion to its pin
-  count. The ``m_ret_`` pins are on the east half of the south edge on M5, within the retire
-  region's width.
+- Top: every port but the retire stream and ``clk_core`` is on the west edge on M6, above the
+  SRAMs' M4 obstructions that line that edge. From south to north the groups are ``scan_``,
+  ``s_kv_``, ``clk_csr`` with the resets, ``s_qd_`` and ``csr_``, each with a span in
+  proportion to its pin count. The ``m_ret_`` pins are on the east half of the south edge on
+  M5, within the retire region's width. ``clk_core`` is on M5 on the south edge right below
+  the inner corner (see Clock tree).
 - Tile: every pin is on M5 along the south edge, which faces the inner corner in both
   clusters (see Tile port budgets for the order).
 
@@ -759,11 +760,20 @@ the tiles sit around it.
 Clock tree
 ~~~~~~~~~~
 
-``clk_core`` enters near the inner corner. A tile's clock pin is reached earlier than the top's
-registers by the tile's own insertion delay, taken from its timing view, so that the registers
-of both levels meet within the 100 ps of skew across the hierarchy. SRAM clock pins are taken
-off the macro tree and driven from a tap about 50 ps ahead of the register leaves, as hold at FF
-needs, which also helps reads.
+``clk_core`` enters on the south edge right below the inner corner, 186 um from it. The
+notch's own edges are nearer, but the router takes them as an obstruction beside any pin and
+left spacing faults there. From the west edge, where the first routed top had the pin, the
+tree's latency at SS was 463 to 825 ps; from the south edge it is 349 to 708 ps.
+
+A tile's clock pin is reached earlier than the top's registers by the tile's own insertion
+delay, taken from its timing view, so that the registers of both levels meet within the 100 ps
+of skew across the hierarchy.
+
+SRAM clock pins are taken off the tree while it is built. Each then gets a BUFx12f beside its
+pin, fed from the tree net (with the root's polarity) whose arrival puts the SRAM's pin about
+50 ps ahead of the median register arrival, as hold at FF needs, which also helps reads. The
+tap is chosen by arrival and by distance (0.3 ps per um), then corrected twice from the
+measured arrival. An SRAM hung straight on a tree net had slowed that net's branch by 270 ps.
 
 Power and layers
 ~~~~~~~~~~~~~~~~

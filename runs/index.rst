@@ -1,0 +1,161 @@
+Runs
+====
+
+Every run that decided something, in order. Figures are at SS (0.63 V, 100 C) with 5% OCV and
+30 ps setup uncertainty from the functional SDC. Up to placement the clocks are ideal, after
+placement, scan stitching and ``repair_design``, with no timing repair, and hold has no repair.
+Routed rows give the flow's final report (extracted parasitics, propagated clocks, setup at SS
+and hold at SS and FF in both modes). Utilization is over the real core (the L at the top)
+from scripts/check_layout.tcl. Overflow is global routing's last figure in tracks; DRC is the
+router's count of violations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 30 10 9 10 9 9 6 14
+
+   * - run
+     - level
+     - netlist
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - T1
+     - tile
+     - first real tile, 28,310 cells
+     - placement
+     - +48
+     - 0
+     - n/a
+     - 0.183
+     - n/a
+     - 5,085 um2, 60%
+   * - T3
+     - tile
+     - 27,513 cells
+     - placement
+     - +70.3
+     - 0
+     - -6.9
+     - 0.099
+     - n/a
+     - 5,065 um2, 59.5%
+   * - P2
+     - top
+     - 44,082 cells
+     - placement
+     - -394
+     - -12,956
+     - +27.5
+     - 0.148
+     - n/a
+     - 117,155 um2
+   * - P8
+     - top
+     - 44,166 cells
+     - placement
+     - -313.0
+     - -17,276
+     - +21.8
+     - 0.0996
+     - n/a
+     - 53.5% of the L
+   * - M1
+     - top
+     - memory side reworked
+     - placement
+     - -277.2
+     - -13,285
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - M2
+     - top
+     - request hub split
+     - placement
+     - -344.7
+     - -5,848
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - M3
+     - top
+     - pipelined retire reads
+     - placement
+     - -147.1
+     - -2,072
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R1
+     - top
+     - regions, half B seed register
+     - placement
+     - -41.1
+     - -611
+     - +14
+     - n/a
+     - n/a
+     - n/a
+   * - R1W
+     - top
+     - R1 with 40 um bank channels
+     - placement
+     - -195.8
+     - -1,788
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - R2
+     - top
+     - registered half B seed requests
+     - placement
+     - -21.3
+     - -215
+     - +14
+     - n/a
+     - n/a
+     - n/a
+
+   * - T4
+     - tile
+     - routed tile, 28,831 cells with fill
+     - GDS
+     - +34.4
+     - 0
+     - +10.0
+     - 2
+     - 0
+     - 4,725 um2, 64.6%
+   * - B1
+     - top
+     - first routed top, clock pin on the west edge
+     - GDS
+     - -14.4
+     - -65
+     - +1.3
+     - n/a
+     - 0
+     - n/a
+   * - B4
+     - top
+     - clock pin below the inner corner, SRAM clock buffers
+     - GDS
+     - +39.8
+     - 0
+     - +3.7
+     - 3
+     - 0
+     - 111,374 um2, 54.1%
+
+Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8),
+top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4).
+T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
+README.
