@@ -81,8 +81,10 @@ First review
      - The stall register resets to 1 and stays set until a pass starts.
      - Four-state reset simulation (tools/reset_4state.sh, on every landing): from all
        registers unknown, every control output must be known for 200 cycles after reset and
-       the three stall copies must be 1. Gate-level runs from random and all-ones starts are
-       not yet run.
+       the three stall copies must be 1. Gate-level runs of the bench on the tile's
+       synthesized and routed netlists from three random starts and from all ones (sign-off
+       gatesim on the tile, 23 of 23 runs pass since the softmax-gradient unit's assertions
+       wait for the first reset).
    * - DR-8
      - A stager half freed at its last read is refilled while the softmax-gradient unit still
        uses its L and D.
@@ -112,7 +114,9 @@ First review
      - Layout check at placement (utilization, outline and notch, tile orientations, channels
        of at most 10 um, SRAM pin edges, pin sides, routing layers, scan chains). The first
        tile netlist gave a 116.1 x 75.06 um tile and a 242.2 x 160.1 um cluster in a
-       193.6 um arm. The routed tile's utilization is not yet run.
+       193.6 um arm. The routed tile (T4) is 107.7 x 69.7 um at 64.6% of its core, and the
+       routed top keeps both clusters in their arms with channels of 9.87 to 9.92 um (make
+       check-final-top).
    * - DR-12
      - The top's units as first planned exceed the 16,000-cell estimate.
      - high
@@ -125,20 +129,23 @@ First review
        the hierarchy.
      - high
      - Each tile's clock pin is reached earlier by its insertion delay.
-     - Flat timing of the one-cycle paths on the placed levels (scripts/flat_timing.tcl). Skew
-       across the hierarchy at every corner needs the clock trees of both levels and is not
-       yet run.
+     - Register-to-register skew of both routed levels at SS and FF (make clock-skew): 83.3
+       ps at SS and 44.7 ps at FF on B4. Flat timing of both levels (make
+       flat-timing-final): hold +2.1 ps at SS and +1.2 ps at FF.
    * - DR-14
      - SRAM inputs clocked from a register leaf need thousands of hold buffers at FF.
      - medium
      - SRAM clock pins from a tap about 50 ps ahead of the register leaves.
-     - Hold buffer count and hold slack at FF in the routed top. Not yet run.
+     - Hold at FF in the routed top B4: no hold buffer drives an SRAM input (10,918 hold
+       buffers in all, on scan inputs, register inputs and ports), and the worst SRAM input
+       has +10.0 ps of hold at FF. The SRAM clock pins lead the register mean by 39 ps at
+       SS.
    * - DR-15
      - Feed points 50 um apart give 2.9 to 4.4% drop over the tile clusters.
      - medium
      - Feed areas at most 35 um apart over the clusters.
-     - Static drop per rail at each level in sign-off, with M9 feed straps at a 30 um pitch.
-       Needs routed levels and is not yet run.
+     - Static drop per rail at each level (make ir-drop), fed at the crossings of the M8 and
+       M9 straps on a 30 um pitch. Still open: see the README.
 
 Second reading
 --------------

@@ -29,7 +29,7 @@ mkdir -p build/ci
 
 step model_check ${PYTHON:-/usr/bin/python3} model/check_model.py
 
-step top_function signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/signoff_top --only lock,design,bench,mutants
+step top_function signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/signoff_top --only lock,design,bench,coverage,mutants
 step tile_function signoff run signoff/atb_tile.toml -j "$THREADS" --out build/ci/signoff_tile --only lock,design,bench
 
 step tile_placement make THREADS="$THREADS" build/tile/4_place.def build/tile/atb_tile.lef
