@@ -234,13 +234,15 @@ views-top: $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 	cp constraints/sanya_atb_func.sdc constraints/sanya_atb_shift.sdc $(VIEWS)/sanya_atb/
 
 # SIGN-OFF
-# Both levels to GDS, the project's own checks on the routed levels, then the sign-off
-# command on the tile and on the top, one after the other. Each run's report.json is in
+# Both levels to GDS, the sign-off command on the tile and then on the top, and the project's
+# own checks on the routed levels. Each run's report.json is in
 # build/signoff/NAME.
 .PHONY: signoff signoff-tile signoff-top checks-final
-checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state
-flat-timing-final clock-skew: $(TOP)/6_final.odb $(TILE)/6_final.odb
-signoff: views checks-final signoff-tile signoff-top
+checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state \
+              check-final-tile check-final-top ir-drop
+flat-timing-final clock-skew check-final-tile check-final-top: $(TOP)/6_final.odb $(TILE)/6_final.odb
+# The IR drop check takes the cells' power at the workload from the sign-off runs.
+signoff: views signoff-tile signoff-top checks-final
 signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 	signoff run signoff/atb_tile.toml -j $(THREADS) --out $(BUILD)/signoff/atb_tile
 signoff-top: $(TOP)/6_final.gds signoff-tile

@@ -22,6 +22,9 @@ LAYOUT_TOP_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top MACRO_LEFS="$(TOP_MACRO
 # point over the tile clusters more than 22 um from a feed. Each bump is taken as a 10 um pad,
 # which covers the via array of its crossing.
 IR_MACRO_MW  := fakeram7_256x256 12 fakeram7_64x256 4
+# The cells draw their power at the sustained workload, from each level's sign-off power run.
+IR_TILE_POWER ?= $(BUILD)/signoff/atb_tile/power/instances.tsv
+IR_TOP_POWER  ?= $(BUILD)/signoff/sanya_atb/power/instances.tsv
 IR_FEEDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FEED_MASTER=atb_tile FEED_LAYER=M6
 IR_TILE_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= FEED_LAYER=M5
 IR_TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -65,12 +68,12 @@ ir-drop:
 	  FEEDS=$(LAYOUT_WORK)/tile_feeds.txt $(PNR) scripts/macro_feeds.tcl)
 	@failed=0; \
 	$(call layout_session,$(LAYOUT_WORK)/ir_drop_tile,$(IR_TILE_ENV) DEF=$(FINAL_TILE_DEF) \
-	  SPEF=$(FINAL_TILE_SPEF) FEEDS=$(LAYOUT_WORK)/tile_feeds.txt IR_DIR=$(LAYOUT_WORK)/ir_tile \
+	  SPEF=$(FINAL_TILE_SPEF) FEEDS=$(LAYOUT_WORK)/tile_feeds.txt IR_DIR=$(LAYOUT_WORK)/ir_tile INSTANCE_POWER=$(IR_TILE_POWER) \
 	  $(PNR) scripts/ir_drop.tcl) || failed=1; \
 	test -s $(LAYOUT_WORK)/ir_tile/cell_mw.txt || { echo "FAIL ir_drop: no tile power for the top"; exit 1; }; \
 	$(call layout_session,$(LAYOUT_WORK)/ir_drop_top,$(IR_TOP_ENV) DEF=$(FINAL_TOP_DEF) \
 	  SPEF=$(FINAL_TOP_SPEF) MACRO_MW="$(IR_MACRO_MW) atb_tile $$(cat $(LAYOUT_WORK)/ir_tile/cell_mw.txt)" \
-	  IR_DIR=$(LAYOUT_WORK)/ir_top $(PNR) scripts/ir_drop.tcl) || failed=1; \
+	  IR_DIR=$(LAYOUT_WORK)/ir_top INSTANCE_POWER=$(IR_TOP_POWER) $(PNR) scripts/ir_drop.tcl) || failed=1; \
 	exit $$failed
 
 # SELF-TEST

@@ -69,9 +69,44 @@ if {[info exists ::env(IR_LIMIT_PCT)]} {
 }
 
 # POWER
-# No workload activity is read, so the cells draw what the timer's default activity gives:
-# 0.1 toggles a cycle on the inputs, propagated through the logic, and the clocks at their
-# periods. Macros draw the fixed figures given for them.
+# With INSTANCE_POWER, each cell draws its power at the sustained workload, from the table of
+# a sign-off power run (instance, cell, internal, switching, leakage and total in watts).
+# Without it the cells draw what the timer's default activity gives: 0.1 toggles a cycle on
+# the inputs, propagated through the logic, and the clocks at their periods. Macros draw the
+# fixed figures given for them.
+set workload_mw ""
+if {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) ne ""} {
+  if {![file exists $::env(INSTANCE_POWER)]} {
+    puts "FAIL ir_drop: missing file $::env(INSTANCE_POWER) (INSTANCE_POWER)"
+    exit 1
+  }
+  set table [open $::env(INSTANCE_POWER)]
+  set header [gets $table]
+  if {[lindex [split $header \t] 0] ne "instance" || [lindex [split $header \t] end] ne "total_w"} {
+    puts "FAIL ir_drop: $::env(INSTANCE_POWER) is no instance power table"
+    exit 1
+  }
+  set workload_mw 0.0
+  set rows 0
+  while {[gets $table line] >= 0} {
+    set fields [split $line \t]
+    set inst [$block findInst [lindex $fields 0]]
+    set instance_watts [lindex $fields end]
+    if {$inst eq "NULL" || ![string is double -strict $instance_watts]} {
+      puts "FAIL ir_drop: line not understood or instance unknown: $line"
+      exit 1
+    }
+    incr rows
+    if {[[$inst getMaster] isBlock] || $instance_watts == 0.0} { continue }
+    set_pdnsim_inst_power -inst [$inst getName] -power $instance_watts
+    set workload_mw [expr {$workload_mw + 1000.0 * $instance_watts}]
+  }
+  close $table
+  if {$rows == 0} {
+    puts "FAIL ir_drop: $::env(INSTANCE_POWER) has no rows"
+    exit 1
+  }
+}
 report_power -format json > $work/power.json
 set input [open $work/power.json]
 set report [read $input]
@@ -84,6 +119,7 @@ foreach group {Total Macro} {
   }
 }
 set cell_mw [expr {1000.0 * ($watts(Total) - $watts(Macro))}]
+if {$workload_mw ne ""} { set cell_mw $workload_mw }
 set macro_mw 0.0
 set macro_power [expr {[info exists ::env(MACRO_MW)] ? $::env(MACRO_MW) : {}}]
 set counts {}
@@ -237,7 +273,7 @@ foreach net_name {VDD VSS} {
   puts [format "%s ir_drop_%s: %.2f mV, %.2f%% of %.2f V, limit %.2f%% (%s, worst %s)" $verdict $net_name \
     $worst_mv $drop_pct $supply $limit_pct $worst_copy $worst_place]
 }
-puts "IR drop of [$block getName] from $::env(DEF) at the default activity, parasitics $parasitics, fed at $feed_text"
+puts "IR drop of [$block getName] from $::env(DEF) at [expr {$workload_mw eq "" ? "the default activity" : "the workload's power"}], parasitics $parasitics, fed at $feed_text"
 if {$failed > 0} {
   exit 1
 }
