@@ -34,7 +34,7 @@ First review
      - Complete and seeded flags set after each block's last word. The sequencer checks them
        for the token about to enter its read stage and for the one in it, and holds the block
        meanwhile.
-     - Bench run ``starve`` (case len9): the feeder is held before query blocks 2 and 8 start,
+     - Bench run ``starve`` (case win16): the feeder is held before query blocks 2 and 8 start,
        before key blocks 3 and 8 are loaded ahead, and before they are seeded, and a stall
        must be seen at each.
    * - DR-2
@@ -51,14 +51,17 @@ First review
      - Key block j lives in slot j mod 8, and a slot is reused only after its block's last
        use.
      - Bench runs ``registers`` (case len1, 1 block), ``seeded`` (len2, 2 blocks), ``lengths``
-       (len7 and len8), ``starve`` (len9) and ``sustained_workload`` (16 blocks), all against
-       the model.
+       (len7 and len8), ``backpressure`` (win40, 9 blocks), ``sustained_workload`` (10 blocks)
+       and ``starve`` (win16, 16 blocks, every slot reused), all against the model.
    * - DR-4
      - A windowed slice sum drops a result that survives only after heavy cancellation.
      - high
      - The slice sum is the exact sum rounded once. A window handles ordinary slices and an
        exact serial path the rest (see R2-3).
-     - Case arith_dot (cancellation to 2^-70, ties, sticky bits), bench run ``arithmetic``.
+     - Cases arith_dot (cancellation to 2^-70, ties, sticky bits), arith_window (negative sums
+       at every place of the window, ties at many depths, exact-path slices of every kind) and
+       arith_cancel (accumulations cancelling to every depth in every update lane), bench run
+       ``arithmetic``.
    * - DR-5
      - Seed beats split by head half, so a pass seeded with the previous pass's output puts
        half of each word in the wrong bank.

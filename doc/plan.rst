@@ -516,8 +516,9 @@ Throughput
 - A pair is 2 x 8 products a tile at E products a cycle: PAIR_CYCLES = 4.
 - A block pair is 256 pairs, 1,024 cycles. A query block with a full band of eight key blocks
   takes 8,192 cycles.
-- The figure ``block_pair_cycles`` is the cycles per block pair over query blocks 8 to 15 of a
-  16-block sequence in pass 0, feeder and consumer always ready, rounded up. Its limit is 1,054
+- The figure ``block_pair_cycles`` is the cycles per block pair over query blocks 8 and 9 of a
+  10-block sequence in pass 0 (15 block pairs with a full band), feeder and consumer always
+  ready, rounded up. Its limit is 1,054
   (1,024 plus 3%). With no boundary cost and no stall the pipeline gives 1,024.
 
 Streams

@@ -9,7 +9,7 @@ import time
 from multiprocessing import Pool
 
 import atb_model as model
-from atb_model import BLOCK_ROWS, HEAD_DIM, TILE_ELEMS, DECODE16, FP32, BF16
+from atb_model import BLOCK_ROWS, HEAD_DIM, TILES, TILE_ELEMS, DECODE16, FP32, BF16
 
 SCALE_RESET = 0x3E38AA3B
 UNCHECKED = 0xFFFFFFFF
@@ -506,6 +506,242 @@ def case_probe(name, n_tokens):
     return [(name, n_tokens, 0, 16, ONE32, result)]
 
 
+# WINDOW, STICKY BIT AND EXACT PATH
+# The query side (q, dO) holds values in [1, 2) and the key side (k, v) carries the exponents,
+# so a masked pair spreads its products no wider than its key row does and stays off the
+# exact path unless a test puts it there.
+
+def trailing_zeros(value):
+    return (value & -value).bit_length() - 1
+
+
+def significand_with(rng, zeros):
+    """An 8-bit significand in [128, 256) with exactly this many trailing zeros."""
+    return rng.choice([m for m in range(128, 256) if trailing_zeros(m) == zeros])
+
+
+def unit(m):
+    return model.encode(m, -7, BF16)
+
+
+def place(row, tile, slot, value):
+    row[TILE_ELEMS * tile + slot % TILE_ELEMS] = value
+
+
+def negation_slice(rng, query, key, tile, depth, slot, scale):
+    """Tile slice -B, where +A and -A cancel and B's lowest set bit is depth places below
+    A's leading bit (0 to 78). B is about 2^scale, and its exponent sum lies up to 64 below A's."""
+    if depth <= 14:
+        distance, zeros = 0, 14 - depth
+    else:
+        distance, zeros = depth - 14, 0
+    high = min(zeros, 7)
+    place(query, tile, slot, unit(significand_with(rng, high)))
+    place(key, tile, slot, model.encode(-significand_with(rng, zeros - high), scale - 7, BF16))
+    place(query, tile, slot + 1, ONE16)
+    place(key, tile, slot + 1, model.encode(1, scale + distance, BF16))
+    place(query, tile, slot + 2, ONE16)
+    place(key, tile, slot + 2, model.encode(-1, scale + distance, BF16))
+
+
+def tie_slice(rng, query, key, tile, slot, sign, odd, depth):
+    """sign * (1 + 2^-24), plus 2^-23 when odd, plus one bit depth places below the leading
+    one when depth is set. The tie breaks upward on that bit alone."""
+    terms = [0, -24] + ([-23] if odd else [])
+    for index, exponent in enumerate(terms):
+        place(query, tile, slot + index, ONE16)
+        place(key, tile, slot + index, model.encode(sign, exponent, BF16))
+    if depth is None:
+        return
+    index = len(terms)
+    if depth <= 64:
+        place(query, tile, slot + index, ONE16)
+        place(key, tile, slot + index, model.encode(sign, -depth, BF16))
+    else:
+        place(query, tile, slot + index, unit(2 * rng.randrange(64, 128) + 1))
+        right = 2 * rng.randrange(64, 128) + 1
+        place(key, tile, slot + index, model.encode(sign * right, 7 - depth, BF16))
+
+
+def unit_slice(query, key, tile, slot, sign):
+    place(query, tile, slot, ONE16)
+    place(key, tile, slot, model.encode(sign, 0, BF16))
+
+
+# Exact-path slices as (sign, binade below the leading product) pairs. Each spreads its
+# products over more than 64 binades: borrows, sticky bits under the window, lower words that
+# cancel, and a negative power of two that needs the carry out of its magnitude.
+EXACT_SHAPES = [
+    [(1, 0), (-1, 70)],
+    [(-1, 0), (1, 70)],
+    [(-1, 0), (-1, 24), (-1, 90)],
+    [(-1, 0), (-1, 24), (1, 90), (-1, 90)],
+    [(1, 0), (1, 24), (-1, 90)],
+    [(-1, 0), (1, 70), (-1, 70)],
+    [(-1, 0), (1, 65), (1, 66), (-1, 130)],
+    [(1, 0), (-1, 23), (1, 24), (-1, 100)],
+]
+
+
+def exact_slice(rng, query, key, tile, slots, shape, top, odd):
+    """Products sign * 2^(top - below), with odd significands when odd is set."""
+    for slot, (sign, below) in zip(slots, shape):
+        if odd:
+            left = 2 * rng.randrange(64, 128) + 1
+            right = 2 * rng.randrange(64, 128) + 1
+            place(query, tile, slot, unit(left))
+            place(key, tile, slot, model.encode(sign * right, top - below - 7, BF16))
+        else:
+            place(query, tile, slot, ONE16)
+            place(key, tile, slot, model.encode(sign, top - below, BF16))
+
+
+def diagonal_result(row):
+    s = model.partial_tree([model.slice_sum(row["q"][8 * t:8 * t + 8], row["k"][8 * t:8 * t + 8])[0]
+                            for t in range(TILES)])
+    dp = model.partial_tree([model.slice_sum(row["do"][8 * t:8 * t + 8], row["v"][8 * t:8 * t + 8])[0]
+                             for t in range(TILES)])
+    return s, dp
+
+
+def settled_row(q, k, v, do):
+    """L = S and D = dP of the diagonal pair, so p = 1 and ds = +0 when both sums are right."""
+    row = {"q": q, "k": k, "v": v, "do": do, "l": 0, "d": 0}
+    row["l"], row["d"] = diagonal_result(row)
+    row["expect_dk"] = 0
+    return row
+
+
+def window_rows(rng):
+    rows = []
+    blank = lambda: [0] * HEAD_DIM
+
+    # negative sums with their lowest set bit at every place of the window, in S and dP
+    for token in range(64):
+        q, k, v, do = blank(), blank(), blank(), blank()
+        for tile in range(TILES):
+            depth_s = (2 * token + 10 * tile) % 79
+            depth_dp = (2 * token + 1 + 10 * tile) % 79
+            negation_slice(rng, q, k, tile, depth_s, token + tile, 10)
+            negation_slice(rng, do, v, tile, depth_dp, token + 3 * tile + 4, 0)
+        rows.append(settled_row(q, k, v, do))
+
+    # ties broken by one bit at many depths, a tie per tile pair and the partner cancelling it
+    trigger_tile = 7
+    triggers = (9, 26, 58, 75)
+    for token in range(96):
+        q, k, v, do = blank(), blank(), blank(), blank()
+        if token in triggers or token - 1 in triggers:
+            for slot in range(4):
+                place(q, trigger_tile, slot, ONE16)
+        for pair in range(4):
+            tested = 2 * pair + token % 2
+            count = token // 2 + 5 * tested
+            sign = 1 if (token // 4 + pair) % 2 == 0 else -1
+            depth = 25 + count % 56
+            tie_slice(rng, do, v, tested, token + pair, sign, count % 3 == 2, None if depth > 78 else depth)
+            unit_slice(do, v, tested ^ 1, token + pair + 5, -sign)
+
+        # An exact-path S slice in the pair after this one holds the block while this pair's
+        # dP ties wait in the last stage before rounding.
+        if token in triggers:
+            for slot, (sign, exponent) in enumerate([(1, 0), (-1, 0), (1, -70), (-1, -70)]):
+                place(k, trigger_tile, slot, model.encode(sign, exponent, BF16))
+        rows.append(settled_row(q, k, v, do))
+
+    # exact path: each tile twice a block, on disjoint slots so that no masked pair is slow
+    for token in range(32):
+        q, k, v, do = blank(), blank(), blank(), blank()
+        tile = token % TILES
+        slots = range(4) if token % 16 < 8 else range(4, 8)
+        shape_dp = EXACT_SHAPES[token % len(EXACT_SHAPES)]
+        shape_s = EXACT_SHAPES[(token + 3) % len(EXACT_SHAPES)]
+        # Tokens 0 and 16 end the S slice of tile 0 on a negative product in slot 0 with a high
+        # part in word 7, so the place register that the idle exact path keeps points a borrow
+        # at the words of the dP slice that follows at once.
+        top_s = {0: -30, 16: -34}.get(token, 10 + (token * 7) % 40)
+
+        # Tops of 22 and 54 put the negative powers of two of shape 5 on a word boundary.
+        top_dp = 4 + (token * 11) % 57
+        top_dp = {0: -30, 5: 22, 8: 25, 13: 54, 16: -34, 21: 22, 24: 26, 29: 54}.get(token, top_dp)
+        dp_slots = [slots[(i + 3) % 4] for i in range(4)]
+        exact_slice(rng, do, v, tile, dp_slots, shape_dp, top_dp, token % 3 == 1)
+        exact_slice(rng, q, k, tile, list(slots), shape_s, top_s, token % 4 == 3)
+        rows.append(settled_row(q, k, v, do))
+
+    # update products that overflow from an infinite factor, or sit at the ends of the range
+    rows.extend(update_rows())
+    assert len(rows) == 13 * BLOCK_ROWS, len(rows)
+    return rows
+
+
+def update_rows():
+    """p and ds against dO and q in every lane: infinity times values below one, finite p times
+    infinity, and products next to the smallest normal and to the overflow."""
+    rows = []
+    two = lambda n: 2.0 ** n
+
+    def elements(pick):
+        return [pick(e) for e in range(HEAD_DIM)]
+
+    for variant in range(4):
+        small = lambda e: bf16((-1) ** (e + variant) * (1.0 - (1 + (e * 7 + variant) % 120) / 256.0)
+                               * two(-((e + variant) % 50)))
+        row = p_row(elements(small), [0] * HEAD_DIM, fp32(-200.0))
+        row["do"] = elements(lambda e: small(e + 3) if (e + variant) % 9 else 0)
+        rows.append(row)
+
+    for variant in range(2):
+        sign = 1 if variant == 0 else -1
+        do = elements(lambda e: (0x7F80 if sign > 0 else 0xFF80) if (e + variant) % 3 == 0
+                      else bf16(1.5 * two(-(e % 30))))
+        v = elements(lambda e: ONE16 if (e + variant) % 3 == 0 else 0)
+        row = p_row(elements(lambda e: bf16(0.75 * two(-(e % 20)))), [0] * HEAD_DIM, ONE32, 0)
+        row["do"] = do
+        row["v"] = v
+        rows.append(row)
+
+    for variant in range(10):
+        low = variant % 2 == 0
+        p_exponent = -60 - variant if low else 60 + variant
+        offsets = (-127, -126, -125) if low else (126, 127, 128)
+        pick = lambda e: bf16((-1) ** e * (1.0 + ((e * 13 + variant) % 128) / 128.0)
+                              * two(offsets[(e + variant) % 3] - p_exponent))
+        row = p_row(elements(pick), [0] * HEAD_DIM, fp32(-p_exponent))
+        row["do"] = elements(lambda e: pick(e + 1))
+        rows.append(row)
+    return rows
+
+
+def cancel_sequence(n_tokens):
+    """W = 3 with S = 0, L = 0 and dP - D = 1, so p = ds = 1 and each dK (dV) accumulator
+    adds three q (dO) rows in query order. Rows run 1, 2^-k, -1, so the sums cancel to every
+    depth k of the adder, in every lane, and the partial-sum adders cancel across block pairs."""
+    q = []
+    do = []
+    for token in range(n_tokens):
+        triple, phase = divmod(token, 3)
+        q_row = []
+        do_row = []
+        for e in range(HEAD_DIM):
+            depth_q = 1 + (triple + 7 * e + 12) % 24
+            depth_do = 1 + (triple + 7 * e) % 24
+            sign = -1 if (e + triple) % 5 == 0 else 1
+            q_row.append(bf16((sign, sign * 2.0 ** -depth_q, -sign)[phase]))
+            do_row.append(bf16((sign, sign * 2.0 ** -depth_do, -sign)[phase]))
+        q.append(q_row)
+        do.append(do_row)
+    zero = [[0] * HEAD_DIM for _ in range(n_tokens)]
+    return model.Sequence(q, zero, [list(r) for r in zero], do, [0] * n_tokens, [MINUS_ONE32] * n_tokens)
+
+
+def case_cancel(name, n_tokens):
+    seq = cancel_sequence(n_tokens)
+    seed_dk, seed_dv = zero_seeds(n_tokens)
+    result = model.run_pass(seq, n_tokens, 0, 3, ONE32, seed_dk, seed_dv)
+    return [(name, n_tokens, 0, 3, ONE32, result)]
+
+
 CASES = {
     "len1": lambda: case_plain("len1", 16),
     "len2": lambda: case_plain("len2", 32),
@@ -515,16 +751,19 @@ CASES = {
     "len16": lambda: case_plain("len16", 256),
     "pad20": lambda: case_plain("pad20", 20, padding="nan", seeds="odd"),
     "pad200": lambda: case_plain("pad200", 200, padding="nan"),
-    "sustained": lambda: case_plain("sustained", 256, style="activation"),
+    "sustained": lambda: case_plain("sustained", 160, style="activation"),
     "seed256": lambda: case_seeded("seed256", 256),
     "seed128": lambda: case_seeded("seed128", 128, first_name="len16"),
     "win40": lambda: case_plain("win40", 144, window=40),
     "win100": lambda: case_plain("win100", 144, window=100),
+    "win16": lambda: case_plain("win16", 256, window=16),
     "arith_dot": lambda: case_diagonal("arith_dot", dot_rows()),
     "arith_edge": lambda: case_diagonal("arith_edge", edge_rows()),
     "arith_scale": lambda: case_diagonal("arith_scale", scale_rows(random.Random("arith_scale"), 16), SCALE_RESET),
     "arith_exp2": lambda: case_probe("arith_exp2", 48),
     "arith_mix": lambda: case_mixed("arith_mix", 32),
+    "arith_window": lambda: case_diagonal("arith_window", window_rows(random.Random("arith_window"))),
+    "arith_cancel": lambda: case_cancel("arith_cancel", 48),
     "win0": lambda: case_plain("win0", 32, window=0, seeds="odd"),
     "nowork_empty": lambda: case_no_work("nowork_empty", 0, 0, 128),
     "nowork_len": lambda: case_no_work("nowork_len", 100, 1, 256),

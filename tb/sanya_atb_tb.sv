@@ -920,20 +920,21 @@ module sanya_atb_tb;
     finish_pass('0);
   endtask
 
-  // The figure spans from the first m_ret_ beat of key block 1, which follows block pair
-  // (8, 1), to the first beat of key block 15, which follows pair (15, 15). That is the 63
-  // block pairs of query blocks 8 to 15 after the first, with the same retire latency at
-  // both ends.
+  // The band is full from query block 8 on, where every query block retires one key block
+  // and seeds the next. The figure spans from the first m_ret_ beat of key block 1, which
+  // follows block pair (8, 1), to the first beat of key block 9, which follows pair (9, 9).
+  // That is the 15 block pairs of query blocks 8 and 9 after the first, with the same retire
+  // latency at both ends.
   task automatic test_sustained();
     int     first_key;
     int     last_key;
     int     pairs;
     longint span;
     run_case("sustained", GAPS_NONE, READY_ALWAYS);
-    if (block_count(seq_len) != 16 || pass_index != 0)
-      fail("the sustained case is not a 16-block pass 0");
+    if (block_count(seq_len) != 10 || pass_index != 0 || window != 128)
+      fail("the sustained case is not a 10-block pass 0 with a full band");
     first_key = 1;
-    last_key  = 15;
+    last_key  = 9;
     pairs = retire_pair(seq_len, pass_index, window, last_key) - retire_pair(seq_len, pass_index, window, first_key);
     span  = ret_block_cycle[last_key] - ret_block_cycle[first_key];
     $display("steady state: %0d cycles over %0d block pairs", span, pairs);
@@ -983,7 +984,7 @@ module sanya_atb_tb;
     string what [0:5];
     int next_kv;
     int next_qd;
-    load_case("len9");
+    load_case("win16");
     clear_stimulus();
     on_kv = '{0, 1, 1, 0, 1, 1};
     beat  = '{3 * QD_PACKET - 1,  3 * KV_PACKET + KV_SEEDS - 1, 4 * KV_PACKET - 1,
@@ -1216,6 +1217,70 @@ module sanya_atb_tb;
     expect_first_read(ADDR_PASS, pass_index, "first read after a register-port reset");
     finish_pass('0);
     expect_register(ADDR_SEQ_LEN, seq_len, "SEQ_LEN after the pass");
+
+    // a port reset that meets no clock edge, in function and in scan mode
+    short_port_reset(1'b0);
+    short_port_reset(1'b1);
+    expect_register(ADDR_ID, ID_VALUE, "ID after the short port resets");
+  endtask
+
+  // A read of ID stays requested while rst_csr_n pulses low between two edges of both clocks.
+  // In function mode the synchronizer still clears the handshake at the next clk_csr edge, and
+  // the request, still raised, is then taken again. Under scan_mode the synchronizers are
+  // bypassed and the logic samples the pins at its own edges, so the pulse reaches nothing and
+  // the acknowledge stands.
+  task automatic short_port_reset(input bit test_mode);
+    int waited;
+    scan_mode = test_mode;
+    @(posedge clk_csr);
+    drive_request(1'b1, 1'b0, ADDR_ID, '0);
+    waited = 0;
+    while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
+      @(posedge clk_csr);
+      waited++;
+    end
+    if (csr_ack !== 1'b1)
+      fail("read of ID before the short port reset not acknowledged");
+
+    @(posedge clk_csr);
+    @(posedge clk_core);
+    #0.2;
+    rst_csr_n = 1'b0;
+    #0.4;
+    rst_csr_n = 1'b1;
+
+    @(posedge clk_csr);
+    #0.1;
+    if (test_mode) begin
+      repeat (3) begin
+        if (csr_ack !== 1'b1 || csr_rdata !== ID_VALUE)
+          fail($sformatf("scan mode: csr_ack %b, csr_rdata 0x%08h after a port reset between edges, %s",
+                         csr_ack, csr_rdata, "expected the read to stand"));
+        @(posedge clk_csr);
+        #0.1;
+      end
+    end else begin
+      if (csr_ack !== 1'b0 || csr_rdata !== '0)
+        fail($sformatf("csr_ack %b, csr_rdata 0x%08h at the first clk_csr edge after a short port reset, %s",
+                       csr_ack, csr_rdata, "expected 0"));
+      waited = 0;
+      while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
+        @(posedge clk_csr);
+        waited++;
+      end
+      if (csr_ack !== 1'b1 || csr_rdata !== ID_VALUE)
+        fail($sformatf("read still requested after a short port reset: csr_ack %b, csr_rdata 0x%08h", csr_ack,
+                       csr_rdata));
+    end
+
+    drive_request(1'b0, 1'b0, ADDR_ID, '0);
+    waited = 0;
+    do begin
+      @(posedge clk_csr);
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+    scan_mode    = 1'b0;
+    csr_accesses = test_mode ? csr_accesses + 1 : 1;
   endtask
 
   // MAIN
@@ -1270,6 +1335,11 @@ module sanya_atb_tb;
       run_case("arith_exp2", GAPS_NONE, READY_ALWAYS);
       run_case("arith_mix", GAPS_NONE, READY_ALWAYS);
       run_case("win0", GAPS_NONE, READY_ALWAYS);
+      run_case("arith_cancel", GAPS_NONE, READY_ALWAYS);
+
+      // With thirteen key blocks the pass ends with the retire order on slot 5, which block 5
+      // left earlier in the pass, so a slot still marked as retiring would send stray beats.
+      run_case("arith_window", GAPS_NONE, READY_ALWAYS);
     end else if (test_name == "reset_core")
       test_reset_core();
     else if (test_name == "reset_csr")

@@ -1,0 +1,62 @@
+Mutants: better tests for the survivors
+=======================================
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic at each level. The
+first runs caught 25 of 30 at the top (83.3%) and 23 of 30 in the tile (76.7%), under the
+85% bar. Each survivor got a test; none of the design changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all, before
+     - all, after
+     - control, before
+     - control, after
+   * - sanya_atb
+     - 25/30
+     - 29/30
+     - 19/20
+     - 20/20
+   * - atb_tile
+     - 23/30
+     - 28/30
+     - 15/20
+     - 20/20
+
+New tests:
+
+- Case arith_window (13 blocks, W = 1): negative sums with their lowest bit at every place of
+  the dot unit's window, ties broken by one bit at many depths, ties held in the last stage by
+  an exact-path slice, exact-path slices of every kind, and update products against infinity
+  and the ends of the range. It catches a propagate bit of the dot unit's magnitude adder and
+  the tile's aligner and trailing-count mutants.
+- Case arith_cancel (W = 3): accumulations that cancel to every depth in every update lane.
+  It catches a leading-zero node of an update adder.
+- The sustained workload now runs a 10-block pass, whose retire order ends on slot 5, so a
+  stale retiring bit of that slot sends stray beats.
+- Bench run ``reset_csr`` ends with a ``rst_csr_n`` pulse between two clock edges during an
+  acknowledged read. In function mode ``csr_ack`` and ``csr_rdata`` must clear at the next
+  edge and the raised request is taken again; under ``scan_mode`` the synchronizers are
+  bypassed and the acknowledge must stand. This catches the reset synchronizer's scan bypass.
+- Bench run ``starve`` moved to case win16 (16 blocks), which reuses every slot now that the
+  sustained run is shorter.
+
+Survivors left, each equivalent at the ports:
+
+- Top, the test pin of the clock gate ``u_psum.u_half_a_gate`` inverted. The half-A retire
+  gates only save power: a register that loads every cycle is sampled downstream only on the
+  edge after a valid load. A proof by induction from reset, for any ``scan_en``, found the
+  outputs equal; a harness with a wrong enable fails it.
+- Tile, ``biased == 0`` stuck at 0 in lane 2's multiplier. The adder reads any input with an
+  exponent field of 0 as zero, and a proof over all operands and addends found the adder's
+  outputs equal.
+- Tile, the exact path's state machine resetting into ACCUMULATE. Its stray run only rewrites
+  stage-2 registers whose valid bit is 0, about 41 cycles after the tile's reset, and CLEAR
+  then empties the accumulator. This one rests on that latency argument and was not proved.
+
+The other two half-A retire gates save power in the same way, so a mutant drawn on them would
+also survive. Coverage after the new tests: lines 99.4% and branches 99.3% at the top, 99.3%
+and 99.1% in the tile. The bench's runs take about 25 s of simulation in sign-off (24.1 s of
+CPU), over the 20 s aimed at; the rest is the required workloads, and shortening them further
+would weaken a test.
