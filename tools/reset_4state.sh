@@ -5,14 +5,15 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:-$root/build/checks/reset_4state}
 shift || true
 threads=${THREADS:-4}
+rtl=${RTL_DIR:-$root/rtl}
 
 mkdir -p "$work"
 python3 -c '
 import json, sys
-root = sys.argv[1]
+root, rtl = sys.argv[1:3]
 for name in json.load(open(root + "/design.json"))["files"]:
-    print(root + "/" + name)
-' "$root" > "$work/files.f"
+    print(rtl + name[3:] if name.startswith("rtl/") else root + "/" + name)
+' "$root" "$rtl" > "$work/files.f"
 ls "$root"/macros/*.sv >> "$work/files.f"
 echo "$root/tb/asap7_icg_model.sv" >> "$work/files.f"
 echo "$root/tb/reset_4state_tb.sv" >> "$work/files.f"
