@@ -69,3 +69,54 @@ Findings on the real design
   5.8 to 6.5% at the top, with the drop below the M8 and M9 mesh: feeding every M9 node gave
   the same figure. At the workload's power from the tile's sign-off run (10.76 mW) the tile
   drops 0.37% on VDD and 0.39% on VSS, within its 1% share.
+
+Older checks
+------------
+
+The four-state reset simulation, the equivalence of the placed tile and the flat timing of
+the placed levels are run on bad inputs by ``checks-selftest-older``, which makes them in
+``build/checks/selftest_older`` from the RTL and the placed tile and top as they stand. The
+faults are:
+
+- For the reset simulation, a copy of the RTL in which the register port's ``csr_ack`` has
+  lost its reset assignment, and the same copy without ``atb_reg_port.sv``.
+- For equivalence, the placed tile with the first AND2 of lane 0's adder in the update unit
+  replaced by an OR2 of the same drive, the clean placed tile with a proof budget of one
+  second, and a missing netlist.
+- For flat timing, the core period halved in a copy of the functional constraints, the
+  tile's ``stall`` port renamed in its netlist and SPEF, and a missing top SPEF.
+
+Each case must exit non-zero with the line given below, and the same inputs without their
+fault pass all three checks. The self-test took 20 seconds with 4 threads. The lines in
+which the simulator and the timer name a missing file are left out here::
+
+    reset_no_reset
+      FAIL reset_4state: exit 1 (log build/checks/selftest_older/reset_no_reset/sim.log)
+      reset_4state: cycle 1 after release: s_kv_tready 0 s_qd_tready 0 m_ret_tvalid 0 m_ret_tlast 0 csr_ack x scan_out 0000000000000000000000000000000000000
+    reset_missing_file
+      FAIL reset_4state: exit 1 (log build/checks/selftest_older/reset_missing_file/sim.log)
+    equivalence_or_gate
+      FAIL equivalence: atb_tile netlist /var/cache/sanya-atb/build/checks/selftest_older/tile_or_gate.v, exit 1 (log /var/cache/sanya-atb/build/checks/selftest_older/equivalence_or_gate/run.log)
+    equivalence_no_answer
+      FAIL equivalence: atb_tile netlist /var/cache/sanya-atb/build/tile/4_place.v, exit 2 (log /var/cache/sanya-atb/build/checks/selftest_older/equivalence_no_answer/run.log)
+    equivalence_missing_netlist
+      FAIL equivalence: no netlist at /var/cache/sanya-atb/build/checks/selftest_older/absent.v
+    flat_half_period
+      FAIL flat_timing
+      stall  WNS setup -472.0 ps, hold 216.0 ps
+    flat_renamed_stall
+      FAIL flat_timing: no port stall on u_tile0
+    flat_missing_spef
+    PASS checks_selftest_older: every check failed on its bad input
+
+The OR2 gave a difference on ``flush_data[28]`` (exit 1), and the short budget gave no
+answer (exit 2), which fails as it should. With the missing SPEF the timer stops at the
+file with exit 1, so the flat timing rule fails, but ``scripts/flat_timing.tcl`` has no FAIL
+line of its own for a missing input and the self-test accepts the timer's line that names
+the file. A renamed stall register is not a fault for this check, since it finds the start
+registers from the tile ports, so the port is renamed instead.
+
+Not covered by a failing input: a fault in the scan logic for the equivalence check (shift
+is held off and ``scan_out`` is left out of both sides, so the scan shift check covers it),
+and a register whose unknown value reaches no control output within the 200 cycles of the
+reset simulation.

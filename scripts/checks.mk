@@ -50,3 +50,4 @@ reset-4state:
 include scripts/checks_timing.mk
 include scripts/checks_scan.mk
 include scripts/checks_layout.mk
+include scripts/checks_selftest.mk
