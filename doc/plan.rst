@@ -795,3 +795,11 @@ Power and layers
 - Signals route on M2 to M5 in the tile and on M2 to M7 at the top, clocks from M4 up. M8
   and M9 carry only power.
 - At most 28% of cells are SLVT at each level.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit da58f6f, the last change that a report called for (the tile's
+gate-level runs from random starts, in which the softmax-gradient unit's assertions fired
+before the first reset). After it an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
