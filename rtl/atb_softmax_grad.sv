@@ -462,33 +462,17 @@ module atb_softmax_grad #(
     end
   end
 
-  // The checks below hold from the first reset on. Before it, the pipeline holds whatever
-  // state power-up gave it, which a start from random register values shows.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-
-  always @(posedge clk) begin
-    if (reset) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`else
-  logic reset_seen;
-
-  assign reset_seen = 1'b1;
-`endif
-
   // A pair 5 or 7 cycles after the previous one would meet it on adder 3.
-  a_pair_spacing: assert property (@(posedge clk) disable iff (reset | ~reset_seen)
+  a_pair_spacing: assert property (@(posedge clk) disable iff (reset)
     advance & s_arrive |-> (pair_step[2:0] == 3'd0) & ~pair_step[4] & ~pair_step[6]);
 
-  a_dp_follows_s: assert property (@(posedge clk) disable iff (reset | ~reset_seen)
+  a_dp_follows_s: assert property (@(posedge clk) disable iff (reset)
     advance |-> (dp_arrive == pair_step[1]));
 
-  a_fifo_not_empty: assert property (@(posedge clk) disable iff (reset | ~reset_seen)
+  a_fifo_not_empty: assert property (@(posedge clk) disable iff (reset)
     advance & s_arrive |-> (fifo_count != '0));
 
-  a_fifo_not_full: assert property (@(posedge clk) disable iff (reset | ~reset_seen)
+  a_fifo_not_full: assert property (@(posedge clk) disable iff (reset)
     advance & sm_push |-> (fifo_count < (POINTER+1)'(FIFO_DEPTH)) | s_arrive);
 
 endmodule

@@ -1300,8 +1300,12 @@ module sanya_atb_tb;
       ret_block_cycle[k] = 0;
 
     // both resets, then arm the checks once the reset has reached every register
+    // The design's own assertions hold from the reset on, so they wait for it too, since a
+    // start from random register values gives the pipeline states that no reset leaves.
+    $assertoff(0, dut);
     #20.3;
     checks_armed = 1'b1;
+    $asserton(0, dut);
     #17.9;
     rst_core_n = 1'b1;
     #3.1;
