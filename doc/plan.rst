@@ -799,7 +799,9 @@ Power and layers
 RTL freeze
 ----------
 
-The RTL is frozen at commit da58f6f, the last change that a report called for (the tile's
-gate-level runs from random starts, in which the softmax-gradient unit's assertions fired
-before the first reset). After it an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+The RTL is frozen at commit b8c5493. The last changes that reports called for were the
+softmax-gradient unit's assertions firing before the first reset in the tile's gate-level
+runs from random starts, and the top's design check refusing a synthesis switch around the
+first fix; the testbench now holds the design's assertions off until the reset. After the
+freeze an RTL change needs a reason from a report, a review or a failing test, named in its
+commit.

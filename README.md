@@ -18,35 +18,44 @@ east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
 
 ## Status
 
-Figures come from commit 3ba409d and the runs named in the table; runs/ has the records.
-Nothing is signed off yet: no whole `signoff` run has said SIGNOFF PASS at either level.
+The tile is signed off: `signoff run signoff/atb_tile.toml` said SIGNOFF PASS on the routed
+tile (runs/signoff-tile.rst). The top is routed to GDS and passes sign-off's timing, layout,
+crossing and coverage checks run one group at a time, but has had no whole run yet, and its
+static IR drop is over its share (below). RTL freeze: commit b8c5493. Figures come from the
+runs named in the table, on the layouts of commit 3ba409d onwards; runs/ has the records.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| 960 MHz at SS, setup slack >= 0, top | +50.1 ps over func and shift, SS and FF | sign-off `--only slack,...` on B4 |
-| hold >= 0 at FF and SS, top | +3.0 ps | same |
-| flat timing, both one-cycle paths | func SS setup +29.7 ps, hold +2.1 ps; FF setup +270.9, hold +1.2; stall and p/ds of every tile >= +199 ps at SS | `make flat-timing-final` on B4 with T4 |
-| skew across the hierarchy <= 100 ps | 83.3 ps at SS, 44.7 ps at FF (registers of both levels) | `make clock-skew` on B4 |
+| tile sign-off | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
+| 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | same |
+| 960 MHz at SS, top | setup +50.1 ps over func and shift, SS and FF | sign-off `--only slack,...` on B4 |
+| hold at FF and SS, top | +3.0 ps | same |
+| flat timing, both one-cycle paths | func SS setup +29.7 ps, hold +2.1 ps; FF setup +270.9, hold +1.2; stall and p/ds of every tile at least +199 ps at SS | `make flat-timing-final` on B4 with T4 |
+| skew across the hierarchy, at most 100 ps | 83.3 ps at SS, 44.7 ps at FF (registers of both levels) | `make clock-skew` on B4 |
 | utilization 52% top, 58% tile | 54.1% of the L, 64.6% of the tile's core (routed) | `make check-final-top check-final-tile` |
-| tile channels <= 10 um | 9.87 to 9.92 um | same |
-| SLVT <= 28% | 7.37% top, 7.17% tile | same |
-| static IR drop 3% per rail (2% top, 1% tile) | open: see below | `make ir-drop` |
+| tile channels, at most 10 um | 9.87 to 9.92 um | same |
+| SLVT, at most 28% | 7.37% top, 7.17% tile | same |
+| static IR drop, 2% top and 1% tile per rail | tile 0.37% VDD, 0.39% VSS at the workload; top open | `make ir-drop` |
 | throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | bench, `FIGURE block_pair_cycles` |
-| tile about 26,000 cells | 23,670 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | sign-off size on T4 |
+| tile about 26,000 cells | 23,700 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | tile sign-off |
 | top about 16,000 cells plus SRAMs | 46,041 at synthesis, 76,536 placed with fill | synthesis log, sign-off placement on B4 |
+| power at the sustained workload | tile 10.76 mW | tile sign-off |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
+| mutants, at least 85% | 29 of 30 top, 28 of 30 tile; 20 of 20 in control logic at both | sign-off mutants (runs/mutants.rst) |
+| coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | sign-off coverage |
 | router violations | 0 at both levels | flow logs of T4, B4 |
 
 Open items:
 
-- Static IR drop. The own check, fed at bump points and at the timer's default activity,
-  reads 1.57% in the tile and 5.8 to 6.5% at the top. The power grid of the top is being
-  reworked.
-- Mutants at both levels below 85% (signoff/pending); better tests are being written.
+- The top's static IR drop. At 312 mW (each 256x256 SRAM at 12 mW and each 64x256 at 4 mW
+  on top of their Liberty power, the tiles at 11 mW) sign-off reads 2.79% on VDD and 2.83% on
+  VSS against the top's 2% share, worst at the partial-sum SRAMs by the east edge. The top's
+  power grid is being reworked.
+- No whole sign-off run of the top yet.
 - The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
-  estimates (26,000, 16,000); the top's real count is about 46,000 at synthesis, since its
-  memory side and the stall and broadcast registers sit at the top.
-- No whole sign-off run yet; runs/signoff.csv has no row.
+  estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,041 at synthesis,
+  since its memory side and the stall and broadcast registers sit at the top.
+- The bench's runs take about 25 s in sign-off, over the 20 s aimed at.
 
 ## Building
 
