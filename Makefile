@@ -248,6 +248,14 @@ signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 signoff-top: $(TOP)/6_final.gds signoff-tile
 	signoff run signoff/sanya_atb.toml -j $(THREADS) --out $(BUILD)/signoff/sanya_atb
 
+# The top's bump feeds for sign-off's IR drop, read from the routed grid. The file is
+# committed, so it is written again after any change to the M8 or M9 straps.
+.PHONY: bump-feeds
+bump-feeds: $(TOP)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" DEF=$< \
+	  FEED_LAYER=M9 FEED_ACROSS=M8 FEED_SIZE=10 FEED_STEP=2 OUTPUT=signoff/sanya_atb.bumps.toml \
+	  $(PNR) scripts/bump_feeds.tcl
+
 # LANDING CHECKS
 ci:
 	THREADS=$(THREADS) scripts/ci.sh

@@ -1,4 +1,4 @@
-include = "signoff/sanya_atb.limits.toml"
+include = ["signoff/sanya_atb.limits.toml", "signoff/sanya_atb.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -113,3 +113,13 @@ scheme = "other"
 from = ["rst_core_n", "rst_csr_n"]
 modes = ["func"]
 reason = "registers behind a reset synchronizer take its output as a synchronous reset: the assertion arrives within the cycle and is held for many cycles, and the release is timed on the register's own clock"
+
+# POWER
+# The SRAMs' Liberty carries only a small part of their power. The requirements' estimates for
+# IR analysis are added to each instance. The top is fed at its bumps, listed in the included
+# file. The tile's figure is its power at the workload, needed only until the tile has a
+# sign-off run of its own, whose power then counts.
+[power]
+macro_mw.fakeram7_256x256 = 12
+macro_mw.fakeram7_64x256 = 4
+macro_mw.atb_tile = 11
