@@ -10,12 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 meet M5 straps between the macros. M6 and M7 run over everything, down
 # to the tiles' M5 straps and the SRAMs' M5 straps, and the mesh on M8 and M9 carries the
 # bump feeds. M9 straps repeat every 30 um so that a feed is never over 35 um from a cluster.
+# M7 repeats every 10.8 um, since the SRAMs draw about 5 W/mm2 and M7 at twice that pitch
+# dropped 6 mV over them.
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 30 -offset 6
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 30 -offset 6
 add_pdn_connect -grid top -layers {M1 M2}
