@@ -33,10 +33,14 @@ define_pdn_grid -name tiles -macro -cells atb_tile -halo 1
 add_pdn_connect -grid tiles -layers {M5 M6}
 
 # SRAMS
+# Their own M6 straps come at half the core's pitch, since an SRAM draws about three times
+# the power density of a tile and M6 spans between M7 straps carried 4 mV over them.
 define_pdn_grid -name srams -macro -cells {fakeram7_256x256 fakeram7_64x256} -halo 2
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.35
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
