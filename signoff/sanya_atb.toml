@@ -116,10 +116,8 @@ reason = "registers behind a reset synchronizer take its output as a synchronous
 
 # POWER
 # The SRAMs' Liberty carries only a small part of their power. The requirements' estimates for
-# IR analysis are added to each instance. The top is fed at its bumps, listed in the included
-# file. The tile's figure is its power at the workload, needed only until the tile has a
-# sign-off run of its own, whose power then counts.
+# IR analysis are added to each instance. The tiles count the power of the tile's own sign-off
+# run. The top is fed at its bumps, listed in the included file.
 [power]
 macro_mw.fakeram7_256x256 = 12
 macro_mw.fakeram7_64x256 = 4
-macro_mw.atb_tile = 11

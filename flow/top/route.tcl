@@ -12,8 +12,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
+# Detailed routing took 6 to 10 ps of hold from the global routes' figure, so hold is repaired
+# here with 15 ps to spare.
 set setup_margin 5
-set hold_margin 10
+set hold_margin 15
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
