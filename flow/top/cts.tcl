@@ -133,6 +133,72 @@ foreach {sram buffer taps} $sram_buffers {
   puts [format "sram tap: %s on %s, clock pin at %.1f ps for an aim of %.1f ps" $sram \
     [[$input getNet] getName] [get_property [get_pins $sram/clk] arrival_max_rise] $sram_aim]
 }
+
+# LATE GATED BRANCHES
+# The tree builder left some clock gates' branches late: the stream input's held words at the
+# west edge landed 54 ps after the mean, past the port registers' 5% (sign-off clocks,
+# port_skew). A gate whose registers land more than 20 ps after the median moves to the tap
+# nearby, of the root's polarity, that corrects it by what was measured.
+proc branch_registers {net} {
+  set pins {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} { continue }
+      set inst [$sink getInst]
+      if {[buffer_like $inst]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+        }
+      } elseif {[[$sink getMTerm] getSigType] eq "CLOCK" || [[$sink getMTerm] getName] eq "CLK"} {
+        lappend pins [get_pins [$inst getName]/[[$sink getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+set root_taps [lmap tap [tree_taps [$block findNet clk_core]] {
+  expr {[driver_pin $tap] eq "" || [string match sram_clock* [$tap getName]] ? [continue] : $tap}
+}]
+set late_limit 20.0
+proc branch_lateness {pins median} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+  return [expr {$sum / [llength $pins] - $median}]
+}
+# Two rounds, since a move changes the loads of both taps. A move that doesn't bring the
+# branch nearer the median is taken back.
+foreach round {1 2} {
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set clock_in [$inst findITerm CLK]
+    if {$gclk eq "NULL" || [$clock_in getNet] eq "NULL"} { continue }
+    set pins [branch_registers $gclk]
+    if {[llength $pins] == 0} { continue }
+    set late [branch_lateness $pins $register_median]
+    if {$late <= $late_limit} { continue }
+    set old_net [$clock_in getNet]
+    set driver_arrival [get_property [driver_pin $old_net] arrival_max_rise]
+    lassign [pin_place $clock_in] pin_x pin_y
+    set tap [choose_tap $root_taps [expr {$driver_arrival - $late}] $pin_x $pin_y]
+    $clock_in disconnect
+    $clock_in connect $tap
+    estimate_parasitics -placement
+    set now [branch_lateness $pins $register_median]
+    if {abs($now) >= abs($late)} {
+      $clock_in disconnect
+      $clock_in connect $old_net
+      estimate_parasitics -placement
+      set tap $old_net
+      set now $late
+    }
+    puts [format "late branch, round %d: %s, %d registers %.1f ps late, from %s to %s, now %.1f ps" $round \
+      [$inst getName] [llength $pins] $late [$old_net getName] [$tap getName] $now]
+  }
+}
 detailed_placement
 
 # PORT BUDGETS ON THE TREE
