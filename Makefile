@@ -160,9 +160,14 @@ $(TOP)/route.sum: $(TOP)/cts.sum FORCE
 $(TOP)/6_route.odb: $(TOP)/route.sum | $(TOP)/5_cts.odb
 	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/route.tcl,$(TOP)/logs/6_route.log)
 
-$(TOP)/finish.sum: $(TOP)/route.sum FORCE
+$(TOP)/eco.sum: $(TOP)/route.sum FORCE
+	$(call content_sum,$< flow/top/eco.tcl)
+$(TOP)/6_eco.odb: $(TOP)/eco.sum | $(TOP)/6_route.odb
+	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
+
+$(TOP)/finish.sum: $(TOP)/eco.sum FORCE
 	$(call content_sum,$< flow/top/finish.tcl)
-$(TOP)/6_final.odb: $(TOP)/finish.sum | $(TOP)/6_route.odb
+$(TOP)/6_final.odb: $(TOP)/finish.sum | $(TOP)/6_eco.odb
 	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/finish.tcl,$(TOP)/logs/6_finish.log)
 $(TOP)/6_final.def $(TOP)/6_final.v $(TOP)/6_final.spef: $(TOP)/6_final.odb ;
 

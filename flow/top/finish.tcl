@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage 6_route
+read_stage 6_eco
 source flow/top/modes.tcl
 set block [ord::get_db_block]
 

@@ -14,14 +14,14 @@ foreach mode {shift func} {
 # SCAN ENABLE REPAIR
 # The timer gives a net under case analysis no slew, so the scan enable's case is lifted
 # while the design is repaired.
-proc repair_design_with_scan_enable {} {
+proc repair_design_with_scan_enable {args} {
   set cases {func 0 shift 1}
   foreach {mode value} $cases {
     set_mode $mode
     unset_case_analysis [get_ports scan_en]
   }
   set_mode func
-  repair_design
+  repair_design {*}$args
   foreach {mode value} $cases {
     set_mode $mode
     set_case_analysis $value [get_ports scan_en]

@@ -17,9 +17,14 @@ report_worst_slack -min
 set setup_margin 5
 set hold_margin 15
 global_route -start_incremental
-repair_design_with_scan_enable
+# Sign-off's extraction read one repair buffer's edge at 0.327 ns against the 0.32 limit
+# where the routes' estimate saw it within, so slews and loads keep 10% in hand.
+repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+# Timing repair's own buffers can leave a slow edge behind (one at 0.323 ns), so the limits
+# are checked once more last.
+repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_repair.rpt
 check_placement

@@ -1,0 +1,54 @@
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_stage 6_route
+source flow/top/modes.tcl
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# LIMITS ON EXTRACTED WIRES
+# Global routes' estimates left a slow edge that extraction shows (0.323 ns against 0.32), so
+# slews and loads are repaired once more on the routed wires.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_check_types -max_slew -max_capacitance -violators
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
+detailed_placement
+
+# Nets of every cell that was added, resized or moved are routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] &&
+      [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+global_connect
+check_placement
+
+detailed_route -output_drc $level_dir/reports/eco_drc.rpt -bottom_routing_layer M2 \
+  -top_routing_layer M7 -verbose 1
+write_db $level_dir/6_eco.odb
+
+# REPORTS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
