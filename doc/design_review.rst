@@ -132,23 +132,25 @@ First review
        the hierarchy.
      - high
      - Each tile's clock pin is reached earlier by its insertion delay.
-     - Register-to-register skew of both routed levels at SS and FF (make clock-skew): 83.3
-       ps at SS and 44.7 ps at FF on B4. Flat timing of both levels (make
-       flat-timing-final): hold +2.1 ps at SS and +1.2 ps at FF.
+     - Register-to-register skew of both routed levels at SS and FF (make clock-skew): 94.8
+       ps at SS and 48.4 ps at FF on B9, after late gated branches were moved to earlier
+       taps. Flat timing of both levels (make flat-timing-final): hold +21.7 ps at SS and
+       +7.7 ps at FF.
    * - DR-14
      - SRAM inputs clocked from a register leaf need thousands of hold buffers at FF.
      - medium
      - SRAM clock pins from a tap about 50 ps ahead of the register leaves.
-     - Hold at FF in the routed top B4: no hold buffer drives an SRAM input (10,918 hold
+     - Hold at FF in the routed top B9: no hold buffer drives an SRAM input (11,785 hold
        buffers in all, on scan inputs, register inputs and ports), and the worst SRAM input
-       has +10.0 ps of hold at FF. The SRAM clock pins lead the register mean by 39 ps at
-       SS.
+       has +7.7 ps of hold at FF.
    * - DR-15
      - Feed points 50 um apart give 2.9 to 4.4% drop over the tile clusters.
      - medium
      - Feed areas at most 35 um apart over the clusters.
-     - Static drop per rail at each level (make ir-drop), fed at the crossings of the M8 and
-       M9 straps on a 30 um pitch. Still open: see the README.
+     - Static drop per rail, fed at a bump on every crossing of the M8 and M9 straps (30 um
+       pitch), with each 256x256 SRAM at 12 mW and each 64x256 at 4 mW: sign-off's ir check
+       at the top, and make ir-drop at both levels. The top needed M7 every 10.8 um and M6
+       every 5.4 um over the SRAMs (runs/top-power-grid.rst).
 
 Second reading
 --------------

@@ -46,4 +46,5 @@ was not taken.
 
 B7 is B6 with hold repaired on the global routes with 15 ps to spare instead of 10, since
 detailed routing took 6 to 10 ps from it: routed setup +35.2 ps, hold +7.6 ps, no router
-violations, placement WNS -37.5 ps. Its whole sign-off is in signoff-top.rst.
+violations, placement WNS -37.5 ps. Its whole sign-off failed two items, which B8 and B9
+mend (top-final.rst).

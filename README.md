@@ -18,44 +18,42 @@ east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
 
 ## Status
 
-The tile is signed off: `signoff run signoff/atb_tile.toml` said SIGNOFF PASS on the routed
-tile (runs/signoff-tile.rst). The top is routed to GDS and passes sign-off's timing, layout,
-crossing and coverage checks run one group at a time, but has had no whole run yet, and its
-static IR drop is over its share (below). RTL freeze: commit b8c5493. Figures come from the
-runs named in the table, on the layouts of commit 3ba409d onwards; runs/ has the records.
+The tile is signed off: its whole sign-off run said SIGNOFF PASS (runs/signoff-tile.rst). The top is not signed off yet: its whole run on the final layout B9 passed every check that finished, but its DRC, the longest check at the top, had done 155 of 570 windows when these files were written, so the top has no verdict and no row in runs/signoff.csv (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
+on the routed tile T4 and the routed top B9 (commit a27c82b); runs/ has the records, and
+runs/signoff.csv the sign-off figures.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| tile sign-off | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
-| 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | same |
-| 960 MHz at SS, top | setup +50.1 ps over func and shift, SS and FF | sign-off `--only slack,...` on B4 |
-| hold at FF and SS, top | +3.0 ps | same |
-| flat timing, both one-cycle paths | func SS setup +29.7 ps, hold +2.1 ps; FF setup +270.9, hold +1.2; stall and p/ds of every tile at least +199 ps at SS | `make flat-timing-final` on B4 with T4 |
-| skew across the hierarchy, at most 100 ps | 83.3 ps at SS, 44.7 ps at FF (registers of both levels) | `make clock-skew` on B4 |
-| utilization 52% top, 58% tile | 54.1% of the L, 64.6% of the tile's core (routed) | `make check-final-top check-final-tile` |
+| sign-off of the tile | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
+| sign-off of the top | no verdict yet: 26 checks passed, DRC not finished | whole run on B9 (runs/signoff-top.rst) |
+| 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | tile sign-off |
+| 960 MHz at SS, top | setup and hold passed over func and shift at SS and FF (sign-off slack, 42 items) | top sign-off |
+| flat timing, both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1, hold +7.7; stall and p/ds of every tile at least +167 ps at SS | `make flat-timing-final` on B9 with T4 |
+| skew across the hierarchy, at most 100 ps | 94.8 ps at SS, 48.4 ps at FF (registers of both levels) | `make clock-skew` on B9 |
+| utilization 52% top, 58% tile | 54.2% of the L, 64.6% of the tile's core (routed) | `make check-final-top check-final-tile` |
 | tile channels, at most 10 um | 9.87 to 9.92 um | same |
-| SLVT, at most 28% | 7.37% top, 7.17% tile | same |
-| static IR drop, 2% top and 1% tile per rail | tile 0.37% VDD, 0.39% VSS at the workload; top open | `make ir-drop` |
+| SLVT, at most 28% | 6.86% top, 7.17% tile | same |
+| static IR drop, 2% top and 1% tile per rail | top passed sign-off's ir at 2% (bump feeds, SRAMs at Liberty power plus 12 or 4 mW); own check 1.86% VDD, 1.71% VSS at the workload; tile 0.37% VDD, 0.39% VSS (own check at the workload, fed from the top's M6 straps) | top sign-off, `make ir-drop` |
 | throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | bench, `FIGURE block_pair_cycles` |
 | tile about 26,000 cells | 23,700 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | tile sign-off |
-| top about 16,000 cells plus SRAMs | 46,041 at synthesis, 76,536 placed with fill | synthesis log, sign-off placement on B4 |
-| power at the sustained workload | tile 10.76 mW | tile sign-off |
+| top about 16,000 cells plus SRAMs | 46,041 at synthesis | top synthesis |
+| power at the sustained workload | top 265.6 mW for the IR check (cells 19.5 mW, 16 SRAMs at 12 or 4 mW, 8 tiles); tile 10.76 mW | sign-off power |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
 | mutants, at least 85% | 29 of 30 top, 28 of 30 tile; 20 of 20 in control logic at both | sign-off mutants (runs/mutants.rst) |
 | coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | sign-off coverage |
-| router violations | 0 at both levels | flow logs of T4, B4 |
+| router violations | 0 at both levels | flow logs of T4, B9 |
 
 Open items:
 
-- The top's static IR drop. At 312 mW (each 256x256 SRAM at 12 mW and each 64x256 at 4 mW
-  on top of their Liberty power, the tiles at 11 mW) sign-off reads 2.79% on VDD and 2.83% on
-  VSS against the top's 2% share, worst at the partial-sum SRAMs by the east edge. The top's
-  power grid is being reworked.
-- No whole sign-off run of the top yet.
+- The top's whole sign-off: DRC was still running (155 of 570 windows) when these files were
+  written; the run is to be repeated to its end for a verdict and a record row.
 - The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
   estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,041 at synthesis,
   since its memory side and the stall and broadcast registers sit at the top.
 - The bench's runs take about 25 s in sign-off, over the 20 s aimed at.
+- The crossing check takes the reset's reach past its synchronizers, into registers, clock-gate
+  enables and the band store's and stager's SRAM inputs, on the written reasons in
+  signoff/sanya_atb.toml, without proof.
 
 ## Building
 
