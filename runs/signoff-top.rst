@@ -5,17 +5,22 @@ Top, whole sign-off on B9
 flow), with the tile T4 and its passing run. Earlier whole runs on B7 and B8 were stopped once
 they had shown a failure, which B8 and B9 mend (top-final.rst).
 
-Every check that finished passed, 26 of them::
+It ran to its end in 46 minutes. Its verdict and figures::
 
-    PASS lock, size, structure, placement, design, crossings, bench, grid, coverage, equiv,
-         electrical, parasitics, slack, corners, gatesim, macros, rtl, power, lvs,
-         constrained, clocks, exceptions, sdc, ir, mutants, routing
-    N/A  rebuilt, frozen, antenna
+    SIGNOFF FAIL sanya_atb (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+    fail atb_tile: build/signoff/atb_tile/report.json says PASS, but changed since: rtl/atb_softmax_grad.sv
+    figures: bench_block_pair_cycles=1024 synth_cells=46017 die_area_um2=2.7766e+05 core_area_um2=2.7525e+05
+             cell_area_um2=11197 wire_length_um=1.8257e+06 power_mw=310.08 period_ns=1.0416
+             setup_slack_ns=0.010722 hold_slack_ns=0.00494 timed_endpoints=68024 exceptions=21
+             excepted_endpoints=4935 max_delays_ns=13.125
 
-The DRC deck had run 159 of its 570 windows, in about 20 minutes, when these files were
-written, so the run has no verdict yet, and levels, goals and record were still to come.
-The top is therefore not signed off, and runs/signoff.csv holds no row for it. The run is to
-be repeated to its end.
+Every other check passed: lock, size, structure, placement, design, crossings, bench, grid,
+coverage, equiv, electrical, parasitics, slack, corners, gatesim, macros, rtl, power, lvs,
+constrained, clocks, exceptions, sdc, ir, mutants, routing, drc and goals. The one failure
+is of order, not of the design: the tile's passing run was made before the softmax-gradient
+unit's assertion change of b8c5493, a file that the tile's bench reads. The tile's whole run
+is repeated on the present RTL, and the top's whole run after it gives the verdict. The top
+is not signed off until then. runs/signoff.csv holds this run's figures.
 
 Notes from the same run:
 
@@ -30,3 +35,5 @@ Notes from the same run:
   their pins and not checked inside (their own run checks them).
 - mutants: 29 of 30 and 20 of 20; the survivor is the equivalent clock-gate test pin of
   mutants.rst.
+- drc: the deck ran on 570 of the die's 2,850 windows; 212,994 markers lie in 17 rules that
+  stock blocks break too, and are not judged. The SRAMs have no layout.

@@ -12,3 +12,17 @@ atb_tile,setup_slack_ns,0.04396
 atb_tile,synth_cells,23700
 atb_tile,timed_endpoints,26568
 atb_tile,wire_length_um,129470
+sanya_atb,bench_block_pair_cycles,1024
+sanya_atb,cell_area_um2,11197.5
+sanya_atb,core_area_um2,275252
+sanya_atb,die_area_um2,277662
+sanya_atb,excepted_endpoints,4935
+sanya_atb,exceptions,21
+sanya_atb,hold_slack_ns,0.00494
+sanya_atb,max_delays_ns,13.1248
+sanya_atb,period_ns,1.0416
+sanya_atb,power_mw,310.077
+sanya_atb,setup_slack_ns,0.010722
+sanya_atb,synth_cells,46017
+sanya_atb,timed_endpoints,68024
+sanya_atb,wire_length_um,1.82566e+06

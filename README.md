@@ -18,16 +18,18 @@ east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
 
 ## Status
 
-The tile is signed off: its whole sign-off run said SIGNOFF PASS (runs/signoff-tile.rst). The top is not signed off yet: its whole run on the final layout B9 passed every check that finished, but its DRC, the longest check at the top, had done 155 of 570 windows when these files were written, so the top has no verdict and no row in runs/signoff.csv (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
+The tile is signed off: its whole sign-off run said SIGNOFF PASS (runs/signoff-tile.rst). The top is not signed off yet: its whole run on the final layout B9 passed 28 checks, DRC
+included, and failed only levels, because the tile's passing run predates an RTL change
+outside the tile that its bench reads (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
 on the routed tile T4 and the routed top B9 (commit a27c82b); runs/ has the records, and
 runs/signoff.csv the sign-off figures.
 
 | target (requirements) | measured | run |
 |---|---|---|
 | sign-off of the tile | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
-| sign-off of the top | no verdict yet: 26 checks passed, DRC not finished | whole run on B9 (runs/signoff-top.rst) |
+| sign-off of the top | SIGNOFF FAIL on levels alone (the tile's run predates b8c5493); 28 checks passed | whole run on B9 (runs/signoff-top.rst) |
 | 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | tile sign-off |
-| 960 MHz at SS, top | setup and hold passed over func and shift at SS and FF (sign-off slack, 42 items) | top sign-off |
+| 960 MHz at SS, top | setup +10.7 ps, hold +4.9 ps over func and shift at SS and FF | top sign-off |
 | flat timing, both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1, hold +7.7; stall and p/ds of every tile at least +167 ps at SS | `make flat-timing-final` on B9 with T4 |
 | skew across the hierarchy, at most 100 ps | 94.8 ps at SS, 48.4 ps at FF (registers of both levels) | `make clock-skew` on B9 |
 | utilization 52% top, 58% tile | 54.2% of the L, 64.6% of the tile's core (routed) | `make check-final-top check-final-tile` |
@@ -37,7 +39,7 @@ runs/signoff.csv the sign-off figures.
 | throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | bench, `FIGURE block_pair_cycles` |
 | tile about 26,000 cells | 23,700 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | tile sign-off |
 | top about 16,000 cells plus SRAMs | 46,041 at synthesis | top synthesis |
-| power at the sustained workload | top 265.6 mW for the IR check (cells 19.5 mW, 16 SRAMs at 12 or 4 mW, 8 tiles); tile 10.76 mW | sign-off power |
+| power at the sustained workload | top 310.1 mW with the SRAMs' IR estimates (sign-off power); tile 10.76 mW | sign-off power |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
 | mutants, at least 85% | 29 of 30 top, 28 of 30 tile; 20 of 20 in control logic at both | sign-off mutants (runs/mutants.rst) |
 | coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | sign-off coverage |
@@ -45,8 +47,8 @@ runs/signoff.csv the sign-off figures.
 
 Open items:
 
-- The top's whole sign-off: DRC was still running (155 of 570 windows) when these files were
-  written; the run is to be repeated to its end for a verdict and a record row.
+- The top's whole sign-off is to be repeated after the tile's run on the present RTL, for
+  its verdict.
 - The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
   estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,041 at synthesis,
   since its memory side and the stall and broadcast registers sit at the top.
