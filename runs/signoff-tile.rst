@@ -2,7 +2,8 @@ Tile, whole sign-off
 ====================
 
 ``signoff run signoff/atb_tile.toml -j 8 --record`` on the routed tile T4, with the RTL of
-da58f6f and the bench of 20f536c. Verdict and figures, from its report::
+da58f6f and the bench of 20f536c, and again on the frozen RTL of b8c5493 with its bench, with
+the same verdict and figures (the record check found nothing to change). From its report::
 
     SIGNOFF PASS atb_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
     figures: bench_block_pair_cycles=1024 synth_cells=23700 die_area_um2=7504.5 core_area_um2=7314.1

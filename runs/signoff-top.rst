@@ -19,8 +19,9 @@ coverage, equiv, electrical, parasitics, slack, corners, gatesim, macros, rtl, p
 constrained, clocks, exceptions, sdc, ir, mutants, routing, drc and goals. The one failure
 is of order, not of the design: the tile's passing run was made before the softmax-gradient
 unit's assertion change of b8c5493, a file that the tile's bench reads. The tile's whole run
-is repeated on the present RTL, and the top's whole run after it gives the verdict. The top
-is not signed off until then. runs/signoff.csv holds this run's figures.
+was repeated on the present RTL and said SIGNOFF PASS again, after which the top's levels
+check alone (``--only levels``) passes. The top's whole run must still be repeated for its
+verdict; the top is not signed off until then. runs/signoff.csv holds this run's figures.
 
 Notes from the same run:
 

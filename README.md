@@ -19,15 +19,17 @@ east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
 ## Status
 
 The tile is signed off: its whole sign-off run said SIGNOFF PASS (runs/signoff-tile.rst). The top is not signed off yet: its whole run on the final layout B9 passed 28 checks, DRC
-included, and failed only levels, because the tile's passing run predates an RTL change
-outside the tile that its bench reads (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
+included, and failed only levels, because the tile's passing run predated an RTL change
+outside the tile that its bench reads. The tile's run, repeated on the frozen RTL, passes
+again, and the levels check alone now passes; the top's whole run is still to be repeated
+for its verdict (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
 on the routed tile T4 and the routed top B9 (commit a27c82b); runs/ has the records, and
 runs/signoff.csv the sign-off figures.
 
 | target (requirements) | measured | run |
 |---|---|---|
 | sign-off of the tile | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
-| sign-off of the top | SIGNOFF FAIL on levels alone (the tile's run predates b8c5493); 28 checks passed | whole run on B9 (runs/signoff-top.rst) |
+| sign-off of the top | SIGNOFF FAIL on levels alone (the tile's run predated b8c5493), 28 checks passed; levels passes since the tile's rerun; whole rerun pending | whole run on B9 (runs/signoff-top.rst) |
 | 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | tile sign-off |
 | 960 MHz at SS, top | setup +10.7 ps, hold +4.9 ps over func and shift at SS and FF | top sign-off |
 | flat timing, both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1, hold +7.7; stall and p/ds of every tile at least +167 ps at SS | `make flat-timing-final` on B9 with T4 |
