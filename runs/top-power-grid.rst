@@ -48,3 +48,15 @@ B7 is B6 with hold repaired on the global routes with 15 ps to spare instead of 
 detailed routing took 6 to 10 ps from it: routed setup +35.2 ps, hold +7.6 ps, no router
 violations, placement WNS -37.5 ps. Its whole sign-off failed two items, which B8 and B9
 mend (top-final.rst).
+
+Further grid runs, not taken
+----------------------------
+
+Four more changes were tried on B6, each judged with ``--only power,ir``: M5 every 5.4 um over
+the core (1.46% / 1.53%, setup -28.4 ps), the SRAM grid's halo cut from 2 to 1 um (hold
+-17.0 ps), M6 every 5.4 um over each tile (tile pins from 7.5 to 5.7 mV; hold -0.7 ps) and M8
+straps widened from 1.6 to 2.0 um (9.50 mV, 1.36%, and 9.84 mV, 1.41%). The last layout failed
+sign-off's slack by 2 to 5 ps of hold on three endpoints and its electrical check on two
+slow edges. Across these layouts, which differ only in the grid, the flow's final slack
+ranged from -28 to +41 ps for setup and from -17 to +8 ps for hold, so none was taken: B6
+already meets the 2% share with margin, and B9 builds on it.
