@@ -84,10 +84,9 @@ First review
      - The stall register resets to 1 and stays set until a pass starts.
      - Four-state reset simulation (tools/reset_4state.sh, on every landing): from all
        registers unknown, every control output must be known for 200 cycles after reset and
-       the three stall copies must be 1. Gate-level runs of the bench on the tile's
-       synthesized and routed netlists from three random starts and from all ones (sign-off
-       gatesim on the tile, 23 of 23 runs pass since the softmax-gradient unit's assertions
-       wait for the first reset).
+       the three stall copies must be 1. Gate-level runs of the bench on the synthesized and
+       routed netlists from three random starts and from all ones (sign-off gatesim: 23 of 23
+       in the tile's run, 22 of 22 in the top's passing run on B9).
    * - DR-8
      - A stager half freed at its last read is refilled while the softmax-gradient unit still
        uses its L and D.

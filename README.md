@@ -18,18 +18,17 @@ east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
 
 ## Status
 
-The tile is signed off: its whole sign-off run said SIGNOFF PASS (runs/signoff-tile.rst). The top is not signed off yet: its whole run on the final layout B9 passed 28 checks, DRC
-included, and failed only levels, because the tile's passing run predated an RTL change
-outside the tile that its bench reads. The tile's run, repeated on the frozen RTL, passes
-again, and the levels check alone now passes; the top's whole run is still to be repeated
-for its verdict (runs/signoff-top.rst). RTL freeze: commit b8c5493. Figures come from the runs named in the table,
-on the routed tile T4 and the routed top B9 (commit a27c82b); runs/ has the records, and
-runs/signoff.csv the sign-off figures.
+Both levels are signed off: the tile's whole sign-off run and the top's each said
+SIGNOFF PASS (runs/signoff-tile.rst, runs/signoff-top.rst), and the project's own checks pass
+on the same layouts (runs/own-checks.rst). RTL freeze: commit b8c5493. Figures come from the
+runs named in the table, on the routed tile T4 and the routed top B9, whose layouts are built
+by commit a27c82b's flow and are unchanged since; the top's passing run was made at commit
+5b62881. runs/ has the records, and runs/signoff.csv the sign-off figures.
 
 | target (requirements) | measured | run |
 |---|---|---|
 | sign-off of the tile | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
-| sign-off of the top | SIGNOFF FAIL on levels alone (the tile's run predated b8c5493), 28 checks passed; levels passes since the tile's rerun; whole rerun pending | whole run on B9 (runs/signoff-top.rst) |
+| sign-off of the top | SIGNOFF PASS, 29 checks, DRC and the tile's level included | whole run on B9 (runs/signoff-top.rst) |
 | 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | tile sign-off |
 | 960 MHz at SS, top | setup +10.7 ps, hold +4.9 ps over func and shift at SS and FF | top sign-off |
 | flat timing, both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1, hold +7.7; stall and p/ds of every tile at least +167 ps at SS | `make flat-timing-final` on B9 with T4 |
@@ -40,7 +39,8 @@ runs/signoff.csv the sign-off figures.
 | static IR drop, 2% top and 1% tile per rail | top passed sign-off's ir at 2% (bump feeds, SRAMs at Liberty power plus 12 or 4 mW); own check 1.86% VDD, 1.71% VSS at the workload; tile 0.37% VDD, 0.39% VSS (own check at the workload, fed from the top's M6 straps) | top sign-off, `make ir-drop` |
 | throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | bench, `FIGURE block_pair_cycles` |
 | tile about 26,000 cells | 23,700 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | tile sign-off |
-| top about 16,000 cells plus SRAMs | 46,041 at synthesis | top synthesis |
+| top about 16,000 cells plus SRAMs | 46,017 at synthesis, 13,783 of them registers (46,041 instances with the tiles and SRAMs) | top sign-off size, flow synthesis |
+| all levels, about 224,000 cells | 235,296 (eight tiles and the top at synthesis) | top sign-off levels |
 | power at the sustained workload | top 310.1 mW with the SRAMs' IR estimates (sign-off power); tile 10.76 mW | sign-off power |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
 | mutants, at least 85% | 29 of 30 top, 28 of 30 tile; 20 of 20 in control logic at both | sign-off mutants (runs/mutants.rst) |
@@ -49,12 +49,14 @@ runs/signoff.csv the sign-off figures.
 
 Open items:
 
-- The top's whole sign-off is to be repeated after the tile's run on the present RTL, for
-  its verdict.
 - The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
-  estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,041 at synthesis,
+  estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,017 at synthesis,
   since its memory side and the stall and broadcast registers sit at the top.
-- The bench's runs take about 25 s in sign-off, over the 20 s aimed at.
+- The bench's runs take 22.9 s (tile run) to 27.3 s (top run, beside other checks) of
+  simulation in sign-off, over the 20 s aimed at.
+- The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
+  proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off
+  rtl).
 - The crossing check takes the reset's reach past its synchronizers, into registers, clock-gate
   enables and the band store's and stager's SRAM inputs, on the written reasons in
   signoff/sanya_atb.toml, without proof.
