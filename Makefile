@@ -1,6 +1,7 @@
 include tools/tools.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
 BUILD        := build
 
 .DELETE_ON_ERROR:
