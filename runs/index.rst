@@ -181,6 +181,7 @@ Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8)
 top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4), own-checks.rst (the own checks
 and their failing inputs), mutants.rst (tests for the surviving mutants),
 signoff-tile.rst (the tile's whole sign-off), top-power-grid.rst (B5 to B7),
-top-final.rst (B8, B9), signoff-top.rst (the top's two whole sign-off runs).
+top-final.rst (B8, B9), signoff-top.rst (the top's two whole sign-off runs),
+make-signoff.rst (make signoff from a clean checkout).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

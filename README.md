@@ -23,7 +23,9 @@ SIGNOFF PASS (runs/signoff-tile.rst, runs/signoff-top.rst), and the project's ow
 on the same layouts (runs/own-checks.rst). RTL freeze: commit b8c5493. Figures come from the
 runs named in the table, on the routed tile T4 and the routed top B9, whose layouts are built
 by commit a27c82b's flow and are unchanged since; the top's passing run was made at commit
-5b62881. runs/ has the records, and runs/signoff.csv the sign-off figures.
+5b62881. `make signoff` from a clean checkout of commit d49d5ab rebuilt both levels to the same
+layouts and gave SIGNOFF PASS at both with every own check passing (runs/make-signoff.rst).
+runs/ has the records, and runs/signoff.csv the sign-off figures.
 
 | target (requirements) | measured | run |
 |---|---|---|
@@ -52,8 +54,8 @@ Open items:
 - The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
   estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,017 at synthesis,
   since its memory side and the stall and broadcast registers sit at the top.
-- The bench's runs take 22.9 s (tile run) to 27.3 s (top run, beside other checks) of
-  simulation in sign-off, over the 20 s aimed at.
+- The bench's runs take 21.4 to 27.3 s of simulation in sign-off, depending on the load
+  beside them, over the 20 s aimed at.
 - The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
   proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off
   rtl).
