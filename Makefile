@@ -217,7 +217,7 @@ check-layout: check-layout-tile check-layout-top
 check-layout-tile: $(TILE)/4_place.def
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=tile DEF=$(TILE)/4_place.def MACRO_LEFS= $(LAYOUT_CHECK) scripts/check_layout.tcl
 
-check-layout-top: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
+check-layout-top: $(TOP)/4_place.def $(TILE)/atb_tile.lef
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP)/4_place.def MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" $(LAYOUT_CHECK) scripts/check_layout.tcl
 
 # HAND-OFF VIEWS
