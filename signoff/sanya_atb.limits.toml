@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 32000
+cells = 46000
 
 [[timing.clock]]
 name = "clk_core"
@@ -69,3 +69,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_block_pair_cycles"
 max = 1054
+
+[[goal]]
+figure = "die_area_um2"
+min = 272000
+max = 283000
