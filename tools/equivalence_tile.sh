@@ -6,7 +6,7 @@ netlist=$(realpath "${1:-$root/build/tile/4_place.v}")
 work=${2:-$root/build/checks/equivalence}
 platform=${PLATFORM_DIR:?PLATFORM_DIR is not set}
 threads=${THREADS:-4}
-budget=${EQCHECK_BUDGET_S:-1200}
+budget=${EQUIVALENCE_BUDGET_S:-1200}
 top=atb_tile
 
 if [[ ! -s $netlist ]]; then
