@@ -57,7 +57,7 @@ checks-selftest-older:
 	$(call older_case,equivalence_or_gate,^FAIL equivalence: .* exit 1[^0-9],, \
 	  $(OLDER_EQUIVALENCE) $(OLDER_SELFTEST)/tile_or_gate.v $(OLDER_SELFTEST)/equivalence_or_gate) || failed=1; \
 	$(call older_case,equivalence_no_answer,^FAIL equivalence: .* exit 2[^0-9],, \
-	  EQCHECK_BUDGET_S=1 $(OLDER_EQUIVALENCE) $(TILE)/4_place.v $(OLDER_SELFTEST)/equivalence_no_answer) || failed=1; \
+	  EQUIVALENCE_BUDGET_S=1 $(OLDER_EQUIVALENCE) $(TILE)/4_place.v $(OLDER_SELFTEST)/equivalence_no_answer) || failed=1; \
 	$(call older_case,equivalence_missing_netlist,^FAIL equivalence: no netlist,, \
 	  $(OLDER_EQUIVALENCE) $(OLDER_SELFTEST)/absent.v $(OLDER_SELFTEST)/equivalence_missing_netlist) || failed=1; \
 	$(call older_case,flat_half_period,^FAIL flat_timing$$,^stall +WNS setup -, \
