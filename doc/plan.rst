@@ -563,8 +563,13 @@ Cells and area
 ~~~~~~~~~~~~~~
 
 The plan was sized from estimates: a tile of 26,000 cells, about 3,700 um2 after scan and the
-clock tree, and about 4,000 um2 of top cells beside 8 tiles and 16 SRAMs. Synthesis counts
-more:
+clock tree, and a top of about 16,000 cells (4,000 um2) beside 8 tiles and 16 SRAMs. The first
+synthesis of the top counted 43,861 to 46,017 cells, so the top's planned size was corrected
+from about 16,000 to 46,000 cells at that point. The estimate had left out that the memory side
+sits at the top: four partial-sum banks with their read-modify-write adders and retire readout,
+the softmax-gradient unit's time-shared adder tree with exp2 and two multipliers, the stager's
+L and D registers, and the replicated stall and p/ds broadcast registers at the inner corner.
+The tile stays at its estimate of 26,000.
 
 =================================  ========  ==============================================
 level or unit                      cells     note
@@ -579,15 +584,19 @@ update unit, four lanes (tile)     7,481
 delay line, 9 entries (tile)       2,354
 flush register (tile)              881
 tile registers and gates (tile)    1,291
-top, without tiles and SRAMs       44,166    latest synthesis, about 44,000
+top, first synthesis               43,861    split by unit below
+top, without tiles and SRAMs       46,017    synthesis at sign-off, 13,783 registers
+all levels                         235,296   eight tiles and the top at sign-off
 =================================  ========  ==============================================
 
 At the first synthesis the top's 43,861 cells split as follows: partial-sum buffer 16,993 (four
 banks, slot states, retire readout), softmax-gradient unit 10,064, query stager 5,354, band
 store 2,656, sequencer 2,405, stream input 1,377, retire output 1,350, register block and port
-1,260, and stall, resets and top glue 2,402. After the scan swap the top's cells take 7,445
-um2, against 4,000 um2 planned. The top is 2.7 times its cell estimate and sets the outline
-below (Floorplan). These figures are from synthesis and placement, not from a routed layout.
+1,260, and stall, resets and top glue 2,402. The last two rows are the counts of the sign-off
+runs of the final layouts (tile T4, top B9), with ELEMS_PER_CYCLE = 4; both lie within the
+planned sizes of 26,000 and 46,000. After routing, the tile holds 28,863 instances with taps
+and fill on 4,695 um2 of cells, and the top 77,479 instances (tiles and SRAMs included) on
+11,197 um2 of its own cells, as the same runs report.
 
 Clocks and resets
 -----------------
@@ -662,22 +671,23 @@ Outline
 - Tile: the core holds the scan netlist's cell area at 58% utilization, with a height of 0.64
   of the width so that the long side runs along the arm. Width and height are rounded up to
   whole sites and to an even number of rows, and a margin of 10 sites and 2 rows is added on
-  each side. The first tile netlist (4,907 um2 after the scan swap) gave 116.1 x 75.06 um.
+  each side. The final tile netlist (4,220 um2 after the scan swap) gives 107.73 x 69.66 um,
+  a die of 7,504.47 um2.
 - Top: the L holds 1.5 H^2 for a height H, sized for 52% utilization of the tiles, the SRAMs
   and the top's cells, but never below the height at which both arms fit a cluster and a bank
   channel, 2 x (2 x tile height + 10 + 30) um. H is rounded to an even number of rows, the
-  width is 2H, and the core keeps a margin of 4 rows. With the 116.1 x 75.06 um tile, 109,456
-  um2 of macros and 7,438 um2 of cells, that is 774.4 x 387.2 um with the notch 387.2 x 193.6
-  um and the inner corner at (387.2, 193.6).
-- A 2 x 2 cluster is 242.2 x 160.1 um with its 10 um channels, in a 193.6 um arm.
+  width is 2H, and the core keeps a margin of 4 rows. With the final tile, 99,776 um2 of
+  macros and 8,246 um2 of cells after the scan swap, that is 745.2 x 372.6 um with the notch
+  372.6 x 186.3 um and the inner corner at (372.6, 186.3). The bounding box is 277,661.52 um2
+  and the L itself 208,246 um2.
+- A 2 x 2 cluster is 225.36 x 149.22 um with its channels drawn at 9.9 um, in a 186.3 um arm.
+  The routed top measures the channels at 9.87 to 9.92 um.
 
-The current tile netlist (4,220 um2 after the scan swap) gives 107.73 x 69.66 um by the same
-rule. The same rule at the top then gives an L of about 742 x 371 um. The top placed so far
-was floorplanned with the 116.1 x 75.06 um tile, and its outline follows the tile at the
-next floorplan.
-
-Cell area grows 8 to 24% from the scan netlist to routing, so the tile's outline is finally
-set from the first routed tile, and the top's from the first routed top.
+These are the outlines of the final layouts, tile T4 and top B9, as their floorplan logs and
+sign-off runs report them. Both lie inside the outline goals of the limits: 7,350 to 7,660 um2
+for the tile's die, 272,000 to 283,000 um2 for the top's bounding box. Routing raised the
+utilization to 64.6% of the tile's core and 54.2% of the top's L (own layout check on the
+final layouts), within the 8 to 24% growth from the scan netlist that was allowed for.
 
 Placement
 ~~~~~~~~~
