@@ -8,3 +8,5 @@ PNR_VERSION = laypnr -version
 IMAGE       = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_CHECK = openroad -no_init -no_splash -exit
 STREAM      = klayout -zz
+TIMER       = sta -no_init -no_splash -exit
+LAYOUT_TIMER = openroad -no_init -no_splash -exit
