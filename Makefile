@@ -222,22 +222,105 @@ check-layout-top: $(TOP)/4_place.def $(TILE)/atb_tile.lef
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing views, netlist, parasitics and constraints, gathered from
-# the routed level.
-VIEWS := $(BUILD)/views
+# the routed level into build/views/LEVEL with the sign-off reports where they exist. Every
+# view is then read once in a clean session (scripts/checks_views.mk).
+VIEWS      := $(BUILD)/views
+VIEWS_LOGS := $(VIEWS)/logs
+VIEWS_TILE := $(VIEWS)/atb_tile
+VIEWS_TOP  := $(VIEWS)/sanya_atb
 .PHONY: views views-tile views-top
+
 views: views-tile views-top
-views-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
-	@mkdir -p $(VIEWS)/atb_tile
-	cp $(TILE)/6_final.gds $(VIEWS)/atb_tile/atb_tile.gds
-	cp $(TILE)/6_final.spef $(VIEWS)/atb_tile/atb_tile.spef
-	cp $(TILE)/atb_tile.lef $(TILE)/atb_tile.v $(TILE)/atb_tile_ss.lib $(TILE)/atb_tile_tt.lib $(TILE)/atb_tile_ff.lib $(VIEWS)/atb_tile/
-	cp constraints/atb_tile_func.sdc constraints/atb_tile_shift.sdc $(VIEWS)/atb_tile/
-views-top: $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
-	@mkdir -p $(VIEWS)/sanya_atb
-	cp $(TOP)/6_final.gds $(VIEWS)/sanya_atb/sanya_atb.gds
-	cp $(TOP)/6_final.spef $(VIEWS)/sanya_atb/sanya_atb.spef
-	cp $(TOP)/sanya_atb.lef $(TOP)/sanya_atb.v $(TOP)/sanya_atb_ss.lib $(TOP)/sanya_atb_tt.lib $(TOP)/sanya_atb_ff.lib $(VIEWS)/sanya_atb/
-	cp constraints/sanya_atb_func.sdc constraints/sanya_atb_shift.sdc $(VIEWS)/sanya_atb/
+	@$(MAKE) --no-print-directory views-read
+
+views-tile: $(VIEWS_TILE)/MANIFEST.txt
+views-top: $(VIEWS_TOP)/MANIFEST.txt
+
+# Files taken as the flow wrote them.
+VIEWS_TILE_COPIES := $(foreach file,atb_tile.lef atb_tile_ss.lib atb_tile_tt.lib atb_tile_ff.lib,$(VIEWS_TILE)/$(file))
+VIEWS_TOP_COPIES  := $(foreach file,sanya_atb_ss.lib sanya_atb_tt.lib sanya_atb_ff.lib,$(VIEWS_TOP)/$(file))
+$(VIEWS_TILE_COPIES): $(VIEWS_TILE)/%: $(TILE)/%
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_TOP_COPIES): $(VIEWS_TOP)/%: $(TOP)/%
+	@mkdir -p $(@D)
+	cp $< $@
+# The top's abstract is obstructed over the L only, so that the notch stays free for the chip,
+# and not on Pad, which the block leaves to the chip's bumps over its M9 supply pins.
+$(VIEWS_TOP)/sanya_atb.lef: $(TOP)/sanya_atb.lef $(TOP)/6_final.def scripts/views_lef.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/views_lef.py --lef $< --def $(TOP)/6_final.def --supply-layer M9 --empty-layers Pad --output $@
+$(VIEWS_TILE)/atb_tile.gds: $(TILE)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+$(VIEWS_TOP)/sanya_atb.gds: $(TOP)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# NETLIST
+$(VIEWS_TILE)/atb_tile.v: $(TILE)/6_final.odb scripts/views_netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(call run_logged,LEVEL_DIR=$(TILE) NETLIST=$@ $(PNR) scripts/views_netlist.tcl,$(VIEWS_LOGS)/atb_tile_netlist.log)
+$(VIEWS_TOP)/sanya_atb.v: $(TOP)/6_final.odb scripts/views_netlist.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(call run_logged,LEVEL_DIR=$(TOP) NETLIST=$@ $(PNR) scripts/views_netlist.tcl,$(VIEWS_LOGS)/sanya_atb_netlist.log)
+
+# PARASITICS
+# The flow's SPEF keeps '/' as its divider and writes flattened names such as u_band/_0001_
+# unescaped, which a timer that looks for the instance u_band doesn't find. The copy takes
+# '|' as its divider, so every slash is part of a name. The netlist is flat, so no name
+# changes its meaning.
+define views_spef
+	@mkdir -p $(@D)
+	@grep -m1 -qx '\*DIVIDER /' $< || { echo "FAIL views: $< has no line '*DIVIDER /'"; exit 1; }
+	sed '1,30s/^\*DIVIDER \/$$/*DIVIDER |/' $< > $@
+	@head -30 $@ | grep -qx '\*DIVIDER |' || { echo "FAIL views: divider of $@ not replaced"; rm -f $@; exit 1; }
+endef
+$(VIEWS_TILE)/atb_tile.spef: $(TILE)/6_final.spef
+	$(views_spef)
+$(VIEWS_TOP)/sanya_atb.spef: $(TOP)/6_final.spef
+	$(views_spef)
+
+# CONSTRAINTS
+# Each mode's SDC is run with sign-off's clock-arrival script on the hand-off netlist and SPEF,
+# with SS and FF loaded together, and written with every figure resolved. This runs in the
+# timer that sign-off uses, since the layout tool picks, in shift mode, a register that the
+# timer clocks on the falling edge only (tools/README.rst).
+VIEWS_SDC_TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile MACRO_LEFS= \
+                     NETLIST=$(VIEWS_TILE)/atb_tile.v SPEF=$(VIEWS_TILE)/atb_tile.spef
+VIEWS_SDC_TOP_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sanya_atb MACRO_LEFS="$(SRAM_LEFS) $(VIEWS_TILE)/atb_tile.lef" \
+                     NETLIST=$(VIEWS_TOP)/sanya_atb.v SPEF=$(VIEWS_TOP)/sanya_atb.spef \
+                     MACRO_LIBS_SS="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ss.lib" MACRO_LIBS_FF="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ff.lib"
+$(VIEWS_TILE)/atb_tile_%.sdc: constraints/atb_tile_%.sdc $(VIEWS_TILE)/atb_tile.v $(VIEWS_TILE)/atb_tile.spef \
+                              scripts/views_sdc.tcl
+	$(call run_logged,$(VIEWS_SDC_TILE_ENV) SDC_IN=$< SDC_OUT=$@ $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/atb_tile_$*_sdc.log)
+$(VIEWS_TOP)/sanya_atb_%.sdc: constraints/sanya_atb_%.sdc $(VIEWS_TOP)/sanya_atb.v $(VIEWS_TOP)/sanya_atb.spef \
+                              $(VIEWS_TILE)/atb_tile.lef $(VIEWS_TILE)/atb_tile_ss.lib $(VIEWS_TILE)/atb_tile_ff.lib scripts/views_sdc.tcl
+	$(call run_logged,$(VIEWS_SDC_TOP_ENV) SDC_IN=$< SDC_OUT=$@ $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/sanya_atb_$*_sdc.log)
+
+# REPORTS AND LISTING
+# The sign-off report and the own checks' logs are taken as they stand. Where one is missing,
+# reports.txt says so and the views are still made.
+VIEWS_TILE_CHECKS = layout=$(LAYOUT_WORK)/layout_tile.log slvt_share=$(LAYOUT_WORK)/slvt_tile.log \
+                     ir_drop=$(LAYOUT_WORK)/ir_drop_tile.log scan_shift=$(SCAN_WORK)/tile/sim.log
+VIEWS_TOP_CHECKS  = layout=$(LAYOUT_WORK)/layout_top.log slvt_share=$(LAYOUT_WORK)/slvt_top.log \
+                     ir_drop=$(LAYOUT_WORK)/ir_drop_top.log scan_shift=$(SCAN_WORK)/top/sim.log \
+                     $(foreach mode,func shift,$(foreach corner,SS FF, \
+                       flat_timing_$(mode)_$(corner)=$(CHECKS)/logs/flat_timing_final_$(mode)_$(corner).log)) \
+                     $(foreach corner,SS FF,clock_skew_$(corner)=$(CHECKS)/logs/clock_skew_$(corner).log) \
+                     reset_4state=$(CHECKS)/reset_4state/sim.log
+VIEWS_TILE_FILES := $(VIEWS_TILE_COPIES) $(foreach file,atb_tile.gds atb_tile.v atb_tile.spef atb_tile_func.sdc atb_tile_shift.sdc,$(VIEWS_TILE)/$(file))
+VIEWS_TOP_FILES  := $(VIEWS_TOP_COPIES) $(foreach file,sanya_atb.lef sanya_atb.gds sanya_atb.v sanya_atb.spef sanya_atb_func.sdc sanya_atb_shift.sdc,$(VIEWS_TOP)/$(file))
+$(VIEWS_TILE)/MANIFEST.txt: $(VIEWS_TILE_FILES) FORCE
+	$(PYTHON_EXE) scripts/views_manifest.py --design atb_tile --folder $(@D) --layout $(TILE)/6_final.odb \
+	  --signoff $(BUILD)/signoff/atb_tile/report.json --netlist-log $(VIEWS_LOGS)/atb_tile_netlist.log \
+	  $(addprefix --check ,$(VIEWS_TILE_CHECKS))
+$(VIEWS_TOP)/MANIFEST.txt: $(VIEWS_TOP_FILES) FORCE
+	$(PYTHON_EXE) scripts/views_manifest.py --design sanya_atb --folder $(@D) --layout $(TOP)/6_final.odb \
+	  --signoff $(BUILD)/signoff/sanya_atb/report.json --netlist-log $(VIEWS_LOGS)/sanya_atb_netlist.log \
+	  $(addprefix --check ,$(VIEWS_TOP_CHECKS))
+
+include scripts/checks_views.mk
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command on the tile and then on the top, and the project's
@@ -247,8 +330,10 @@ views-top: $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state \
               check-final-tile check-final-top ir-drop
 flat-timing-final clock-skew check-final-tile check-final-top: $(TOP)/6_final.odb $(TILE)/6_final.odb
-# The IR drop check takes the cells' power at the workload from the sign-off runs.
-signoff: views signoff-tile signoff-top checks-final
+# The IR drop check takes the cells' power at the workload from the sign-off runs. The views
+# come last, so that they carry this run's reports.
+signoff: signoff-tile signoff-top checks-final
+	@$(MAKE) --no-print-directory views
 signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 	signoff run signoff/atb_tile.toml -j $(THREADS) --out $(BUILD)/signoff/atb_tile
 signoff-top: $(TOP)/6_final.gds signoff-tile
