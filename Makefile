@@ -357,6 +357,7 @@ clean-top:
 	rm -rf $(TOP)
 
 include scripts/checks.mk
+include scripts/checks_integration.mk
 
 # A script of one's own in a level's setting: make tcl-top SCRIPT=path
 tcl-tile:
