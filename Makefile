@@ -308,7 +308,7 @@ VIEWS_TOP_CHECKS  = layout=$(LAYOUT_WORK)/layout_top.log slvt_share=$(LAYOUT_WOR
                      $(foreach mode,func shift,$(foreach corner,SS FF, \
                        flat_timing_$(mode)_$(corner)=$(CHECKS)/logs/flat_timing_final_$(mode)_$(corner).log)) \
                      $(foreach corner,SS FF,clock_skew_$(corner)=$(CHECKS)/logs/clock_skew_$(corner).log) \
-                     reset_4state=$(CHECKS)/reset_4state/sim.log
+                     reset_4state=$(CHECKS)/reset_4state/sim.log stall_checks=$(CHECKS)/stall_checks/bench_checks.log
 VIEWS_TILE_FILES := $(VIEWS_TILE_COPIES) $(foreach file,atb_tile.gds atb_tile.v atb_tile.spef atb_tile_func.sdc atb_tile_shift.sdc,$(VIEWS_TILE)/$(file))
 VIEWS_TOP_FILES  := $(VIEWS_TOP_COPIES) $(foreach file,sanya_atb.lef sanya_atb.gds sanya_atb.v sanya_atb.spef sanya_atb_func.sdc sanya_atb_shift.sdc,$(VIEWS_TOP)/$(file))
 $(VIEWS_TILE)/MANIFEST.txt: $(VIEWS_TILE_FILES) FORCE
@@ -327,7 +327,7 @@ include scripts/checks_views.mk
 # own checks on the routed levels. Each run's report.json is in
 # build/signoff/NAME.
 .PHONY: signoff signoff-tile signoff-top checks-final
-checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state \
+checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state stall-checks \
               check-final-tile check-final-top ir-drop
 flat-timing-final clock-skew check-final-tile check-final-top: $(TOP)/6_final.odb $(TILE)/6_final.odb
 # The IR drop check takes the cells' power at the workload from the sign-off runs. The views

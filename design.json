@@ -66,6 +66,7 @@
   "files": [
    "tb/atb_stream_check.sv",
    "tb/atb_csr_check.sv",
+   "tb/atb_stall_check_pkg.sv",
    "tb/sanya_atb_tb.sv"
   ],
   "inc": [],
@@ -84,6 +85,7 @@
    "+test=stall_boundary",
    "+test=arithmetic",
    "+test=reset_core",
+   "+test=reset_writes",
    "+test=reset_csr"
   ],
   "timescale": "1ns/1ps"

@@ -54,6 +54,7 @@
    "rtl/sanya_atb.sv",
    "tb/atb_stream_check.sv",
    "tb/atb_csr_check.sv",
+   "tb/atb_stall_check_pkg.sv",
    "tb/sanya_atb_tb.sv"
   ],
   "inc": [],
@@ -73,6 +74,7 @@
    "+test=stall_boundary",
    "+test=arithmetic",
    "+test=reset_core",
+   "+test=reset_writes",
    "+test=reset_csr"
   ],
   "timescale": "1ns/1ps"

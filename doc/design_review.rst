@@ -9,7 +9,7 @@ it. Rows R2-1 to R2-6 come from the second reading.
 "Bench run" names a run of the top testbench by the value of its ``+test`` plusarg. The
 sign-off configuration runs ``registers``, ``lengths``, ``sustained_workload``, ``seeded``,
 ``backpressure`` (twice, with cases win40 and pad20), ``starve``, ``stall_boundary``,
-``arithmetic``, ``reset_core`` and ``reset_csr``, on every landing. "Case" names a file set in
+``arithmetic``, ``reset_core``, ``reset_writes`` and ``reset_csr``, on every landing. "Case" names a file set in
 tests/cases written by the reference model. "Layout check" is scripts/check_layout.tcl on the
 placed tile and top, also run on every landing. A row whose check needs a routed layout says
 that it is not yet run.
@@ -212,3 +212,72 @@ Second reading
        outside it. A token-exact window of 128 runs pass 1 for the ninth block.
      - Bench runs ``backpressure`` (case win40), ``arithmetic`` (win0) and ``stall_boundary``
        (seed128_p1, pass 1 with W = 128).
+
+Third reading
+-------------
+
+Rows R3-1 to R3-5 come from a reading of the landed design against the requirements and the
+hand-off that they ask for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R3-1
+     - The hand-off SDC of the top sourced sign-off's clock-arrival script by its absolute path
+       and took the port delays' clock arrivals from it. In a timer without that script it
+       stops at the ``source`` line, and in one that is not told that the clock tree is built
+       every port delay counts from the ideal clock.
+     - high
+     - ``make views`` writes, for each level and mode, an SDC with every figure, object list
+       and reference pin resolved, comments carried over and nothing sourced
+       (scripts/views_sdc.tcl). The constraints that sign-off reads are unchanged.
+     - ``make views-read``: each written SDC read by OpenSTA on the hand-off netlist and SPEF
+       at SS and FF without a message, and ``make views-compare`` against the source SDC
+       (runs/views.rst). The check failed on the source SDC put in place of the written one.
+   * - R3-2
+     - Requirement 8 was shown only indirectly: the bench proved that no beat is lost under
+       backpressure, not that the block holds within three cycles of ``m_ret_tready``
+       falling, nor that every tile sees the stall and p/ds exactly one cycle after the top's
+       registers. A stall one cycle late into one tile passed 8 of the 11 runs, and failed
+       the other three only through retired data.
+     - high
+     - Checks bound into the RTL from tb/atb_stall_check.sv: the stall register set by edge
+       n+1 and every tile's stall input high from n+2 after ``m_ret_tready`` is taken low at
+       n with a beat waiting, no register that the stall holds changing at a held edge, and
+       each tile's p and ds registers equal to the top's one cycle later at every load.
+     - ``make stall-checks``: every run of the bench with the checks bound in, in CI and in
+       ``make signoff``. Sign-off's own bench may not reach inside the design, so it carries
+       no binds. ``make checks-selftest-stall`` fails on copies of the RTL with one more
+       register on tile 5's stall and on p/ds into tile 6 (runs/stall-assertions.rst).
+   * - R3-3
+     - scripts/checks_selftest.mk set the equivalence tool's own variable name, so a tool's
+       name stood outside tools/.
+     - low
+     - The self-test sets the neutral ``EQUIVALENCE_BUDGET_S``, which tools/equivalence_tile.sh
+       maps.
+     - The self-test's no-answer case, run with the new name: the equivalence job ran out of
+       its one-second budget and the check failed with exit 2, as expected.
+   * - R3-4
+     - The specification's floorplan still gave the 116.1 x 75.06 um tile and an outline "to
+       follow", and its cell table ended at 44,166 cells for the top.
+     - low
+     - Floorplan and Cells and area give the final tile (107.73 x 69.66 um) and top (745.2 x
+       372.6 um, notch 372.6 x 186.3 um), the clusters and channels, the counts at sign-off,
+       and the top's planned size corrected to 46,000 at the first synthesis.
+     - Sign-off's placement, size and goals checks on T4 and B9 (runs/limits-corrected.rst).
+   * - R3-5
+     - The reasons for the core reset's reach into the band store's and stager's SRAM pins and
+       into the clock-gate enables named no run that shows them.
+     - medium
+     - Bench run ``reset_writes``: the core reset asserted in a cycle in which a band store and
+       a stager SRAM write are issued, with all three stall copies set, the top's enable
+       closed and the retire output blocked, then case arith_dot from START against the
+       model. Both reasons in signoff/sanya_atb.toml name it.
+     - Bench run ``reset_writes`` in sign-off, and its conditions at the assertion checked in
+       ``make stall-checks`` (runs/stall-assertions.rst).

@@ -2,7 +2,7 @@
 # The rules below use the level variables of the Makefile, so this file is included after them.
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks flat-timing slvt-share equivalence reset-4state
+.PHONY: checks flat-timing slvt-share equivalence reset-4state stall-checks checks-selftest-stall
 
 checks: slvt-share equivalence reset-4state flat-timing
 
@@ -47,6 +47,29 @@ equivalence: $(TILE)/4_place.odb
 # FOUR-STATE RESET
 reset-4state:
 	@THREADS=$(THREADS) tools/reset_4state.sh $(CHECKS)/reset_4state
+
+# STALL AND BROADCAST CHECKS
+# Every run of the bench with tb/atb_stall_check.sv bound into the RTL. Sign-off's bench may not
+# reach inside the design, so these checks run here and not in sign-off.
+stall-checks:
+	@THREADS=$(THREADS) tools/bench_checks.sh $(CHECKS)/stall_checks
+
+# Each patch of tests/cases/faults, applied to a copy of the RTL, must fail the runs with the
+# line of the check written against it.
+STALL_SELFTEST := $(CHECKS)/stall_selftest
+stall_case = { echo "$(1)"; rm -rf $(STALL_SELFTEST)/$(1); mkdir -p $(STALL_SELFTEST)/$(1); \
+  cp -r rtl $(STALL_SELFTEST)/$(1)/rtl && (cd $(STALL_SELFTEST)/$(1) && patch -s -p1 < $(abspath tests/cases/faults/$(1).patch)) && \
+  RTL_DIR=$(abspath $(STALL_SELFTEST)/$(1)/rtl) THREADS=$(THREADS) tools/bench_checks.sh $(STALL_SELFTEST)/$(1)/runs \
+    > $(STALL_SELFTEST)/$(1).log 2>&1; status=$$?; \
+  hits=$$(grep -l -F '$(2)' $(STALL_SELFTEST)/$(1)/runs/run.*.log | wc -l); \
+  if [ $$status -eq 1 ] && grep -q '^FAIL bench_checks: ' $(STALL_SELFTEST)/$(1).log && [ $$hits -gt 0 ]; then \
+    echo "  $$(grep '^FAIL bench_checks: ' $(STALL_SELFTEST)/$(1).log), '$(2)' in $$hits runs"; \
+  else echo "FAIL checks_selftest_stall: $(1) gave exit $$status, '$(2)' in $$hits runs"; false; fi; }
+
+checks-selftest-stall:
+	@$(call stall_case,stall_tile5_late,tile stall inputs) && \
+	$(call stall_case,pds_tile6_late,pair registers loaded) && \
+	echo "PASS checks_selftest_stall: every patch failed as expected"
 include scripts/checks_timing.mk
 include scripts/checks_scan.mk
 include scripts/checks_layout.mk

@@ -42,6 +42,7 @@ step top_layout_check make THREADS="$THREADS" check-layout-top
 step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/early_top --early build/top/4_place.def
 
 step reset_4state make THREADS="$THREADS" reset-4state
+step stall_checks make THREADS="$THREADS" stall-checks
 
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"

@@ -82,7 +82,7 @@ scheme = "other"
 from = ["rst_core_n"]
 to = ["u_band.*.u_ram.*", "u_stager.*.u_ram.*"]
 modes = ["func"]
-reason = "an SRAM access cut short by the reset's assertion writes a word that is dead after the reset, since every slot is cleared and written again before it is read"
+reason = "an SRAM access cut short by the reset's assertion writes a word that is dead after the reset, since every slot is cleared and written again before it is read; bench run reset_writes asserts the core reset in a cycle with a band store and a stager write issued, under a set stall with the retire output blocked (checked at the assertion by make stall-checks), and then runs case arith_dot from START against the model"
 
 # The core reset forces the clock-gate enables on, so that the synchronous reset reaches the
 # gated registers. In the cycle of the assertion a gate may pass or drop one edge; the
@@ -92,7 +92,7 @@ scheme = "other"
 from = ["rst_core_n"]
 to = ["*.u_icg.ENA"]
 modes = ["func"]
-reason = "the reset forces the clock-gate enables on; an edge passed or dropped in the cycle of its assertion only touches registers that the held reset clears on the next edges"
+reason = "the reset forces the clock-gate enables on; an edge passed or dropped in the cycle of its assertion only touches registers that the held reset clears on the next edges; bench run reset_writes asserts the core reset with all three stall copies set and the top's enable closed (checked at the assertion by make stall-checks), and the following arith_dot pass matches the model"
 
 # The reset synchronizers: each port reset reaches only the clear pins of two-stage chains,
 # and the port side's synchronized reset is brought into the core through a chain of its own.

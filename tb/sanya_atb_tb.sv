@@ -419,6 +419,21 @@ module sanya_atb_tb;
     ret_ready  <= ready;
   end
 
+  // STORE WRITES
+  // With the block stalled the stores take each word at once: a band store word in the cycle
+  // after its odd K/V beat, and the two stager words of four Q/dO beats in the two cycles after
+  // the fourth.
+  bit band_write_due    = 1'b0;
+  int stager_writes_due = 0;
+
+  always @(posedge clk_core) begin
+    band_write_due <= s_kv_tvalid && s_kv_tready && kv_next % KV_PACKET < KV_SEEDS && kv_next % 2 == 1;
+    if (s_qd_tvalid && s_qd_tready && qd_next % QD_PACKET < 256 && qd_next % 4 == 3)
+      stager_writes_due <= 2;
+    else if (stager_writes_due > 0)
+      stager_writes_due <= stager_writes_due - 1;
+  end
+
   // QUIET STREAMS
   // While no pass runs the block must not take or offer a beat.
   bit idle_watch = 1'b0;
@@ -441,10 +456,32 @@ module sanya_atb_tb;
     $display("BENCH FAIL %s (cycle %0d)", message, core_cycle);
   endtask
 
+  // The stall checks are bound into the register-transfer design only. A netlist run leaves
+  // out one side or both, and its checks then stay idle, but a partial set of tiles means a
+  // lost bind.
+  task automatic report_stall_checks();
+    longint held;
+    longint loads;
+    held  = atb_stall_check_pkg::held_edges[0];
+    loads = atb_stall_check_pkg::pair_loads[0];
+    for (int t = 1; t < 8; t++) begin
+      if (atb_stall_check_pkg::held_edges[t] < held)
+        held = atb_stall_check_pkg::held_edges[t];
+      if (atb_stall_check_pkg::pair_loads[t] < loads)
+        loads = atb_stall_check_pkg::pair_loads[t];
+    end
+    $display("stall checks: top side %0s, tiles %b, %0d register groups, %0d blocked retire edges, at least %0d held edges and %0d pair loads in every tile",
+             atb_stall_check_pkg::top_present ? "in" : "out", atb_stall_check_pkg::tiles,
+             atb_stall_check_pkg::hold_groups, atb_stall_check_pkg::retire_blocks, held, loads);
+    if (atb_stall_check_pkg::tiles != 8'h00 && atb_stall_check_pkg::tiles != 8'hFF)
+      fail($sformatf("stall checks bound into tiles %b only", atb_stall_check_pkg::tiles));
+  endtask
+
   task automatic finish_bench();
     int total;
+    report_stall_checks();
     total = errors + ret_strays + idle_faults + kv_check.faults + qd_check.faults + ret_check.faults
-            + csr_check.faults;
+            + csr_check.faults + atb_stall_check_pkg::faults;
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -769,11 +806,19 @@ module sanya_atb_tb;
   endtask
 
   // RESETS
+  // The top's stall checker records the stores and the stall as the reset meets them. A
+  // netlist of the top has no such checker.
   task automatic pulse_core_reset(input real width_ns);
     feed_on = 1'b0;
     idle_watch = 1'b0;
     rst_core_n = 1'b0;
-    #(width_ns);
+    #0.05;
+    if (atb_stall_check_pkg::top_present)
+      $display("core reset at %0.3f ns: band store writes %b, stager writes %b, stall copies %b, top enable %b, output blocked %b",
+               $realtime - 0.05, atb_stall_check_pkg::reset_band_writes, atb_stall_check_pkg::reset_stager_writes,
+               atb_stall_check_pkg::reset_stall_copies, atb_stall_check_pkg::reset_advance,
+               atb_stall_check_pkg::reset_out_blocked);
+    #(width_ns - 0.05);
     rst_core_n   = 1'b1;
     csr_accesses = 0;
   endtask
@@ -1168,6 +1213,63 @@ module sanya_atb_tb;
     run_case("pad20", GAPS_NONE, READY_ALWAYS);
   endtask
 
+  // The retire output is held from beat 20 of key block 0, so the stall holds the block with
+  // the pairs of block pair (1, 1) in flight, and only then are the feeders let go of key and
+  // query block 2. Their words go to the band store and the stager at once, because a stalled
+  // block reads neither. The core reset falls in a cycle that writes both, and the same case
+  // then runs from START against the model.
+  task automatic test_reset_writes();
+    int blocked_cycles;
+    int waited;
+    load_case("arith_dot");
+    if (key_blocks < 3 || window_blocks(window) > 1)
+      fail("arith_dot no longer retires key block 0 before key block 2 is needed");
+    clear_stimulus();
+    ready_mode         = READY_HOLDS;
+    ret_hold_count     = 1;
+    ret_hold_beat[0]   = 20;
+    ret_hold_length[0] = 1000000;
+    kv_hold            = 2 * KV_PACKET;
+    qd_hold            = 2 * QD_PACKET;
+    program_pass();
+    start_pass(0);
+
+    // the block holds once the output has been blocked for three cycles
+    blocked_cycles = 0;
+    while (blocked_cycles < 4 && core_cycle < pass_deadline) begin
+      @(posedge clk_core);
+      blocked_cycles = (m_ret_tvalid === 1'b1 && m_ret_tready === 1'b0) ? blocked_cycles + 1 : 0;
+    end
+    if (blocked_cycles < 4 || ret_count != 20)
+      fail($sformatf("%s: the retire output was not blocked at beat 20 (%0d beats taken)", case_name, ret_count));
+    kv_hold = -1;
+    qd_hold = -1;
+
+    // a cycle in which both stores take a word, and the reset within it
+    waited = 0;
+    do begin
+      @(posedge clk_core);
+      #0.1;
+      waited++;
+    end while (!(band_write_due && stager_writes_due > 0) && waited < 200);
+    if (waited >= 200)
+      fail($sformatf("%s: no cycle in which the band store and the stager are both written", case_name));
+    if (m_ret_tvalid !== 1'b1 || m_ret_tready !== 1'b0)
+      fail($sformatf("%s: the retire output is no longer blocked at the reset", case_name));
+    pulse_core_reset(9.7);
+
+    if (atb_stall_check_pkg::top_present) begin
+      if (atb_stall_check_pkg::reset_band_writes === 4'b0000
+          || atb_stall_check_pkg::reset_stager_writes === 4'b0000 || atb_stall_check_pkg::reset_stall_copies !== 3'b111
+          || atb_stall_check_pkg::reset_advance !== 1'b0 || atb_stall_check_pkg::reset_out_blocked !== 1'b1)
+        fail("the core reset did not meet store writes under a set stall with the output blocked");
+    end
+    expect_register(ADDR_STATUS, '0, "STATUS after a core reset during store writes");
+    idle_watch = 1'b1;
+
+    run_case("arith_dot", GAPS_NONE, READY_ALWAYS);
+  endtask
+
   task automatic test_reset_csr();
     logic [31:0] value;
     bit          completed;
@@ -1346,6 +1448,8 @@ module sanya_atb_tb;
       run_case("arith_window", GAPS_NONE, READY_ALWAYS);
     end else if (test_name == "reset_core")
       test_reset_core();
+    else if (test_name == "reset_writes")
+      test_reset_writes();
     else if (test_name == "reset_csr")
       test_reset_csr();
     else
