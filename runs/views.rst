@@ -258,9 +258,11 @@ Shift mode in the timer
 Under the shift mode's case analysis OpenSTA clocks 4,566 of the tile's 6,589 registers, and
 12,172 of the top's 13,807 register clock pins, on the falling edge only (tools/README.rst),
 and it times 4,117 hold endpoints in the tile against 13,280 in the functional mode (6,105
-against 33,982 at the top). Every session that uses this timer in shift mode, sign-off's
-included, therefore leaves the shift paths of those registers unchecked. The written SDCs
-only keep their port delays from counting from such a register.
+against 33,982 at the top). A plain OpenSTA or OpenROAD session on the hand-off views in shift
+mode, such as the reading above, therefore leaves the shift paths of those registers out.
+Sign-off's own shift timing is not affected: its FF report of the top's last whole run lists
+33,822 hold endpoints in shift against 33,817 in func. The written SDCs only keep their port
+delays from counting from such a register.
 
 What was not read or checked
 ----------------------------
