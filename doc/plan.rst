@@ -815,3 +815,12 @@ runs from random starts, and the top's design check refusing a synthesis switch 
 first fix; the testbench now holds the design's assertions off until the reset. After the
 freeze an RTL change needs a reason from a report, a review or a failing test, named in its
 commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 7a71dc2, tagged ``v1.0``, with the RTL frozen at b8c5493 and the limits
+as now locked. On that commit ``make signoff`` from a clean checkout rebuilt both levels to
+the layouts T4 and B9 and gave SIGNOFF PASS at both, with every own check passing, and the
+sign-off command's release runs passed at both levels with signoff/pending empty. The run
+record is runs/release-1.0.rst.

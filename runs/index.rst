@@ -182,6 +182,9 @@ top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst 
 and their failing inputs), mutants.rst (tests for the surviving mutants),
 signoff-tile.rst (the tile's whole sign-off), top-power-grid.rst (B5 to B7),
 top-final.rst (B8, B9), signoff-top.rst (the top's two whole sign-off runs),
-make-signoff.rst (make signoff from a clean checkout).
+make-signoff.rst (make signoff from a clean checkout), limits-corrected.rst (the size and
+outline goals of the corrected limits), views.rst (the hand-off views and their reading),
+stall-assertions.rst (the stall and p/ds checks and the bench run ``reset_writes``) and
+release-1.0.rst (the release run of 1.0, which rebuilt T4 and B9).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

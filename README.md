@@ -7,83 +7,121 @@ the west edge, and retires FP32 dK and dV on the south edge. It is an ASAP7 hard
 960 MHz: eight hardened `atb_tile` instances (dot and update units for 8 head elements each)
 and a top, `sanya_atb`, with the query stager, band store, softmax-gradient unit, circular
 partial-sum buffer, retire output, sequencer, stall register, register block and 16 SRAMs,
-on an L-shaped outline whose northeast quarter is left to the core's matrix engine.
+on an L-shaped outline whose northeast quarter is left to the core's matrix engine. The chip
+places 64 of them; doc/integration.rst has the notes for doing so.
 
 ![Routed top](doc/sanya_atb.png)
 
 The routed top: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
 corner, the band store and partial-sum banks 0 and 1 at the west end, banks 2 and 3 at the
-east end. The routed tile is in doc/atb_tile.png. Both pictures are made by
-`make doc-pictures`.
+east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`).
 
-## Status
+## Results
 
-Both levels are signed off: the tile's whole sign-off run and the top's each said
-SIGNOFF PASS (runs/signoff-tile.rst, runs/signoff-top.rst), and the project's own checks pass
-on the same layouts (runs/own-checks.rst). RTL freeze: commit b8c5493. Figures come from the
-runs named in the table, on the routed tile T4 and the routed top B9, whose layouts are built
-by commit a27c82b's flow and are unchanged since; the top's passing run was made at commit
-5b62881. `make signoff` from a clean checkout of commit d49d5ab rebuilt both levels to the same
-layouts and gave SIGNOFF PASS at both with every own check passing (runs/make-signoff.rst).
-runs/ has the records, and runs/signoff.csv the sign-off figures.
+Release 1.0 is commit 7a71dc2 (tag `v1.0`). Every figure below comes from the release
+run on that commit, `make THREADS=8 signoff` from a clean checkout followed by
+`signoff run ... --release` on the tile and the top (runs/release-1.0.rst), unless the run
+column names another. "Release sign-off" is the `--release` run of that level, and "own
+check" the named make target of the same `make signoff`. The layouts are the routed tile T4
+and top B9.
 
 | target (requirements) | measured | run |
 |---|---|---|
-| sign-off of the tile | SIGNOFF PASS, 26 checks | whole run on T4 (runs/signoff-tile.rst) |
-| sign-off of the top | SIGNOFF PASS, 29 checks, DRC and the tile's level included | whole run on B9 (runs/signoff-top.rst) |
-| 960 MHz at SS, tile | setup +43.96 ps, hold +9.6 ps | tile sign-off |
-| 960 MHz at SS, top | setup +10.7 ps, hold +4.9 ps over func and shift at SS and FF | top sign-off |
-| flat timing, both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1, hold +7.7; stall and p/ds of every tile at least +167 ps at SS | `make flat-timing-final` on B9 with T4 |
-| skew across the hierarchy, at most 100 ps | 94.8 ps at SS, 48.4 ps at FF (registers of both levels) | `make clock-skew` on B9 |
-| utilization 52% top, 58% tile | 54.2% of the L, 64.6% of the tile's core (routed) | `make check-final-top check-final-tile` |
-| tile channels, at most 10 um | 9.87 to 9.92 um | same |
-| SLVT, at most 28% | 6.86% top, 7.17% tile | same |
-| static IR drop, 2% top and 1% tile per rail | top passed sign-off's ir at 2% (bump feeds, SRAMs at Liberty power plus 12 or 4 mW); own check 1.86% VDD, 1.71% VSS at the workload; tile 0.37% VDD, 0.39% VSS (own check at the workload, fed from the top's M6 straps) | top sign-off, `make ir-drop` |
-| throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | bench, `FIGURE block_pair_cycles` |
-| tile about 26,000 cells | 23,700 at synthesis (ELEMS_PER_CYCLE = 4), 28,831 routed with fill | tile sign-off |
-| top about 16,000 cells plus SRAMs | 46,017 at synthesis, 13,783 of them registers (46,041 instances with the tiles and SRAMs) | top sign-off size, flow synthesis |
-| all levels, about 224,000 cells | 235,296 (eight tiles and the top at synthesis) | top sign-off levels |
-| power at the sustained workload | top 310.1 mW with the SRAMs' IR estimates (sign-off power); tile 10.76 mW | sign-off power |
+| sign-off of the tile and the top | SIGNOFF PASS at both levels: tile 28 checks, top 30 checks, with signoff/pending empty | release sign-off of each level |
+| core clock 960 MHz at SS (0.63 V, 100 C), tile | setup +43.96 ps at SS, hold +9.6 ps at FF | tile release sign-off |
+| core clock 960 MHz at SS, hold also at FF, top | setup +10.7 ps at SS, hold +4.9 ps at FF, over func and shift | top release sign-off |
+| register-port clock 200 MHz, asynchronous | timed in func at SS, TT and FF within the slacks above; crossings bounded to one core period | top release sign-off (slack, crossings) |
+| uncertainty 30 ps setup, 8 ps hold | in every mode's SDC; sign-off's sdc check holds them at 3 corners | release sign-off of each level |
+| skew across the hierarchy, at most 100 ps | 94.8 ps at SS, 48.4 ps at FF over the registers of both levels; 63.8 ps at TT | `make clock-skew`; TT from `make clock-insertion` on the same layouts (doc/integration.rst) |
+| port budgets: K/V 40%, Q/dO 45%, retire 50% (outside the block), register port 40% | held by the SDC at every corner; worst port paths +10.7 ps setup (`m_ret_tready`, SS), +13.2 ps hold (`s_qd_tdata`, FF); port registers within 31.9 ps of the mean arrival (at most 52.1) | top release sign-off (sdc, slack, clocks); port groups by `make integration-ports` from the whole run on B9 |
+| throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | top release sign-off, bench `FIGURE block_pair_cycles` |
+| tile about 26,000 cells (ELEMS_PER_CYCLE = 4) | 23,700 at synthesis (planned 26,000) | tile release sign-off (size) |
+| top about 46,000 cells plus the SRAMs (planned size as corrected) | 46,017 at synthesis, 13,783 of them registers | top release sign-off (size) |
+| all levels, about 224,000 cells | 235,296 (eight tiles and the top at synthesis) | top release sign-off (levels) |
+| utilization 58% tile, 52% top | outlines sized at 58% and 52% of the scan netlist; 64.6% of the tile's core and 54.2% of the L after routing | `make check-final-tile check-final-top` |
+| outline: 2:1 with the northeast quarter notched | top 745.2 x 372.6 um, notch 372.6 x 186.3 um, box 277,661.5 um2 (goal 272,000 to 283,000); tile 107.73 x 69.66 um, 7,504.5 um2 (goal 7,350 to 7,660) | release sign-off (placement, goals) |
+| plain channels between tiles, at most 10 um | 9.87 to 9.92 um | `make check-final-top` |
+| layers: tiles to M5, top to M7, M8 and M9 power | 0 signal nets above M5 in the tile and above M7 at the top | release sign-off (routing) |
+| static IR drop 3% per rail, shared 2% top and 1% tile | top 1.63% VDD, 1.53% VSS at the bump feeds (sign-off), 1.86% and 1.71% (own check); tile 0.18% and 0.17% (sign-off), 0.37% and 0.39% fed from the top's straps (own check) | release sign-off (ir); `make ir-drop` |
+| SLVT at most 28% of cells | 7.17% tile, 6.86% top | `make check-final-tile check-final-top` |
+| flat timing of both one-cycle paths | func SS setup +21.7 ps, hold +21.7 ps; FF setup +256.1 ps, hold +7.7 ps; stall and p/ds into every tile at least +167 ps at SS | `make flat-timing-final` |
+| stall holds the block within 3 cycles; p/ds reach every tile the next cycle | checked at every edge in every bench run (12 runs) | `make stall-checks` |
+| power at the sustained workload (estimate) | top 310.1 mW with the SRAMs' estimates for IR analysis; tile 10.76 mW | release sign-off (power) |
+| mutants, at least 85% (70% in control logic) | top 29 of 30, tile 28 of 30; 20 of 20 in control logic at both | release sign-off (mutants; runs/mutants.rst) |
+| coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | release sign-off (coverage) |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
-| mutants, at least 85% | 29 of 30 top, 28 of 30 tile; 20 of 20 in control logic at both | sign-off mutants (runs/mutants.rst) |
-| coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | sign-off coverage |
-| router violations | 0 at both levels | flow logs of T4, B9 |
+| DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile | release sign-off (drc, routing) |
+| hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, resolved SDC per mode, reports; every view read once (24 checks) | `make views` after the release runs |
 
-Open items:
+## Status
 
-- The locked planned cell counts (52,000 tile, 32,000 top) are twice the requirements'
-  estimates (26,000, 16,000) (signoff/pending). The top's real count is 46,017 at synthesis,
-  since its memory side and the stall and broadcast registers sit at the top.
-- The bench's runs take 21.4 to 27.3 s of simulation in sign-off, depending on the load
-  beside them, over the 20 s aimed at.
+Release 1.0 is signed off: the release run gave SIGNOFF PASS at both levels, with the release
+bars and signoff/pending empty, and every own check passed (runs/release-1.0.rst). The RTL is
+frozen at commit b8c5493. Closed in this release:
+
+- The locked limits now plan 26,000 cells for the tile and 46,000 for the top, and hold the
+  outline as a goal on the die area at both levels. Both goals pass (runs/limits-corrected.rst).
+- Review findings R3-1 to R3-5 (doc/design_review.rst): a self-contained hand-off SDC for
+  each level and mode (runs/views.rst), checks of requirement 8 on the stall and the p/ds
+  broadcast at every edge (runs/stall-assertions.rst), no tool named outside tools/, the
+  specification brought to the final layouts, and a bench run for each reset crossing reason.
+- The hand-off views (`make views`) and the integration notes (doc/integration.rst).
+
+Open items, each with its figure:
+
+- The bench's runs take 21.5 to 29.1 s of simulation in the release sign-off, over the 20 s
+  aimed at.
 - The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
-  proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off
-  rtl).
+  proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off rtl).
 - The crossing check takes the reset's reach past its synchronizers, into registers, clock-gate
-  enables and the band store's and stager's SRAM inputs, on the written reasons in
-  signoff/sanya_atb.toml, without proof.
+  enables and the band store's and stager's SRAM inputs, on written reasons in
+  signoff/sanya_atb.toml. Each reason names the bench run that shows it (``reset_writes``);
+  none is proved.
+- The stall and p/ds checks run in `make stall-checks` and not in sign-off's bench runs, since
+  sign-off's bench may not reach inside the design.
+- Three mutants survive, each equivalent at the ports (runs/mutants.rst): two were proved so, and the third (the tile's exact-path state machine resetting into ACCUMULATE) rests on a latency argument without proof.
+- The hand-off abstract's SIZE is the bounding box of the L (745.2 x 372.6 um), as LEF has no
+  other outline. Its obstructions leave the notch free, but the chip's floorplan must declare
+  the notch free too (doc/integration.rst).
+- The clock-tree paths in the top's timing views (508.8 to 645.6 ps at SS) lie below the
+  measured insertion delay (567.5 to 662.3 ps) and have not been reconciled.
+- Only the functional and shift modes are constrained: scan capture is not timed, and the
+  project has no test patterns.
+- The hand-off SPEF is the flow's extraction, not sign-off's; timed with it the top reads
+  +7.5 ps of setup at SS and +7.7 ps of hold at FF, against sign-off's +10.7 and +4.9 ps
+  (runs/views.rst). In plain OpenSTA sessions the kit's clock gates pass only the falling edge
+  under `scan_en`, so shift-mode timing there leaves most registers out; sign-off's own shift
+  timing is not affected.
+- Every SRAM figure (timing through the SRAMs, their clock arrival and power, and the drops
+  that follow) rests on typical-only views and is an estimate.
 
 ## Building
 
-Needs the installed synthesis, layout and simulation tools (tools/README.rst names them, their
-versions and which runs each step), OpenROAD, KLayout, the ORFS asap7 platform in
-`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+Needs the installed synthesis, layout, simulation and equivalence tools (tools/README.rst
+names them, their versions and which runs each step), OpenROAD, OpenSTA, KLayout, the ORFS
+asap7 platform in `$FLOW_HOME`, and the `signoff` command, which is the project's sign-off:
+only its SIGNOFF PASS signs a level off.
 
     ln -s /var/cache/sanya-atb/build build   # optional: keep results outside the checkout
     make tile top          # both levels to GDS
-    make views             # hand-off views in build/views/{atb_tile,sanya_atb}
-    make signoff           # both levels, the own checks, then sign-off on the tile and the top
+    make views             # hand-off views in build/views/{atb_tile,sanya_atb}, then read once
+    make signoff           # both levels, sign-off on the tile and the top, the own checks, the views
     make ci                # the landing checks (the test command)
 
 `make ci` runs the model's self-check, sign-off's function checks with mutants on the top and
 on the tile, both levels through placement with the layout checks, the equivalence of the
-tile's placed netlist, `signoff --early` on both levels and the four-state reset simulation.
+tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation and
+the stall and p/ds checks over every bench run.
+Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
 
 ## Layout of the repository
 
 - rtl/: the design, one module per file; macros/: the SRAM models
-- tb/: the top testbench and the simulation helpers; tests/cases/: cases written by model/
+- tb/: the top testbench, its checkers and the simulation helpers; tests/cases/: cases written
+  by model/, and faulty patches for the checks' own tests
 - constraints/: SDC by level and mode; flow/: the layout scripts by level and stage
-- scripts/: the own checks; signoff/: the sign-off configurations and pending items
-- doc/: the specification (plan.rst), the interface (interface.rst), the design review table
-  (design_review.rst); runs/: run records
+- scripts/: the own checks, the hand-off views and the integration tables; signoff/: the
+  sign-off configurations and pending items
+- doc/: the specification (plan.rst), the interface (interface.rst), the integration notes
+  (integration.rst), the design review table (design_review.rst); runs/: run records
+- tools/: everything that names a particular tool
