@@ -31,17 +31,17 @@ throughput goal, so those ran too::
 A run of ``--only lock,size,goals`` alone fails its goals with "this run measured no figure
 die_area_um2", since the figure comes from the placement check.
 
-==========================  ===================  ==================  =================
-figure                      bound before         bound now           measured
-==========================  ===================  ==================  =================
-tile cells (synthesis)      52,000 planned       26,000 planned      23,670 counted,
-                                                 (at most 39,000)    23,700 synthesized
-top cells (synthesis)       32,000 planned       46,000 planned      45,936 counted,
-                                                 (at most 69,000)    46,017 synthesized
-tile die_area_um2           none                 7,350 to 7,660      7,504.5
-top die_area_um2            none                 272,000 to 283,000  277,661.5
-top bench_block_pair_cycles at most 1,054        at most 1,054       1,024
-==========================  ===================  ==================  =================
+===========================  ===================  ==================  ==================
+figure                       bound before         bound now           measured
+===========================  ===================  ==================  ==================
+tile cells (synthesis)       52,000 planned       26,000 planned      23,670 counted,
+                                                  (at most 39,000)    23,700 synthesized
+top cells (synthesis)        32,000 planned       46,000 planned      45,936 counted,
+                                                  (at most 69,000)    46,017 synthesized
+tile die_area_um2            none                 7,350 to 7,660      7,504.5
+top die_area_um2             none                 272,000 to 283,000  277,661.5
+top bench_block_pair_cycles  at most 1,054        at most 1,054       1,024
+===========================  ===================  ==================  ==================
 
 The size check counts cells without buffers and ties, hence 23,670 and 45,936 against the
 synthesized 23,700 and 46,017. Nothing in the floorplan scripts changed.

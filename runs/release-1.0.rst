@@ -145,7 +145,7 @@ step                                   wall time    note
 =====================================  ===========  =========================================
 ``make THREADS=8 signoff``             84 min       04:47 to 06:11 UTC; a landing-check run
                                                     at 4 threads ran beside its first 16 min
-top's sign-off within it              59 min
+top's sign-off within it               59 min
 tile ``--release``                     13.6 min     beside the last 8 min of make signoff
 top ``--release``                      59 min       06:17 to 07:16 UTC
 ``make THREADS=8 views``               1.4 min
