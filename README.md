@@ -69,8 +69,8 @@ frozen at commit b8c5493. Closed in this release:
 
 Open items, each with its figure:
 
-- The bench's runs take 21.5 to 29.1 s of simulation in the release sign-off, over the 20 s
-  aimed at.
+- The bench's runs take 21.5 to 29.1 s of simulation in the four sign-off runs of the release
+  run, over the 20 s aimed at.
 - The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
   proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off rtl).
 - The crossing check takes the reset's reach past its synchronizers, into registers, clock-gate
@@ -79,7 +79,9 @@ Open items, each with its figure:
   none is proved.
 - The stall and p/ds checks run in `make stall-checks` and not in sign-off's bench runs, since
   sign-off's bench may not reach inside the design.
-- Three mutants survive, each equivalent at the ports (runs/mutants.rst): two were proved so, and the third (the tile's exact-path state machine resetting into ACCUMULATE) rests on a latency argument without proof.
+- Three mutants survive, each equivalent at the ports (runs/mutants.rst): two were proved so,
+  and the third (the tile's exact-path state machine resetting into ACCUMULATE) rests on a
+  latency argument without proof.
 - The hand-off abstract's SIZE is the bounding box of the L (745.2 x 372.6 um), as LEF has no
   other outline. Its obstructions leave the notch free, but the chip's floorplan must declare
   the notch free too (doc/integration.rst).
@@ -111,8 +113,7 @@ only its SIGNOFF PASS signs a level off.
 `make ci` runs the model's self-check, sign-off's function checks with mutants on the top and
 on the tile, both levels through placement with the layout checks, the equivalence of the
 tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation and
-the stall and p/ds checks over every bench run.
-Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
+the stall and p/ds checks over every bench run. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
 
 ## Layout of the repository
 
