@@ -5,18 +5,24 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 work=${1:-$root/build/checks/reset_4state}
 shift || true
 threads=${THREADS:-4}
-rtl=${RTL_DIR:-$root/rtl}
+
+# SOURCE_DIR holds design.json and the rtl/, tb/ and macros/ that it names, such as a patched copy
+if ! sources=$(cd "${SOURCE_DIR:-$root}" 2> /dev/null && pwd); then
+  echo "FAIL reset_4state: no source folder ${SOURCE_DIR:-}"
+  exit 1
+fi
+rtl=${RTL_DIR:-$sources/rtl}
 
 mkdir -p "$work"
 python3 -c '
 import json, sys
-root, rtl = sys.argv[1:3]
-for name in json.load(open(root + "/design.json"))["files"]:
-    print(rtl + name[3:] if name.startswith("rtl/") else root + "/" + name)
-' "$root" "$rtl" > "$work/files.f"
-ls "$root"/macros/*.sv >> "$work/files.f"
-echo "$root/tb/asap7_icg_model.sv" >> "$work/files.f"
-echo "$root/tb/reset_4state_tb.sv" >> "$work/files.f"
+sources, rtl = sys.argv[1:3]
+for name in json.load(open(sources + "/design.json"))["files"]:
+    print(rtl + name[3:] if name.startswith("rtl/") else sources + "/" + name)
+' "$sources" "$rtl" > "$work/files.f" || { echo "FAIL reset_4state: $sources/design.json unreadable"; exit 1; }
+ls "$sources"/macros/*.sv >> "$work/files.f"
+echo "$sources/tb/asap7_icg_model.sv" >> "$work/files.f"
+echo "$sources/tb/reset_4state_tb.sv" >> "$work/files.f"
 
 # The simulator runs in four states from X, so every register starts unknown
 status=0

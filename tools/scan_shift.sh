@@ -23,6 +23,9 @@ for ((index = 0; index < ${#arguments[@]}; index++)); do
   esac
 done
 [[ ${#netlists[@]} -gt 0 ]] || fail "no netlist given"
+# SOURCE_DIR holds the design.json and macros/ of the level, such as a patched copy
+sources=$(cd "${SOURCE_DIR:-$root}" 2> /dev/null && pwd) || fail "no source folder ${SOURCE_DIR:-}"
+[[ -s $sources/design.json ]] || fail "no $sources/design.json"
 for netlist in "${netlists[@]}"; do
   [[ -s $netlist ]] || fail "no netlist $netlist"
 done
@@ -38,12 +41,12 @@ model_arguments=()
 for model in "${kit_models[@]}"; do
   model_arguments+=(--cells "$model")
 done
-for model in "$root"/macros/*.sv; do
+for model in "$sources"/macros/*.sv; do
   model_arguments+=(--models "$model")
 done
 # SCAN_SHIFT_STOP_NS ends the bench early, for the self-test of a run without its closing line.
 [[ -n ${SCAN_SHIFT_STOP_NS:-} ]] && model_arguments+=(--stop-ns "$SCAN_SHIFT_STOP_NS")
-python3 "$root/tb/scan_shift_bench.py" "$@" "${model_arguments[@]}" --design "$root/design.json" \
+python3 "$root/tb/scan_shift_bench.py" "$@" "${model_arguments[@]}" --design "$sources/design.json" \
   --out "$work" > "$work/trace.log" 2>&1 || {
   tail -5 "$work/trace.log"
   fail "bench not written (log $work/trace.log)"
@@ -54,7 +57,7 @@ chains=$(python3 -c 'import json, sys; print(len(json.load(open(sys.argv[1]))))'
 {
   printf '%s\n' "${kit_models[@]}"
   echo "$work/threshold_aliases.v"
-  ls "$root"/macros/*.sv
+  ls "$sources"/macros/*.sv
   printf '%s\n' "${netlists[@]}"
   echo "$work/scan_shift_tb.sv"
 } > "$work/files.f"
