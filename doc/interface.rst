@@ -137,31 +137,33 @@ in the core, with the exceptions listed under Resets.
 Registers
 ---------
 
-``csr_addr[1:0]`` is ignored. Addresses 0x2C to 0xFC are unmapped: they read 0 and ignore
-writes. Register bits above a field read 0 and ignore writes, and writes to read-only registers
-are ignored.
+``csr_addr[1:0]`` is ignored. Addresses 0x30 to 0xFC are unmapped: they read 0 and ignore
+writes. Register bits above a field read 0 and ignore writes, and writes to read-only
+registers are ignored. RETIRE_WAITS was added in revision 1.1, and 0x2C read 0 in revision 1.0.
 
-=======  ===========  ======  ==========  ================================================
-addr     name         access  reset       contents
-=======  ===========  ======  ==========  ================================================
-0x00     ID           RO      0x41544231  block identifier
-0x04     CTRL         WO      0           bit 0 START, starts a pass when idle (reads 0)
-0x08     STATUS       RO      0           bit 0 BUSY, bit 1 DONE
-0x0C     SEQ_LEN      RW      0           [15:0] sequence length N in tokens
-0x10     PASS         RW      0           [8:0] pass index p
-0x14     WINDOW       RW      128         [15:0] window length W in tokens
-0x18     SCALE        RW      0x3E38AA3B  FP32 scale c
-0x1C     ERROR        RW1C    0           bit 0 s_kv\_ tlast misplaced, bit 1 s_qd\_
-                                          tlast misplaced, bit 2 START while busy
-0x20     CYCLES       RO      0           core cycles with BUSY set, current or last pass
-0x24     STALLS       RO      0           of those, cycles with the stall register set
-0x28     SLOW_SLICES  RO      0           slices that took the exact path in the pass
-=======  ===========  ======  ==========  ================================================
+=======  ============  ======  ==========  ===============================================
+addr     name          access  reset       contents
+=======  ============  ======  ==========  ===============================================
+0x00     ID            RO      0x41544231  block identifier
+0x04     CTRL          WO      0           bit 0 START, starts a pass when idle (reads 0)
+0x08     STATUS        RO      0           bit 0 BUSY, bit 1 DONE
+0x0C     SEQ_LEN       RW      0           [15:0] sequence length N in tokens
+0x10     PASS          RW      0           [8:0] pass index p
+0x14     WINDOW        RW      128         [15:0] window length W in tokens
+0x18     SCALE         RW      0x3E38AA3B  FP32 scale c
+0x1C     ERROR         RW1C    0           bit 0 s_kv\_ tlast misplaced, bit 1 s_qd\_
+                                           tlast misplaced, bit 2 START while busy
+0x20     CYCLES        RO      0           core cycles with BUSY set, current or last pass
+0x24     STALLS        RO      0           of those, cycles with the stall register set
+0x28     SLOW_SLICES   RO      0           slices that took the exact path in the pass
+0x2C     RETIRE_WAITS  RO      0           cycles with BUSY set and the retire output
+                                           blocked (revision 1.1)
+=======  ============  ======  ==========  ===============================================
 
 - A write of CTRL with bit 0 set, performed while BUSY is 0, starts a pass. It takes SEQ_LEN,
-  PASS, WINDOW and SCALE as they are at that moment, clears DONE, CYCLES, STALLS and
-  SLOW_SLICES, and BUSY reads 1 from two core cycles later. A write with bit 0 clear does
-  nothing.
+  PASS, WINDOW and SCALE as they are at that moment, clears DONE, CYCLES, STALLS,
+  SLOW_SLICES and RETIRE_WAITS, and BUSY reads 1 from two core cycles later. A write with bit
+  0 clear does nothing.
 - START performed while BUSY is 1 is ignored and sets ERROR bit 2.
 - BUSY falls and DONE rises together when the pass ends. DONE stays set until the next
   accepted START or a core reset.
@@ -169,10 +171,16 @@ addr     name         access  reset       contents
   pass keeps the values taken at its START.
 - ERROR bits are set by their events and cleared by writing 1 to them. Writing 0 leaves a bit
   as it is.
-- CYCLES, STALLS and SLOW_SLICES count only while BUSY is 1, keep their values after the pass,
-  and saturate at 2^32-1. STALLS counts every cycle of the pass with the stall register set,
-  from any cause, the start of the pass and waits for stream data included. SLOW_SLICES counts every tile's slices, masked pairs of computed block
-  pairs included.
+- CYCLES, STALLS, SLOW_SLICES and RETIRE_WAITS count only while BUSY is 1, keep their values
+  after the pass, and saturate at 2^32-1. STALLS counts every cycle of the pass with the stall
+  register set, from any cause, the start of the pass and waits for stream data included.
+  SLOW_SLICES counts every tile's slices, masked pairs of computed block pairs included.
+- RETIRE_WAITS counts the core cycles in which ``m_ret_tvalid`` is 1 and ``m_ret_tready`` is 0
+  at the pins. The condition of core cycle t is added at the edge that ends cycle t+2, if BUSY
+  is 1 in cycle t+2. A read during a pass therefore lacks the waits of the last two cycles
+  before the core performs the access. No wait of a pass is lost at its end, because BUSY reads
+  0 only from the second cycle after the last beat's transfer. A beat that transfers in the
+  cycle in which it appears is never counted, whatever ``m_ret_tready`` was before.
 - SCALE is read as +0 when its exponent field is 0.
 
 Resets
@@ -233,8 +241,8 @@ Where requests meet
 - START performed in the cycle in which the pass ends still sees BUSY at 1. It is ignored and
   sets ERROR bit 2. The host waits for DONE before the next START.
 - An ERROR event and a clearing write of the same bit in the same cycle: the bit stays set.
-- A read of CYCLES, STALLS or SLOW_SLICES during a pass returns the count of the core cycle in
-  which the access is performed.
+- A read of CYCLES, STALLS, SLOW_SLICES or RETIRE_WAITS during a pass returns the count of the
+  core cycle in which the access is performed, RETIRE_WAITS with its lag of two cycles.
 - A request pending across a core reset is performed once after the reset ends, on the reset
   register values. An access that the core performed before the reset may thus be performed
   again. A register-port reset never causes a second performance.
