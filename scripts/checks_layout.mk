@@ -4,7 +4,7 @@
 # neither level: a missing file fails its check. The file variables can be given on the
 # command line, e.g. FINAL_TOP_DEF=$(TOP)/4_place.def FINAL_TOP_SPEF= for a top that is only
 # placed, whose parasitics are then estimated.
-.PHONY: check-final-tile check-final-top ir-drop checks-selftest-layout
+.PHONY: check-final-tile check-final-top ir-drop check-final-eco1 ir-drop-eco1 checks-selftest-layout
 
 FINAL_TILE_DEF  ?= $(TILE)/6_final.def
 FINAL_TILE_SPEF ?= $(TILE)/6_final.spef
@@ -25,6 +25,7 @@ IR_MACRO_MW  := fakeram7_256x256 12 fakeram7_64x256 4
 # The cells draw their power at the sustained workload, from each level's sign-off power run.
 IR_TILE_POWER ?= $(BUILD)/signoff/atb_tile/power/instances.tsv
 IR_TOP_POWER  ?= $(BUILD)/signoff/sanya_atb/power/instances.tsv
+IR_ECO1_POWER ?= $(FINAL_ECO1_SIGNOFF)/power/instances.tsv
 IR_FEEDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FEED_MASTER=atb_tile FEED_LAYER=M6
 IR_TILE_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= FEED_LAYER=M5
 IR_TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -48,33 +49,48 @@ check-final-tile:
 	  $(LAYOUT_CHECK) scripts/slvt_share.tcl) || failed=1; \
 	exit $$failed
 
-check-final-top:
-	@mkdir -p $(LAYOUT_WORK)
-	@echo "layout and SLVT share of $(FINAL_TOP_DEF)"
+# $(1) folder of the logs, $(2) DEF of the top
+define check_final_top
+	@mkdir -p $(1)
+	@echo "layout and SLVT share of $(2)"
 	@failed=0; \
-	$(call layout_session,$(LAYOUT_WORK)/layout_top,$(LAYOUT_TOP_ENV) DEF=$(FINAL_TOP_DEF) \
+	$(call layout_session,$(1)/layout_top,$(LAYOUT_TOP_ENV) DEF=$(2) \
 	  $(LAYOUT_CHECK) scripts/check_layout.tcl) || failed=1; \
-	$(call layout_session,$(LAYOUT_WORK)/slvt_top,$(LAYOUT_TOP_ENV) DEF=$(FINAL_TOP_DEF) \
+	$(call layout_session,$(1)/slvt_top,$(LAYOUT_TOP_ENV) DEF=$(2) \
 	  $(LAYOUT_CHECK) scripts/slvt_share.tcl) || failed=1; \
 	exit $$failed
+endef
+
+check-final-top:
+	$(call check_final_top,$(LAYOUT_WORK),$(FINAL_TOP_DEF))
+check-final-eco1:
+	$(call check_final_top,$(ECO1_CHECKS)/layout,$(FINAL_ECO1_DIR)/6_final.def)
 
 # IR DROP
-# The tile goes first, since the top takes the tile's power from it.
-ir-drop:
-	@mkdir -p $(LAYOUT_WORK)
-	@rm -rf $(LAYOUT_WORK)/ir_tile $(LAYOUT_WORK)/ir_top
-	@echo "IR drop of $(FINAL_TILE_DEF) and $(FINAL_TOP_DEF)"
-	@$(call layout_session,$(LAYOUT_WORK)/tile_feeds,$(IR_FEEDS_ENV) DEF=$(FINAL_TOP_DEF) \
-	  FEEDS=$(LAYOUT_WORK)/tile_feeds.txt $(PNR) scripts/macro_feeds.tcl)
+# The tile goes first, since the top takes the tile's power from it. The tile is fed from the
+# straps of the top that holds it, so each top has its own run of the tile: $(1) folder of the
+# logs, $(2) DEF and $(3) SPEF of the top, $(4) power of the top's cells.
+define ir_drop
+	@mkdir -p $(1)
+	@rm -rf $(1)/ir_tile $(1)/ir_top
+	@echo "IR drop of $(FINAL_TILE_DEF) and $(2)"
+	@$(call layout_session,$(1)/tile_feeds,$(IR_FEEDS_ENV) DEF=$(2) \
+	  FEEDS=$(1)/tile_feeds.txt $(PNR) scripts/macro_feeds.tcl)
 	@failed=0; \
-	$(call layout_session,$(LAYOUT_WORK)/ir_drop_tile,$(IR_TILE_ENV) DEF=$(FINAL_TILE_DEF) \
-	  SPEF=$(FINAL_TILE_SPEF) FEEDS=$(LAYOUT_WORK)/tile_feeds.txt IR_DIR=$(LAYOUT_WORK)/ir_tile INSTANCE_POWER=$(IR_TILE_POWER) \
+	$(call layout_session,$(1)/ir_drop_tile,$(IR_TILE_ENV) DEF=$(FINAL_TILE_DEF) \
+	  SPEF=$(FINAL_TILE_SPEF) FEEDS=$(1)/tile_feeds.txt IR_DIR=$(1)/ir_tile INSTANCE_POWER=$(IR_TILE_POWER) \
 	  $(PNR) scripts/ir_drop.tcl) || failed=1; \
-	test -s $(LAYOUT_WORK)/ir_tile/cell_mw.txt || { echo "FAIL ir_drop: no tile power for the top"; exit 1; }; \
-	$(call layout_session,$(LAYOUT_WORK)/ir_drop_top,$(IR_TOP_ENV) DEF=$(FINAL_TOP_DEF) \
-	  SPEF=$(FINAL_TOP_SPEF) MACRO_MW="$(IR_MACRO_MW) atb_tile $$(cat $(LAYOUT_WORK)/ir_tile/cell_mw.txt)" \
-	  IR_DIR=$(LAYOUT_WORK)/ir_top INSTANCE_POWER=$(IR_TOP_POWER) $(PNR) scripts/ir_drop.tcl) || failed=1; \
+	test -s $(1)/ir_tile/cell_mw.txt || { echo "FAIL ir_drop: no tile power for the top"; exit 1; }; \
+	$(call layout_session,$(1)/ir_drop_top,$(IR_TOP_ENV) DEF=$(2) \
+	  SPEF=$(3) MACRO_MW="$(IR_MACRO_MW) atb_tile $$(cat $(1)/ir_tile/cell_mw.txt)" \
+	  IR_DIR=$(1)/ir_top INSTANCE_POWER=$(4) $(PNR) scripts/ir_drop.tcl) || failed=1; \
 	exit $$failed
+endef
+
+ir-drop:
+	$(call ir_drop,$(LAYOUT_WORK),$(FINAL_TOP_DEF),$(FINAL_TOP_SPEF),$(IR_TOP_POWER))
+ir-drop-eco1:
+	$(call ir_drop,$(ECO1_CHECKS)/layout,$(FINAL_ECO1_DIR)/6_final.def,$(FINAL_ECO1_DIR)/6_final.spef,$(IR_ECO1_POWER))
 
 # SELF-TEST
 # Each check runs on a faulty copy of a final DEF and must exit 1 with the FAIL line of its

@@ -44,6 +44,13 @@ step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/e
 step reset_4state make THREADS="$THREADS" reset-4state
 step stall_checks make THREADS="$THREADS" stall-checks
 
+# Revision 1.1: the patched copy of the sources, its function checks and its own tests
+step eco1_sources make THREADS="$THREADS" eco1-sources
+step eco1_function signoff run signoff/sanya_atb_eco1.toml -j "$THREADS" --out build/ci/signoff_eco1 --only lock,design,bench,coverage,mutants
+step eco1_reset_4state make THREADS="$THREADS" reset-4state-eco1
+step eco1_stall_checks make THREADS="$THREADS" stall-checks-eco1
+step eco1_faults make THREADS="$THREADS" eco1-faults
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,1 @@
+# check, endpoint pattern and reason, for a loss whose cause the comparison cannot show
