@@ -15,10 +15,12 @@ set start_cells {}
 foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# A net's pins with their cells' places, so that a net counts as changed when a cell on it moves
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -137,6 +139,9 @@ foreach entry $registers {
     error "eco: register $name is a $master, which has no scan twin"
   }
   if {$clock ne "port:clk_core"} { error "eco: register $name is clocked by $clock" }
+  # brackets are escaped in the database's flat names, as in every frozen register's, or the
+  # extraction and the netlist name the register differently
+  set name [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
   set inst [odb::dbInst_create $block [$db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
   lappend added_insts $inst
 }
