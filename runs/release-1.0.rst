@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7a71dc2 (tag ``v1.0``). On it, in a fresh clone with an empty build
+Release 1.0 is commit 7a71dc2 of main. On it, in a fresh clone with an empty build
 folder and the thread count pinned at 8, three runs were made one after another:
 
 1. ``make THREADS=8 signoff``: synthesis, layout and GDS of the tile and the top, sign-off on
