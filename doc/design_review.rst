@@ -281,3 +281,65 @@ hand-off that they ask for.
        model. Both reasons in signoff/sanya_atb.toml name it.
      - Bench run ``reset_writes`` in sign-off, and its conditions at the assertion checked in
        ``make stall-checks`` (runs/stall-assertions.rst).
+
+Revision 1.1 and the 1.0 hand-off
+---------------------------------
+
+Row E1 comes from the review of the revision 1.1 plan, rows R4-1 to R4-4 from a reading of
+what landed at release 1.0, made on a clean rebuild.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A consumer that holds ``m_ret_tready`` low while idle and raises it in the cycle in
+       which ``m_ret_tvalid`` rises takes the beat at once, yet ``out_valid & ~ready_q`` (the
+       stall's ``out_blocked``) reads 1 in that cycle, so a counter fed from it counts a wait
+       that never happened at every restart of the retire stream.
+     - high
+     - The counted bit is ``out_valid_q & ~ready_q``, the pin condition of the previous cycle,
+       from a new copy of ``out_valid`` beside ``ready_q``. It reaches the counter exactly two
+       cycles after the pin cycle with no register on the wire, and the interface states the
+       lag.
+     - Bench run ``lengths`` (case len8 with a consumer that raises ready only with valid:
+       RETIRE_WAITS reads 0 after 256 beats offered after a cycle of ready low), the pin count
+       compared after every pass of every run, the per-edge checker in ``make
+       stall-checks-eco1``, and the faulty copy fed from ``out_blocked`` in ``make
+       eco1-faults`` (runs/eco1-bench.rst).
+   * - R4-1
+     - The top's timing views give ``clk_core`` a clock-tree path of 508.8 to 645.6 ps at SS,
+       while the measured insertion delay to the registers is 567.5 to 662.3 ps, so a chip
+       tree balanced from the views clocks the port registers up to 59 ps off the budgets.
+     - medium
+     - Open: not fixed in this revision. The README lists it.
+     - None yet.
+   * - R4-2
+     - The hand-off SPEF is the flow's extraction: with it the top reads +7.5 ps of setup and
+       +7.7 ps of hold, against sign-off's +10.7 and +4.9 ps.
+     - medium
+     - Open: not fixed in this revision. The README lists it.
+     - None yet.
+   * - R4-3
+     - README and the release record named the release by a tag that a clone of main does not
+       hold.
+     - low
+     - Each release is named by its commit, in the README and in runs/releases.rst. No tag is
+       named.
+     - A clone of main lists no tag (``git tag -l`` is empty), and runs/releases.rst gives 1.0
+       as commit 7a71dc2.
+   * - R4-4
+     - The run record gave B9 11,785 hold buffers, none at an SRAM input. That count took only
+       the top level: B9 holds 13,134, 1,349 of them inside the SRAM wrappers and units, and
+       261 drive 278 SRAM input pins directly.
+     - medium
+     - scripts/hold_buffers.tcl counts the buffers that hold repair left in a final database,
+       by hierarchy and by the end pins of their chains. The record, the integration notes and
+       the README's open items give its figures and their causes. The 1.0 layout is kept.
+     - ``make hold-buffers`` on B9 and ``make hold-buffers-eco1`` on the ECO'd top, and
+       ``make checks-selftest-hold`` on faulty copies of the final DEF (runs/top-final.rst).
