@@ -819,8 +819,86 @@ commit.
 Release 1.0
 -----------
 
-Release 1.0 is commit 7a71dc2, tagged ``v1.0``, with the RTL frozen at b8c5493 and the limits
+Release 1.0 is commit 7a71dc2, with the RTL frozen at b8c5493 and the limits
 as now locked. On that commit ``make signoff`` from a clean checkout rebuilt both levels to
 the layouts T4 and B9 and gave SIGNOFF PASS at both, with every own check passing, and the
 sign-off command's release runs passed at both levels with signoff/pending empty. The run
 record is runs/release-1.0.rst.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds the read-only register RETIRE_WAITS at 0x2C (see the interface
+description) by a functional ECO on the routed top B9. The tile keeps its 1.0 layout T4. The
+1.0 sources and flow are unchanged, and make still rebuilds T4 and B9 from them. Every change
+of the RTL, the testbench and the design description is a patch in eco/, which make applies
+to a copy of the sources in build/eco1/src.
+
+The change
+~~~~~~~~~~
+
+- The retire output registers a copy of ``out_valid`` beside ``ready_q``, the registered
+  ``m_ret_tready``. Both therefore hold the pin condition of the previous cycle, and
+  ``retire_wait`` captures ``out_valid_q & ~ready_q`` one cycle later. The stall's
+  ``out_blocked`` is not used, because it also reads 1 in a cycle in which a beat appears and
+  transfers at once after a cycle of ready low.
+- ``retire_wait`` goes to the register block with no further register, so that the counter
+  sees a pin cycle exactly two cycles later. BUSY reads 0 only from the second cycle after
+  the last beat, so the wait before a pass's last beat is still counted.
+- The register block counts it in a 32-bit saturating counter, which behaves like STALLS, and
+  adds it to the read mux at 0x2C.
+- ``m_ret_tready`` gets no new load: the counted bit comes from ``ready_q``.
+
+The ECO stage
+~~~~~~~~~~~~~
+
+``make eco1`` runs these steps, each in a stage of its own:
+
+1. The patched copy is synthesized with the same script as the 1.0 top: 46,489 cells, against
+   46,041 for the 1.0 top in the same count of the synthesis log.
+2. Both syntheses are flattened and compared register by register (scripts/eco_cones.py). Each
+   register's next state is simulated over 16,384 random patterns on both netlists, with the
+   names of registers, ports and macro pins as the common points (20,499 of them). 32
+   registers changed (``u_regs/core_rdata[31:0]``, behind the read mux) and 34 were added (the
+   counter, ``out_valid_q`` and ``retire_wait``). Their fan-in cones, down to nets that both
+   netlists have, hold 349 gates and meet the frozen logic at 258 nets.
+3. flow/top/eco1.tcl works on a copy of B9's routed database. It copies the cones in, moves
+   the changed registers' data pins to them, and removes the 151 gates that then drive nothing
+   (the old read mux and three of its buffers). New registers are scan flops of the drive that
+   synthesis chose. A new gate is placed at the mean place of the cells it is wired to, and a
+   new register with its unit, and the new cells are legalized with every frozen cell locked.
+4. Each unit's new registers hang on one existing leaf of its ungated ``clk_core`` branch,
+   within 100 um, the one with the fewest sinks, and join that leaf's sinks. They take the scan
+   enable of the nearest frozen register and enter its chain just ahead of it.
+5. Setup, hold, slew and load are repaired with every frozen cell and every net without a new
+   pin held, first on placement estimates and then on extracted wires. The changed nets are
+   routed again incrementally, the fill is put back, and the chains are traced against B9's.
+6. The top's own finishing stage extracts, reports and writes the final files and the GDS.
+
+Where the cells and the wire are
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counter's 32 flops sit in the register block at x 126.8 to 138.7 um and y 177.1 to 183.3
+um, on ``clknet_leaf_145_clk_core``, which had one sink. ``out_valid_q`` and ``retire_wait``
+sit beside the retire output at about (542, 25) um, on ``clknet_leaf_183_clk_core``, which
+had 14. The bit crosses the block from (542.1, 25.4) um to the counter's cone in 513.5 um of
+wire with 7 repeaters. The counter joins core scan chain 32 (3,425 to 3,457 flops) and the
+two retire flops chain 35 (3,423 to 3,425).
+
+Bounds of the ECO
+~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of revision 1.1 bounds the ECO, from the patch's own synthesis:
+
+==================  =====  ==============================================================
+figure              bound  derivation
+==================  =====  ==============================================================
+cells added         500    349 cone gates and 34 registers, and up to 117 repair buffers,
+                           about a third of the cone, for a wire across the block
+cells removed       200    the old read mux, whose gates the 32 changed cones replace
+cells moved         0      every frozen cell stays where it is
+cells resized       0      repair touches only new cells
+nets rerouted       1,200  the new cells' nets and the 258 nets where the cones meet the
+                           frozen logic, about 800 in all, and the neighbours that the
+                           router moves
+==================  =====  ==============================================================

@@ -185,6 +185,8 @@ top-final.rst (B8, B9), signoff-top.rst (the top's two whole sign-off runs),
 make-signoff.rst (make signoff from a clean checkout), limits-corrected.rst (the size and
 outline goals of the corrected limits), views.rst (the hand-off views and their reading),
 stall-assertions.rst (the stall and p/ds checks and the bench run ``reset_writes``) and
-release-1.0.rst (the release run of 1.0, which rebuilt T4 and B9).
+release-1.0.rst (the release run of 1.0, which rebuilt T4 and B9), releases.rst (each release
+by its commit), eco1.rst (the ECO of revision 1.1 on B9, its comparison with B9 and its
+sign-off) and eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

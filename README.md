@@ -18,7 +18,7 @@ east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`).
 
 ## Results
 
-Release 1.0 is commit 7a71dc2 (tag `v1.0`). Every figure below comes from the release
+Release 1.0 is commit 7a71dc2 of main (runs/releases.rst names each release by its commit). Every figure below comes from the release
 run on that commit, `make THREADS=8 signoff` from a clean checkout followed by
 `signoff run ... --release` on the tile and the top (runs/release-1.0.rst), unless the run
 column names another. "Release sign-off" is the `--release` run of that level, and "own
@@ -53,6 +53,35 @@ and top B9.
 | DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile | release sign-off (drc, routing) |
 | hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, resolved SDC per mode, reports; every view read once (24 checks) | `make views` after the release runs |
 
+## Revision 1.1
+
+Revision 1.1 adds the read-only register RETIRE_WAITS at 0x2C: the core cycles of a pass in
+which `m_ret_tvalid` is 1 and `m_ret_tready` is 0 at the pins, counted two cycles after the pin
+cycle (doc/interface.rst). It was made by a functional ECO on the routed top B9, as
+doc/plan.rst describes: the 1.0 sources and flow are unchanged and still rebuild T4 and B9,
+the RTL and testbench changes are patches in eco/, and `make eco1` synthesizes the patched
+copy, copies the changed registers' cones into a copy of B9, places, clocks, stitches,
+repairs and routes only the new logic. The tile is unchanged. The figures below come from the
+ECO'd top built by commit bf2dde5 and its whole sign-off and own checks (runs/eco1.rst,
+runs/eco1-bench.rst). Revision 1.1 is not released: its release run (`make signoff` from a
+clean checkout, `--release` on the three levels, `make views`) has not been made.
+
+| figure | ECO'd top | B9 (1.0), where it differs |
+|---|---|---|
+| sign-off | whole run of signoff/sanya_atb_eco1.toml: 27 checks passed (frozen, parasitics, slack, clocks, lvs, ir, mutants and coverage among them), none failed; drc was still running when this README was written, so the level is not yet signed off | SIGNOFF PASS, 30 checks |
+| setup and hold (sign-off) | slack check passed, 42 of 42 items | +10.7 ps at SS, +4.9 ps at FF |
+| ECO goals (sign-off frozen) | cells added 425 (at most 500), removed 151 (200), moved 0 (0), resized 0 (0), nets rerouted 1,009 (1,200); ports, pins, pin order, outline, placement and clock tree kept but for the listed exceptions | |
+| the retire-wait wire | 513.5 um with 7 repeaters, setup +197.7 ps at SS, hold +217.3 ps at FF (`make eco1-compare`) | |
+| path by path against B9 | worst setup at SS unchanged (+21.66 ps flat), worst hold at FF +7.77 ps; 1,167 endpoints lost over 2 ps of setup (the worst of them now +66.4 ps) and 18 of hold (+14.7 ps), each with its cause (`make eco1-compare`) | |
+| flat timing of both one-cycle paths | func SS setup +21.7 ps, hold +23.3 ps; FF setup +257.1 ps, hold +7.8 ps; 16 one-cycle groups met | SS hold +21.7 ps, FF setup +256.1 ps, hold +7.7 ps |
+| skew across the hierarchy | 94.8 ps at SS, 48.4 ps at FF over 66,467 sinks | 66,433 sinks |
+| scan chains of the top | 3,457, 3,425, 3,425, 3,425 (clk_core) and 75 (clk_csr), all shifted | 3,425, 3,425, 3,425, 3,423 and 75 |
+| cells | 46,489 at synthesis (same count of the synthesis log), 77,753 after layout, SLVT 6.87% | 46,041, 77,479, 6.86% |
+| hold buffers | 13,139 (`make hold-buffers-eco1`) | 13,134 |
+| RETIRE_WAITS tests | bench count against the pins in every pass of every run, per-edge checker, saturation proved by induction, 11 faulty copies each caught (`make eco1-faults`) | |
+| mutants, coverage | sign-off mutants and coverage passed; 29 of 30 mutants killed, 20 of 20 in control logic; 99.41% lines, 99.28% branches (runs/eco1-bench.rst) | |
+| static IR drop (own check) | top 1.86% VDD, 1.71% VSS; tile under it 0.37% and 0.39% | |
+
 ## Status
 
 Release 1.0 is signed off: the release run gave SIGNOFF PASS at both levels, with the release
@@ -67,7 +96,31 @@ frozen at commit b8c5493. Closed in this release:
   specification brought to the final layouts, and a bench run for each reset crossing reason.
 - The hand-off views (`make views`) and the integration notes (doc/integration.rst).
 
+Closed for revision 1.1: RETIRE_WAITS with its tests, the ECO stage and its sign-off
+configuration with bounds, the path-by-path comparison with B9, `make signoff` over the tile,
+the 1.0 top and the ECO'd top with the own checks on both tops, and review findings E1, R4-3
+and R4-4 (doc/design_review.rst). Findings R4-1 and R4-2 on the hand-off views stay open.
+
 Open items, each with its figure:
+
+- The ECO'd top's whole sign-off had passed 27 checks with none failed, but its drc check had
+  not ended when this README was written, so the ECO'd top is not signed off yet.
+- Revision 1.1 is not released. Its release run (`make signoff` from a clean checkout with an
+  empty build folder, `signoff run --release` on the tile, the 1.0 top and the ECO'd top, and
+  `make views` on the ECO'd top) has not been made; the figures above come from whole
+  sign-off runs on a working build.
+- Hold repair left 13,134 buffers in B9 (1,088.8 um2, 9.7% of its standard-cell area and 17.0%
+  of its cells; runs/top-final.rst) and 13,139 in the ECO'd top. 7,896 end at scan inputs,
+  because the chains are stitched by location before the clock tree clusters their flops on
+  different leaves, and 1,175 end at an SRAM input or one gate ahead of it, because the SRAMs'
+  typical views ask 50 ps of hold while their clock pins lead the registers by only 18.2 ps at
+  FF. The 1.0 layout keeps them; stitching by leaf after the tree and a larger SRAM clock lead
+  were not tried.
+- RETIRE_WAITS: a one-cycle lag shows only to the checker bound into the register block
+  (`make stall-checks-eco1`), not to sign-off's bench, and counting outside BUSY only to the
+  proof, which covers the register block alone. The bench's runs took 42 s in the ECO'd top's
+  sign-off, over its 40 s.
+- The path-by-path comparison with B9 uses the flow's extraction, not sign-off's.
 
 - The bench's runs take 21.5 to 29.1 s of simulation in the four sign-off runs of the release
   run, over the 20 s aimed at.
@@ -85,11 +138,11 @@ Open items, each with its figure:
 - The hand-off abstract's SIZE is the bounding box of the L (745.2 x 372.6 um), as LEF has no
   other outline. Its obstructions leave the notch free, but the chip's floorplan must declare
   the notch free too (doc/integration.rst).
-- The clock-tree paths in the top's timing views (508.8 to 645.6 ps at SS) lie below the
-  measured insertion delay (567.5 to 662.3 ps) and have not been reconciled.
+- Finding R4-1: the clock-tree paths in the top's timing views (508.8 to 645.6 ps at SS) lie
+  below the measured insertion delay (567.5 to 662.3 ps) and have not been reconciled.
 - Only the functional and shift modes are constrained: scan capture is not timed, and the
   project has no test patterns.
-- The hand-off SPEF is the flow's extraction, not sign-off's; timed with it the top reads
+- Finding R4-2: the hand-off SPEF is the flow's extraction, not sign-off's; timed with it the top reads
   +7.5 ps of setup at SS and +7.7 ps of hold at FF, against sign-off's +10.7 and +4.9 ps
   (runs/views.rst). In plain OpenSTA sessions the kit's clock gates pass only the falling edge
   under `scan_en`, so shift-mode timing there leaves most registers out; sign-off's own shift
@@ -106,14 +159,16 @@ only its SIGNOFF PASS signs a level off.
 
     ln -s /var/cache/sanya-atb/build build   # optional: keep results outside the checkout
     make tile top          # both levels to GDS
+    make eco1              # revision 1.1: the patched copy, its synthesis and the ECO on B9 to GDS
     make views             # hand-off views in build/views/{atb_tile,sanya_atb}, then read once
-    make signoff           # both levels, sign-off on the tile and the top, the own checks, the views
+    make signoff           # sign-off on the tile, the 1.0 top and the ECO'd top, the own checks on both tops, the views
     make ci                # the landing checks (the test command)
 
 `make ci` runs the model's self-check, sign-off's function checks with mutants on the top and
 on the tile, both levels through placement with the layout checks, the equivalence of the
 tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation and
-the stall and p/ds checks over every bench run. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
+the stall and p/ds checks over every bench run, and for revision 1.1 the patched copy's
+function checks with mutants, its four-state reset and stall checks, and its faulty copies. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
 
 ## Layout of the repository
 
@@ -125,4 +180,5 @@ the stall and p/ds checks over every bench run. Pin the thread count (`THREADS=8
   sign-off configurations and pending items
 - doc/: the specification (plan.rst), the interface (interface.rst), the integration notes
   (integration.rst), the design review table (design_review.rst); runs/: run records
+- eco/: the patches of revision 1.1 and the reasons file of its timing comparison
 - tools/: everything that names a particular tool
