@@ -145,8 +145,16 @@ Own checks on the ECO'd top
 Sign-off
 --------
 
-``signoff run signoff/sanya_atb_eco1.toml -j 8`` on the last run, started at 15:57 UTC: 27
-checks passed and none failed, frozen among them (7 of 7 items; cells added 425, removed 151,
-resized 0, moved 0, nets rerouted 1,009, each within its bound), parasitics, slack (42 of 42),
-clocks, lvs, ir, mutants and coverage. Its drc check had not ended at 17:26 UTC, when this
-record was written, so the level is not signed off yet.
+``signoff run signoff/sanya_atb_eco1.toml -j 8`` on the last run, started at 15:57 UTC, ended
+SIGNOFF FAIL: 30 checks passed and record failed.
+
+::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sanya_atb_eco1: run once with --record, and commit it
+    figures: ... synth_cells=46465 ... cell_area_um2=11230 ... power_mw=310.12 ... setup_slack_ns=0.012429 hold_slack_ns=0.00501
+
+The passed checks include drc, frozen (7 of 7 items; cells added 425, removed 151, resized 0,
+moved 0, nets rerouted 1,009), goals (8 of 8), parasitics, slack (42 of 42), clocks, lvs, ir,
+mutants and coverage. The level needs one run with --record, whose row in runs/signoff.csv is
+then committed; that run was not made.

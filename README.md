@@ -68,8 +68,8 @@ clean checkout, `--release` on the three levels, `make views`) has not been made
 
 | figure | ECO'd top | B9 (1.0), where it differs |
 |---|---|---|
-| sign-off | whole run of signoff/sanya_atb_eco1.toml: 27 checks passed (frozen, parasitics, slack, clocks, lvs, ir, mutants and coverage among them), none failed; drc was still running when this README was written, so the level is not yet signed off | SIGNOFF PASS, 30 checks |
-| setup and hold (sign-off) | slack check passed, 42 of 42 items | +10.7 ps at SS, +4.9 ps at FF |
+| sign-off | SIGNOFF FAIL: 30 checks passed (drc, frozen, goals, parasitics, slack, clocks, lvs, ir, mutants and coverage among them), and record failed because runs/signoff.csv has no row for the level yet (a run with --record is needed) | SIGNOFF PASS, 30 checks |
+| setup at SS, hold at FF (sign-off) | +12.4 ps, +5.0 ps; power 310.1 mW | +10.7 ps, +4.9 ps; 310.1 mW |
 | ECO goals (sign-off frozen) | cells added 425 (at most 500), removed 151 (200), moved 0 (0), resized 0 (0), nets rerouted 1,009 (1,200); ports, pins, pin order, outline, placement and clock tree kept but for the listed exceptions | |
 | the retire-wait wire | 513.5 um with 7 repeaters, setup +197.7 ps at SS, hold +217.3 ps at FF (`make eco1-compare`) | |
 | path by path against B9 | worst setup at SS unchanged (+21.66 ps flat), worst hold at FF +7.77 ps; 1,167 endpoints lost over 2 ps of setup (the worst of them now +66.4 ps) and 18 of hold (+14.7 ps), each with its cause (`make eco1-compare`) | |
@@ -103,8 +103,9 @@ and R4-4 (doc/design_review.rst). Findings R4-1 and R4-2 on the hand-off views s
 
 Open items, each with its figure:
 
-- The ECO'd top's whole sign-off had passed 27 checks with none failed, but its drc check had
-  not ended when this README was written, so the ECO'd top is not signed off yet.
+- The ECO'd top is not signed off: its whole sign-off passed 30 checks and failed only record,
+  since runs/signoff.csv holds no row for the level. It needs one run with --record and that
+  row committed.
 - Revision 1.1 is not released. Its release run (`make signoff` from a clean checkout with an
   empty build folder, `signoff run --release` on the tile, the 1.0 top and the ECO'd top, and
   `make views` on the ECO'd top) has not been made; the figures above come from whole
