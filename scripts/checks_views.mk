@@ -1,10 +1,12 @@
 # READING THE HAND-OFF VIEWS
 # Every view of both levels is read in clean sessions: the LEF and the Liberty views by the
-# layout tool and by OpenROAD, the Liberty views again by OpenSTA, the netlist, SPEF and each
-# SDC by OpenSTA at SS and at FF, and the GDS by KLayout. Any message on a view, a missing
-# file, a checksum that differs from MANIFEST.txt, pins that differ between the views or an
-# output that is not understood fails the check. These rules build nothing: VIEWS can name
-# another folder of views.
+# layout tool and by OpenROAD, the Liberty views again by OpenSTA, the netlist, each corner's
+# SPEF and each SDC by OpenSTA at SS, TT and FF, and the GDS by KLayout. Any message on a view,
+# a missing file, a checksum that differs from MANIFEST.txt, pins that differ between the views
+# or an output that is not understood fails the check. So does a worst slack more than 2 ps
+# from the sign-off report's (shift mode's hold is listed only), or a clock tree path of the
+# top's timing views more than 2 ps from flat timing of both levels' netlists and SPEFs. These
+# rules build nothing: VIEWS can name another folder of views.
 .PHONY: views-read views-compare views-read-selftest
 
 VIEWS_READ = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_LIBS="$(SRAM_LIBS)" THREADS=$(THREADS) \
@@ -21,38 +23,55 @@ views-compare:
 	@$(VIEWS_READ) --views $(VIEWS) --logs $(VIEWS_LOGS)/compare --compare constraints
 
 # SELF-TEST
-# The tile's views with one fault each must fail with the FAIL line of that fault: a pin
+# Views with one fault each must fail with the FAIL line of that fault. In the tile's: a pin
 # renamed in the LEF, a SPEF cut in half, the source SDC in place of the written one, port
-# delays that count from a data pin, which the timer reads without a message, and a missing
-# timing view. The other files of each case are links to the good views.
+# delays that count from a data pin, which the timer reads without a message, a missing timing
+# view, and the flow's own extraction in place of sign-off's. In the top's: a timing view whose
+# clock tree path is 5 ps late. The other files of each case are links to the good views.
 VIEWS_SELFTEST := $(VIEWS)/selftest
 
-# $(1) case, $(2) text of the expected FAIL line, $(3) commands that put in the fault
+# $(1) case, $(2) level, $(3) text of the expected FAIL line, $(4) commands that put in the
+# fault, $(5) options of the reading
 define views_case
 	@rm -rf $(VIEWS_SELFTEST)/$(1)
-	@mkdir -p $(VIEWS_SELFTEST)/$(1)/atb_tile
+	@mkdir -p $(VIEWS_SELFTEST)/$(1)/atb_tile $(VIEWS_SELFTEST)/$(1)/sanya_atb
 	@ln -s $(abspath $(VIEWS_TILE))/* $(VIEWS_SELFTEST)/$(1)/atb_tile/
-	@cd $(VIEWS_SELFTEST)/$(1)/atb_tile && $(3)
+	@ln -s $(abspath $(VIEWS_TOP))/* $(VIEWS_SELFTEST)/$(1)/sanya_atb/
+	@cd $(VIEWS_SELFTEST)/$(1)/$(2) && $(4)
 	@echo "$(1)"; log=$(VIEWS_SELFTEST)/$(1).log; \
-	  $(VIEWS_READ) --level atb_tile --views $(VIEWS_SELFTEST)/$(1) --logs $(VIEWS_SELFTEST)/$(1)/logs > $$log 2>&1; \
-	  status=$$?; line=$$(grep '^FAIL' $$log | grep -m1 -F '$(2)'); \
+	  $(VIEWS_READ) --level $(2) $(5) --views $(VIEWS_SELFTEST)/$(1) --logs $(VIEWS_SELFTEST)/$(1)/logs > $$log 2>&1; \
+	  status=$$?; line=$$(grep '^FAIL' $$log | grep -m1 -F '$(3)'); \
 	  if [ $$status -eq 1 ] && [ -n "$$line" ]; then echo "  $$line"; \
-	  else echo "FAIL views_read_selftest: $(1) gave exit $$status without a FAIL line with '$(2)'"; exit 1; fi
+	  else echo "FAIL views_read_selftest: $(1) gave exit $$status without a FAIL line with '$(3)'"; exit 1; fi
 endef
+
+# The flow's SPEF of the tile with the divider that the flow's names need, as earlier
+# hand-offs carried it, and 5 ps added to the top's latest clock tree path of clk_core at SS.
+views_flow_spef = sed '1,30s/^\*DIVIDER \/$$/*DIVIDER |/' $(abspath $(VIEWS_TILE_LEVEL))/6_final.spef
+views_late_tree = awk '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { late = 1 } \
+  late && /values\(/ { start = index($$0, "\""); text = substr($$0, start + 1); text = substr(text, 1, index(text, "\"") - 1); \
+  count = split(text, value, ","); line = value[1] + 5; for (i = 2; i <= count; i++) line = line "," value[i] + 5; \
+  $$0 = substr($$0, 1, start) line "\");"; late = 0; pin = 0 } { print }'
 
 views-read-selftest:
 	@test -s $(VIEWS_TILE)/MANIFEST.txt || { echo "FAIL views_read_selftest: no views in $(VIEWS_TILE)"; exit 1; }
-	$(call views_case,renamed_pin,LEF (layout tool) against the netlist: missing stall, \
+	@test -s $(VIEWS_TOP)/MANIFEST.txt || { echo "FAIL views_read_selftest: no views in $(VIEWS_TOP)"; exit 1; }
+	$(call views_case,renamed_pin,atb_tile,LEF (layout tool) against the netlist: missing stall, \
 	  rm atb_tile.lef && sed 's/^\(  *\)PIN stall$$/\1PIN stal1/; s/^\(  *\)END stall$$/\1END stal1/' \
 	  $(abspath $(VIEWS_TILE))/atb_tile.lef > atb_tile.lef)
-	$(call views_case,truncated_spef,such as [spef] Error, \
-	  rm atb_tile.spef && head -c $$(( $$(stat -c %s $(abspath $(VIEWS_TILE))/atb_tile.spef) / 2 )) \
-	  $(abspath $(VIEWS_TILE))/atb_tile.spef > atb_tile.spef)
-	$(call views_case,source_sdc,sources a file: source /opt/signoff/sdc.tcl, \
+	$(call views_case,truncated_spef,atb_tile,such as [spef] Error, \
+	  rm atb_tile_ss.spef && head -c $$(( $$(stat -c %s $(abspath $(VIEWS_TILE))/atb_tile_ss.spef) / 2 )) \
+	  $(abspath $(VIEWS_TILE))/atb_tile_ss.spef > atb_tile_ss.spef)
+	$(call views_case,source_sdc,atb_tile,sources a file: source /opt/signoff/sdc.tcl, \
 	  rm atb_tile_func.sdc && cp $(abspath constraints/atb_tile_func.sdc) atb_tile_func.sdc)
-	$(call views_case,unclocked_reference,has no arrival time on a rising clock edge, \
+	$(call views_case,unclocked_reference,atb_tile,has no arrival time on a rising clock edge, \
 	  rm atb_tile_shift.sdc && sed 's|\(-reference_pin \[get_pins {[^}]*\)/CLK}|\1/D}|' \
 	  $(abspath $(VIEWS_TILE))/atb_tile_shift.sdc > atb_tile_shift.sdc)
-	$(call views_case,missing_view,missing file $(VIEWS_SELFTEST)/missing_view/atb_tile/atb_tile_tt.lib, \
+	$(call views_case,missing_view,atb_tile,missing file $(VIEWS_SELFTEST)/missing_view/atb_tile/atb_tile_tt.lib, \
 	  rm atb_tile_tt.lib)
+	$(call views_case,flow_spef,atb_tile,ps apart (beyond 2 ps), \
+	  rm atb_tile_ss.spef atb_tile_tt.spef atb_tile_ff.spef && $(views_flow_spef) > atb_tile_ss.spef && \
+	  cp atb_tile_ss.spef atb_tile_tt.spef && cp atb_tile_ss.spef atb_tile_ff.spef,--only timing)
+	$(call views_case,late_clock_tree,sanya_atb,clock tree paths SS, \
+	  rm sanya_atb_ss.lib && $(views_late_tree) $(abspath $(VIEWS_TOP))/sanya_atb_ss.lib > sanya_atb_ss.lib,--only clock)
 	@echo "PASS views_read_selftest: every case failed as expected"

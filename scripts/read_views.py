@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import bisect
 import concurrent.futures
 import hashlib
+import json
 import os
 import re
 import shlex
@@ -9,15 +11,42 @@ import subprocess
 import sys
 import time
 
-# The ports whose arrival or required time is reported, one or two for each interface.
+# The ports whose arrival or required time is reported, one or two for each interface. The
+# top's clock tree paths are compared with flat timing of both levels' netlists and SPEFs.
 LEVELS = {
-    'atb_tile': {'ports': ['stall', 'qd_data[0]', 'flush_pop', 'part_valid'], 'hardened': []},
+    'atb_tile': {'ports': ['stall', 'qd_data[0]', 'flush_pop', 'part_valid'], 'hardened': [],
+                 'clock_tree': False},
     'sanya_atb': {'ports': ['s_kv_tvalid', 's_qd_tvalid', 'm_ret_tready', 'm_ret_tvalid',
-                            'csr_req', 'csr_ack'], 'hardened': ['atb_tile']},
+                            'csr_req', 'csr_ack'], 'hardened': ['atb_tile'], 'clock_tree': True},
 }
 MODES = ['func', 'shift']
-TIMING_CORNERS = ['SS', 'FF']
+TIMING_CORNERS = ['SS', 'TT', 'FF']
 VIEW_CORNERS = ['ss', 'tt', 'ff']
+SRAM_CELLS = 'fakeram7_*'
+
+# The view's clock tree paths are read at these transitions at the pin, both points of every
+# table, against the flat design. The view adds each tile's registers from a table of the tile
+# timed alone and read at the tile pin's transition, which came within 0.12 ps of flat timing
+# (runs/views.rst), so 2 ps leaves room for the interpolation and no more.
+CLOCK_SLEWS = [0, 40]
+CLOCK_TOLERANCE = 2.0
+# The layout tool's flat session links the netlists from Liberty alone, as timing needs no LEF,
+# and says that the driving cell it sets on the clock ports hides the transitions it set before.
+CLOCK_MESSAGES = ('LPN-0068', 'STA-9740')
+
+# The views are timed with the hand-off SPEF of each corner, which is the one sign-off timed,
+# and the worst slacks must be sign-off's. The written SDC counts port delays from a register
+# chosen with SS and FF loaded together, where sign-off chooses one for each corner, and two
+# registers that near the mean differ by about 1 ps in arrival, which moved the top's worst hold
+# at SS by 0.9 ps. The flow's own extraction, which these views carried before, moved the
+# worst slacks by 2.8 to 5.8 ps (runs/views.rst).
+SLACK_TOLERANCE = 2.0
+# Under scan_en the kit's clock gates pass only the falling edge in OpenSTA (tools/README.rst),
+# which leaves the hold paths of the gated registers out of the shift mode, while sign-off reads
+# the gates with both edges. The layout tool, which also passes both, came 1.8 ps from sign-off's
+# shift hold at the top and 13 ps from its shift setup (runs/views.rst). The shift mode's hold
+# slack is therefore listed beside sign-off's without being judged.
+UNJUDGED_SLACKS = [('shift', 'hold')]
 KIT_STEPS = {'kit_liberty', 'kit_lef', 'macro_liberty'}
 # The LEF and the Liberty views are read by the layout tool, by OpenROAD and, Liberty only,
 # by OpenSTA.
@@ -26,6 +55,7 @@ MESSAGE = re.compile(r'^(Warning|Error|\[WARNING|\[ERROR|\[CRITICAL)')
 
 results = []
 summary = []
+CLOCK_TABLE = []
 
 
 # Every line printed is also kept in the summary file of the logs.
@@ -40,8 +70,9 @@ def report(status, level, item, text):
 
 
 def expected_files(design):
-    names = [f'{design}.gds', f'{design}.lef', f'{design}.v', f'{design}.spef']
+    names = [f'{design}.gds', f'{design}.lef', f'{design}.v']
     names += [f'{design}_{corner}.lib' for corner in VIEW_CORNERS]
+    names += [f'{design}_{corner}.spef' for corner in VIEW_CORNERS]
     names += [f'{design}_{mode}.sdc' for mode in MODES]
     return names
 
@@ -108,8 +139,9 @@ def tool(variable):
     return shlex.split(os.environ[variable])
 
 
-def judge_messages(level, item, session, platform):
+def judge_messages(level, item, session, platform, allowed=()):
     views, kit = session.messages(platform)
+    views = [line for line in views if not any(code in line for code in allowed)]
     if views:
         report('FAIL', level, item, f'{len(views)} messages, such as {views[0]} (log {session.log})')
         return False
@@ -205,6 +237,193 @@ def compare_pins(level, readings, ports):
                f'readings of the LEF and the Liberty views')
 
 
+# CLOCK TREE PATHS
+# Each clock pin's min and max clock tree path tables of a Liberty view, by edge, with the
+# transitions of their template.
+def clock_tree_paths(path):
+    text = open(path).read()
+    templates = {}
+    for name, index in re.findall(r'lu_table_template\((\w+)\)\s*\{\s*variable_1\s*:\s*input_net_transition;'
+                                  r'\s*index_1\("([^"]*)"\);', text):
+        templates[name] = [float(value) for value in index.split(',')]
+    tables = {}
+    pin = kind = edge = None
+    for line in text.splitlines():
+        match = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if match:
+            pin, kind = match.group(1), None
+            continue
+        if re.match(r'\s*timing\(\)', line):
+            kind = None
+        match = re.search(r'timing_type : (min|max)_clock_tree_path;', line)
+        if match:
+            kind = match.group(1)
+        match = re.match(r'\s*cell_(rise|fall)\((\w+)\)', line)
+        if kind and match:
+            edge, template = match.groups()
+            continue
+        match = re.match(r'\s*values\("([^"]*)"\);', line)
+        if kind and edge and match:
+            values = [float(value) for value in match.group(1).split(',')]
+            if template not in templates or len(templates[template]) != len(values):
+                raise ValueError(f'{path}: {pin} {kind} {edge} does not fit template {template}')
+            tables[pin, kind, edge] = (templates[template], values)
+            edge = None
+    return tables
+
+
+def interpolate(points, values, x):
+    if x <= points[0]:
+        return values[0]
+    if x >= points[-1]:
+        return values[-1]
+    i = bisect.bisect_right(points, x)
+    return values[i - 1] + (values[i] - values[i - 1]) * (x - points[i - 1]) / (points[i] - points[i - 1])
+
+
+# The written SDC for the clock tree alone, and the driving cell's arguments. It leaves out
+# set_driving_cell, so that the clock ports take a set transition, and the path exceptions,
+# which move no clock arrival and whose lists of the top's register pins name tile pins that
+# are no endpoints once the tiles are flat.
+CLOCK_SDC_LEFT_OUT = ('set_driving_cell', 'set_false_path', 'set_max_delay', 'set_min_delay', 'set_multicycle_path')
+
+
+def clock_sdc(source, copy):
+    kept, driver, depth, dropping = [], None, 0, False
+    for line in open(source):
+        if not dropping and line.startswith(CLOCK_SDC_LEFT_OUT):
+            dropping, depth = True, 0
+            if driver is None and line.startswith('set_driving_cell'):
+                cell = re.search(r'-lib_cell (\S+)', line)
+                pin = re.search(r'-pin (\S+)', line)
+                driver = f'-lib_cell {cell.group(1)} -pin {pin.group(1)}' if cell and pin else None
+        if dropping:
+            depth += line.count('{') + line.count('[') - line.count('}') - line.count(']')
+            if depth <= 0:
+                dropping = False
+            continue
+        kept.append(line)
+    with open(copy, 'w') as stream:
+        stream.writelines(kept)
+    return driver
+
+
+def signoff_figures(level, folder):
+    path = os.path.join(folder, 'signoff_report.json')
+    if not os.path.isfile(path):
+        report('FAIL', level, 'slacks', f'no sign-off report {path}, so the slacks are not compared')
+        return None
+    try:
+        return json.load(open(path)).get('figures', {})
+    except ValueError as error:
+        report('FAIL', level, 'slacks', f'{path} not read ({error})')
+        return None
+
+
+# The worst setup and hold slack of each mode and corner, against sign-off's figures.
+def compare_slacks(level, folder, slacks):
+    theirs = signoff_figures(level, folder)
+    if theirs is None:
+        return
+    table = []
+    for mode in MODES:
+        for corner in TIMING_CORNERS:
+            item = f'slacks {mode} {corner}'
+            if (mode, corner) not in slacks:
+                report('FAIL', level, item, 'not timed, so not compared with sign-off')
+                continue
+            words, worst, aside = [], 0.0, []
+            for check in ('setup', 'hold'):
+                name = f'{check}_slack_{mode}_{corner}_ns'
+                if not isinstance(theirs.get(name), (int, float)):
+                    words = None
+                    report('FAIL', level, item, f'no figure {name} in the sign-off report')
+                    break
+                ours, signoff = slacks[mode, corner][f'{check}_wns'], 1000 * theirs[name]
+                text = f'{check} {ours:.2f} ps against {signoff:.2f}'
+                judged = (mode, check) not in UNJUDGED_SLACKS
+                table.append(f'  {mode:6} {corner:6} {check:6} {ours:9.2f} {signoff:9.2f} {ours - signoff:10.2f}'
+                             + ('' if judged else '  not judged'))
+                if judged:
+                    worst = max(worst, abs(ours - signoff))
+                    words.append(text)
+                else:
+                    aside.append(text)
+            if words is None:
+                continue
+            status = 'PASS' if worst <= SLACK_TOLERANCE else 'FAIL'
+            note = f'; not judged: {", ".join(aside)}' if aside else ''
+            report(status, level, item, f'{", ".join(words)} of sign-off, {worst:.2f} ps apart '
+                   f'({"within" if status == "PASS" else "beyond"} {SLACK_TOLERANCE:g} ps){note}')
+    if table:
+        say(f'{level}: worst slack of the views against the sign-off report, in ps')
+        say(f'  {"mode":6} {"corner":6} {"check":6} {"views":>9} {"sign-off":>9} {"difference":>10}')
+        for line in table:
+            say(line)
+
+
+# The view's clock tree paths at each transition, against the earliest and latest register
+# arrival of the flat design. The flat design's figures with the constraints' driving cell
+# are listed too, unjudged, since that cell's delay is not the block's.
+def compare_clock_tree(level, folder, corner, session, platform):
+    item = f'clock tree paths {corner}'
+    kit = judge_messages(level, f'clock session {corner}', session, platform, allowed=CLOCK_MESSAGES)
+    if kit is False:
+        return
+    if session.failure():
+        report('FAIL', level, item, session.failure())
+        return
+    library = os.path.join(folder, f'{level}_{corner.lower()}.lib')
+    try:
+        tables = clock_tree_paths(library)
+    except (OSError, ValueError) as error:
+        report('FAIL', level, item, f'{library} not read ({error})')
+        return
+    flat = {}
+    for words in session.values('CLOCK'):
+        if len(words) != 8 or words[2] != 'rise' or words[5] != 'fall':
+            report('FAIL', level, item, f'line CLOCK {" ".join(words)} not understood (log {session.log})')
+            return
+        port, slew = words[0], float(words[1])
+        flat[port, slew, 'rise'] = (float(words[3]), float(words[4]))
+        flat[port, slew, 'fall'] = (float(words[6]), float(words[7]))
+    ports = sorted({port for port, slew, edge in flat})
+    if not ports:
+        report('FAIL', level, item, f'no flat figures (log {session.log})')
+        return
+    worst, words, good = 0.0, [], True
+    for port in ports:
+        for slew in CLOCK_SLEWS:
+            for edge in ('rise', 'fall'):
+                if (port, slew, edge) not in flat:
+                    report('FAIL', level, item, f'no flat figure for {port} {edge} at {slew} ps')
+                    good = False
+                    continue
+                view = []
+                for kind in ('min', 'max'):
+                    if (port, kind, edge) not in tables:
+                        report('FAIL', level, item, f'{library} has no {kind}_clock_tree_path {edge} on {port}')
+                        good = False
+                        break
+                    view.append(interpolate(*tables[port, kind, edge], slew))
+                if len(view) < 2:
+                    continue
+                earliest, latest = flat[port, slew, edge]
+                worst = max(worst, abs(view[0] - earliest), abs(view[1] - latest))
+                CLOCK_TABLE.append(f'  {corner:6} {port:9} {edge:5} {slew:5g} {view[0]:9.2f} {earliest:9.2f} '
+                                   f'{view[1]:9.2f} {latest:9.2f}')
+                if edge == 'rise':
+                    words.append(f'{port} {view[0]:.2f} to {view[1]:.2f} ps at {slew:g} ps')
+    for port, transition, *figures in session.values('DRIVEN'):
+        CLOCK_TABLE.append(f'  {corner:6} {port:9} rise  driven at {float(transition):.2f} ps: '
+                           f'{figures[1]} to {figures[2]} ps')
+    if not good:
+        return
+    status = 'PASS' if worst <= CLOCK_TOLERANCE else 'FAIL'
+    report(status, level, item, f'{"; ".join(words)}, flat timing within {worst:.2f} ps '
+           f'({"within" if status == "PASS" else "beyond"} {CLOCK_TOLERANCE:g} ps)')
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--views', required=True)
@@ -212,7 +431,10 @@ def main():
     parser.add_argument('--level', action='append', choices=sorted(LEVELS))
     parser.add_argument('--compare', metavar='CONSTRAINTS',
                         help='also time each source SDC of this folder as sign-off does')
+    parser.add_argument('--only', choices=['timing', 'clock'],
+                        help='only the timing sessions with their slacks, or only the clock tree paths')
     arguments = parser.parse_args()
+    full = arguments.only is None
     levels = arguments.level or list(LEVELS)
     platform = os.environ.get('PLATFORM_DIR', '')
     if not os.path.isdir(platform):
@@ -234,8 +456,30 @@ def main():
         libs = ' '.join(os.path.join(folder, f'{level}_{corner}.lib') for corner in VIEW_CORNERS)
         base = dict(os.environ, PLATFORM_DIR=platform, DESIGN=level)
         lef = os.path.join(folder, f'{level}.lef')
-        for reader, command in READERS:
-            jobs[level, reader] = ([*tools[command], 'scripts/read_views_abstract.tcl'], dict(base, LEF=lef, LIBS=libs))
+        if full:
+            for reader, command in READERS:
+                jobs[level, reader] = ([*tools[command], 'scripts/read_views_abstract.tcl'], dict(base, LEF=lef, LIBS=libs))
+
+        # Flat timing of the hand-off netlists and SPEFs of both levels, one corner a session.
+        if LEVELS[level]['clock_tree'] and arguments.only in (None, 'clock'):
+            written = os.path.join(folder, f'{level}_func.sdc')
+            copy = os.path.join(arguments.logs, f'{level}_clock_func.sdc')
+            driver = clock_sdc(written, copy) if os.path.isfile(written) else None
+            if driver is None:
+                report('FAIL', level, 'clock tree paths', f'no driving cell read from {written}')
+            else:
+                for corner in TIMING_CORNERS:
+                    spefs = {f'{name}_SPEF': os.path.join(arguments.views, block, f'{block}_{corner.lower()}.spef')
+                             for name, block in (('TOP', level), ('TILE', LEVELS[level]['hardened'][0]))}
+                    jobs[level, 'clock', corner] = ([*tools['PNR'], 'scripts/read_views_clock.tcl'], dict(
+                        base, CORNER=corner, MACRO_LIBS=' '.join(sram_libs), MACRO_CELLS=SRAM_CELLS,
+                        TOP_NETLIST=os.path.join(folder, f'{level}.v'),
+                        TILE_NETLIST=os.path.join(arguments.views, LEVELS[level]['hardened'][0],
+                                                  f'{LEVELS[level]["hardened"][0]}.v'),
+                        SDC=copy, SLEWS=' '.join(str(slew) for slew in CLOCK_SLEWS), DRIVER=driver, **spefs))
+        if arguments.only == 'clock':
+            continue
+
         sdc_folders = [('written', folder)]
         if arguments.compare:
             sdc_folders.append(('source', arguments.compare))
@@ -247,7 +491,7 @@ def main():
                                for block in LEVELS[level]['hardened']]
                     environment = dict(base, CORNER=corner, MACRO_LIBS=' '.join(macros),
                                        NETLIST=os.path.join(folder, f'{level}.v'),
-                                       SPEF=os.path.join(folder, f'{level}.spef'),
+                                       SPEF=os.path.join(folder, f'{level}_{corner.lower()}.spef'),
                                        SDC=os.path.join(sdc_folder, f'{level}_{mode}.sdc'),
                                        FIGURE_PORTS=' '.join(LEVELS[level]['ports']))
                     if kind == 'source':
@@ -277,7 +521,8 @@ def main():
                                 os.path.join(arguments.logs, name + '.log'))] = key
         for level in levels:
             folder = os.path.join(arguments.views, level)
-            check_files(level, folder, level)
+            if full:
+                check_files(level, folder, level)
             check_sources(level, folder, level)
         for future in concurrent.futures.as_completed(futures):
             sessions[futures[future]] = future.result()
@@ -288,7 +533,7 @@ def main():
         folder = os.path.join(arguments.views, level)
         lef_size = None
         readings = {}
-        for reader, command in READERS:
+        for reader, command in (READERS if full else []):
             session = sessions[level, reader]
             item = f'abstract, {reader}'
             kit = judge_messages(level, item, session, platform)
@@ -318,11 +563,13 @@ def main():
                 text = f'LEF macro {lef_size[0]:g} x {lef_size[1]:g} um with {len(pins)} signal pins, ' + text
             report('PASS', level, item, text)
 
-        check_gds(level, folder, level, lef_size)
+        if full:
+            check_gds(level, folder, level, lef_size)
 
         # NETLIST, PARASITICS AND CONSTRAINTS
         ports = {}
-        for mode in MODES:
+        slacks = {}
+        for mode in (MODES if arguments.only != 'clock' else []):
             for corner in TIMING_CORNERS:
                 session = sessions[level, 'written', mode, corner]
                 item = f'sdc {mode} {corner}'
@@ -357,10 +604,21 @@ def main():
                                f'parasitics, all of them unloaded or tie cells')
                 report('PASS', level, item, f'read without messages, setup WNS {figures["setup_wns"]:.2f} ps, '
                        f'hold WNS {figures["hold_wns"]:.2f} ps ({session.seconds:.0f} s)')
-        if ports and readings:
+                slacks[mode, corner] = figures
+        if full and ports and readings:
             compare_pins(level, readings, ports)
-        elif not ports:
+        elif full and not ports:
             report('FAIL', level, 'pins', 'no port list from the netlist')
+
+        # SLACKS AGAINST SIGN-OFF
+        if arguments.only != 'clock':
+            compare_slacks(level, folder, slacks)
+
+        # CLOCK TREE PATHS AGAINST FLAT TIMING
+        if LEVELS[level]['clock_tree'] and arguments.only != 'timing':
+            for corner in TIMING_CORNERS:
+                if (level, 'clock', corner) in sessions:
+                    compare_clock_tree(level, folder, corner, sessions[level, 'clock', corner], platform)
 
         # SOURCE SDC AS SIGN-OFF READS IT
         # Both sessions write the constraints as the timer holds them. Apart from the reference
@@ -401,6 +659,11 @@ def main():
             for line in table:
                 say(line)
 
+    if CLOCK_TABLE:
+        say('clock tree paths of the views against flat timing of the views, earliest and latest register, in ps')
+        say(f'  {"corner":6} {"port":9} {"edge":5} {"slew":>5} {"view min":>9} {"flat min":>9} {"view max":>9} {"flat max":>9}')
+        for line in CLOCK_TABLE:
+            say(line)
     seconds = {'/'.join(key): session.seconds for key, session in sessions.items()}
     say(f'views_read: {len(sessions)} sessions, {time.time() - start:.0f} s wall, longest '
           f'{max(seconds, key=seconds.get)} {max(seconds.values()):.0f} s; {kit_messages} messages of '

@@ -41,7 +41,7 @@ if {[info exists ::env(LIST_PORTS)]} {
 
 # PARASITICS
 # A driver without parasitics is passed over only where its net has no load or it is a tie
-# cell.
+# cell. Sign-off's extraction leaves out the net of an input port that nothing reads.
 step spef
 read_spef $::env(SPEF)
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -57,12 +57,17 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || $section ne "missing"} { continue }
   set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} { lappend connected $name; continue }
-  set net [$pin net]
-  if {$net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+  set port [get_ports -quiet $name]
+  if {[llength $pin] + [llength $port] != 1} { lappend connected $name; continue }
+  if {[llength $pin]} {
+    set net [$pin net]
+  } else {
+    set net [get_nets -quiet $name]
+  }
+  if {$net in {NULL {}} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
     continue
   }
-  if {[string match TIE* [get_property [$pin instance] ref_name]]} { continue }
+  if {[llength $pin] && [string match TIE* [get_property [$pin instance] ref_name]]} { continue }
   lappend connected $name
 }
 puts "SPEF nets [llength [get_nets *]] unannotated $unannotated connected [llength $connected] partial $partial [lrange $connected 0 4]"
