@@ -318,15 +318,18 @@ hold-buffers-eco1:
 flat-timing-final-eco1 clock-skew-eco1 check-final-eco1: $(FINAL_ECO1_DIR)/6_final.odb $(TILE)/6_final.odb
 
 # The IR drop check takes the cells' power at the workload from the sign-off runs. The views
-# come last, so that they carry this run's reports.
+# come last, so that they carry this run's reports. A release is made with
+# SIGNOFF_FLAGS=--release, so that each level's sign-off run is its release run, with the
+# release bars and nothing pending.
+SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top signoff-eco1 checks-final checks-final-eco1
 	@$(MAKE) --no-print-directory views
 signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
-	signoff run signoff/atb_tile.toml -j $(THREADS) --out $(BUILD)/signoff/atb_tile
+	signoff run signoff/atb_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/atb_tile
 signoff-top: $(TOP)/6_final.gds signoff-tile
-	signoff run signoff/sanya_atb.toml -j $(THREADS) --out $(BUILD)/signoff/sanya_atb
+	signoff run signoff/sanya_atb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb
 signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json signoff-tile
-	signoff run signoff/sanya_atb_eco1.toml -j $(THREADS) --out $(BUILD)/signoff/sanya_atb_eco1
+	signoff run signoff/sanya_atb_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_eco1
 
 # The top's bump feeds for sign-off's IR drop, read from the routed grid. The file is
 # committed, so it is written again after any change to the M8 or M9 straps.
