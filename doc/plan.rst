@@ -902,3 +902,31 @@ nets rerouted       1,200  the new cells' nets and the 258 nets where the cones 
                            frozen logic, about 800 in all, and the neighbours that the
                            router moves
 ==================  =====  ==============================================================
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+B9 against the ECO'd top, from the whole sign-off runs on both and the own checks on both
+(runs/eco1.rst names the runs). Slacks are sign-off's worst over both modes.
+
+=====================================  ======================  ======================
+figure                                 B9 (1.0)                ECO'd top (1.1)
+=====================================  ======================  ======================
+setup at SS                            +10.7 ps                +12.4 ps
+hold at FF                             +4.9 ps                 +5.0 ps
+flat timing, func, setup at SS         +21.7 ps                +21.7 ps
+flat timing, func, hold at FF          +7.7 ps                 +7.8 ps
+cells at synthesis (sign-off's size)   46,017                  46,465
+cells after layout                     77,479                  77,753
+standard-cell area                     11,197.5 um2            11,230 um2
+timed endpoints                        68,024                  68,163
+power at the workload                  310.08 mW               310.12 mW
+register skew, SS and FF               94.8 ps, 48.4 ps        94.8 ps, 48.4 ps
+top scan chains 32 to 36               3,425, 3,425, 3,425,    3,457, 3,425, 3,425,
+                                       3,423, 75               3,425, 75
+hold buffers                           13,134                  13,139
+SLVT share                             6.86%                   6.87%
+=====================================  ======================  ======================
+
+The new wire has +197.7 ps of setup at SS and +217.3 ps of hold at FF. Paths that lost more
+than 2 ps, and why, are listed in runs/eco1.rst.
