@@ -26,3 +26,17 @@ sanya_atb,setup_slack_ns,0.010722
 sanya_atb,synth_cells,46017
 sanya_atb,timed_endpoints,68024
 sanya_atb,wire_length_um,1.82566e+06
+sanya_atb_eco1,bench_block_pair_cycles,1024
+sanya_atb_eco1,cell_area_um2,11230.3
+sanya_atb_eco1,core_area_um2,275252
+sanya_atb_eco1,die_area_um2,277662
+sanya_atb_eco1,excepted_endpoints,5239
+sanya_atb_eco1,exceptions,21
+sanya_atb_eco1,hold_slack_ns,0.00501
+sanya_atb_eco1,max_delays_ns,13.1248
+sanya_atb_eco1,period_ns,1.0416
+sanya_atb_eco1,power_mw,310.12
+sanya_atb_eco1,setup_slack_ns,0.012429
+sanya_atb_eco1,synth_cells,46465
+sanya_atb_eco1,timed_endpoints,68163
+sanya_atb_eco1,wire_length_um,1.83178e+06
