@@ -317,14 +317,32 @@ what landed at release 1.0, made on a clean rebuild.
        while the measured insertion delay to the registers is 567.5 to 662.3 ps, so a chip
        tree balanced from the views clocks the port registers up to 59 ps off the budgets.
      - medium
-     - Open: not fixed in this revision. The README lists it.
-     - None yet.
+     - The cause was threefold: the layout tool's view took every clock sink, the SRAM clock
+       pins among them (their taps lead the registers by design, 508.8 ps was an SRAM), took
+       the earliest early and the latest late arrival rather than each register's midpoint,
+       and was timed on the flow's extraction from an ideal edge, where the measurement drives
+       the port through the constraints' BUFx4 (15.6 ps of its own at SS). The top's views are
+       now written one corner a session with sign-off's SPEF, and each clock-tree path table
+       is written again as the earliest and latest register insertion delay, midway between
+       early and late arrival, with each tile's registers from a table of its own
+       (flow/top/views.tcl). doc/integration.rst gives the figures with and without the
+       driver.
+     - ``make views-read`` times both levels' hand-off netlists and SPEFs flat at 0 and 40 ps
+       of transition on both clock ports and fails a figure more than 2 ps from the view's:
+       on the ECO'd top all came within 0.11 ps at SS, TT and FF (runs/views.rst). Its
+       self-test fails a view whose latest path is 5 ps late.
    * - R4-2
      - The hand-off SPEF is the flow's extraction: with it the top reads +7.5 ps of setup and
        +7.7 ps of hold, against sign-off's +10.7 and +4.9 ps.
      - medium
-     - Open: not fixed in this revision. The README lists it.
-     - None yet.
+     - The hand-off holds a SPEF for each corner, the file that the level's sign-off run
+       extracted and timed, copied only when that run's report lists the level's final DEF
+       with its present checksum (scripts/views_parasitics.py). The top's timing views are
+       written with the same files.
+     - ``make views-read`` compares each level's worst slacks in each mode and corner with
+       its sign-off report and fails beyond 2 ps: on the ECO'd top func setup +13.10 against
+       +12.43 ps at SS and hold +5.01 against +5.01 ps at FF. Shift-mode hold is listed, not
+       judged (runs/views.rst gives why). The self-test fails the flow's SPEF (5.78 ps apart).
    * - R4-3
      - README and the release record named the release by a tag that a clone of main does not
        hold.
