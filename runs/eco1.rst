@@ -156,5 +156,16 @@ SIGNOFF FAIL: 30 checks passed and record failed.
 
 The passed checks include drc, frozen (7 of 7 items; cells added 425, removed 151, resized 0,
 moved 0, nets rerouted 1,009), goals (8 of 8), parasitics, slack (42 of 42), clocks, lvs, ir,
-mutants and coverage. The level needs one run with --record, whose row in runs/signoff.csv is
-then committed; that run was not made.
+mutants and coverage. The level needed one run with --record, whose row in runs/signoff.csv is
+then committed.
+
+That run was ``signoff run signoff/sanya_atb_eco1.toml --only
+bench,size,placement,routing,power,slack,constrained,exceptions --record -j 6``, the checks
+that give the recorded figures, on the same build. It started at 18:35 and ended at 19:01 UTC
+on 2026-12-23 with SIGNOFF PARTIAL: 8 checks passed and record wrote 14 figures, which equal
+the whole run's (commit 3887a0c)::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_block_pair_cycles=1024 synth_cells=46465 ... cell_area_um2=11230 wire_length_um=1.8318e+06 power_mw=310.12 period_ns=1.0416 setup_slack_ns=0.012429 hold_slack_ns=0.00501 timed_endpoints=68163 exceptions=21 excepted_endpoints=5239 max_delays_ns=13.125
+
+The level's whole run with that row committed is the release run (runs/release-1.1.rst).
