@@ -115,6 +115,60 @@ and hold +217.3 ps at FF in the functional mode. The counter's own worst setup e
 its capture leaf now arrives later. ``m_ret_tready``'s net has no new load, because the bit is
 taken from ``ready_q``.
 
+Path by path on sign-off's extraction
+-------------------------------------
+
+The same comparison was run once more with sign-off's parasitics in place of the flow's, by
+variables on the command line and not by a make target of its own::
+
+    make -j3 THREADS=1 eco1-compare FINAL_ECO1_DIR=<folder linking build/eco1's netlist and DEF,
+      and build/signoff/sanya_atb_eco1/parasitics/SS.spef as 6_final.spef>
+      FINAL_TOP_SPEF=build/signoff/sanya_atb/parasitics/SS.spef
+      FINAL_TILE_SPEF=build/signoff/atb_tile/parasitics/SS.spef ECO1_COMPARE=<another folder>
+
+on the build of commit c5a9bfd and the whole sign-off runs of B9, the tile and the ECO'd top
+(ASAP7 has one extraction rule set, so each level's SS and FF files are equal). It took 5 min
+41 s and ended with ``FAIL compare_slacks: 16 endpoints lost more than 2 ps without a cause``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - worst slack, B9 to ECO
+     - endpoints that lost over 2 ps
+     - the worst of them now
+   * - setup, func, SS
+     - +27.96 to +27.96 ps
+     - 1,670
+     - +56.80 ps
+   * - hold, func, FF
+     - +0.50 to +0.24 ps
+     - 174
+     - +12.83 ps
+   * - setup, shift, SS
+     - +3236.15 to +3225.81 ps
+     - 1,823
+     - +3225.81 ps
+   * - hold, shift, FF
+     - +0.50 to +0.24 ps
+     - 178
+     - +12.83 ps
+
+The 16 losses without a cause are 11 endpoints. Ten lost 2.01 to 2.28 ps of setup at SS in
+parts of under 1 ps each, so the rule finds no part to explain: ``u_tile0`` and ``u_tile2``
+``next_k`` and ``next_v`` bits 42 and 51 from ``u_band/kv_data``, and ``u_stream_in`` slot
+registers from ``s_qd_tdata`` bits 29 and 54. The eleventh is ``scan_out[8]`` in shift-mode hold at
+FF, which lost 17.5 ps through a smaller reconvergence credit of its clock paths and still has
+more than the +12.83 ps above. None has a reason in eco/timing_reasons.txt; they stay listed
+here and in the README.
+
+The worst hold on sign-off's extraction is the input path from ``s_qd_tdata[62]`` into
+``u_stream_in/g_slot[1].low[62]``, +0.50 ps in B9 and +0.24 ps in the ECO'd top, where sign-off's own
+runs gave the whole design +4.94 and +5.01 ps. The port delays of this flat session count
+from a reference register that the session finds for itself. The 4.8 ps between the two was
+not traced. The new wire reads +201.1 ps of setup at SS and +217.7 ps of hold at FF on this
+extraction.
+
 Own checks on the ECO'd top
 ---------------------------
 
