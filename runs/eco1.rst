@@ -155,9 +155,9 @@ on the build of commit c5a9bfd and the whole sign-off runs of B9, the tile and t
      - +12.83 ps
 
 The 16 losses without a cause are 11 endpoints. Ten lost 2.01 to 2.28 ps of setup at SS in
-parts of under 1 ps each, so the rule finds no part to explain: ``u_tile0`` and ``u_tile2``
-``next_k`` and ``next_v`` bits 42 and 51 from ``u_band/kv_data``, and ``u_stream_in`` slot
-registers from ``s_qd_tdata`` bits 29 and 54. The eleventh is ``scan_out[8]`` in shift-mode hold at
+parts of under 1 ps each, so the rule finds no part to explain: ``u_tile2`` ``next_k`` and
+``next_v`` bits 42 and 51 and ``u_tile0/next_v[42]``, from ``u_band/kv_data``, and five
+``u_stream_in`` slot registers from ``s_qd_tdata`` bits 29 and 54. The eleventh is ``scan_out[8]`` in shift-mode hold at
 FF, which lost 17.5 ps through a smaller reconvergence credit of its clock paths and still has
 more than the +12.83 ps above. None has a reason in eco/timing_reasons.txt; they stay listed
 here and in the README.
