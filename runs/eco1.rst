@@ -164,9 +164,17 @@ here and in the README.
 
 The worst hold on sign-off's extraction is the input path from ``s_qd_tdata[62]`` into
 ``u_stream_in/g_slot[1].low[62]``, +0.50 ps in B9 and +0.24 ps in the ECO'd top, where sign-off's own
-runs gave the whole design +4.94 and +5.01 ps. The port delays of this flat session count
-from a reference register that the session finds for itself. The 4.8 ps between the two was
-not traced. The new wire reads +201.1 ps of setup at SS and +217.7 ps of hold at FF on this
+runs gave the whole design +4.94 and +5.01 ps. The difference lies in the port delays'
+reference. The constraints count them from the register nearest the mean clock arrival, and
+in the flat session that mean is taken over the registers of both levels, most of them in the
+tiles: one session at FF on the ECO'd top (``report_checks -path_delay min -format
+full_clock_expanded`` on this path) showed the reference
+``u_tile4/u_delay/g_entry[1].g_part[1].value[5]$_DFF_P_/CLK`` at 311.1 ps, where sign-off,
+which times the tiles by their views, takes the top's own port registers' mean, 352.2 ps. The
+input's data therefore arrives about 41 ps earlier in the flat session than in sign-off, and
+its port paths read that much less hold. Port-path slacks of the flat sessions, here and in
+``make flat-timing-final``, are pessimistic by that amount; their worst figures above are
+port paths only where this is said. The new wire reads +201.1 ps of setup at SS and +217.7 ps of hold at FF on this
 extraction.
 
 Own checks on the ECO'd top
