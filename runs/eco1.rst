@@ -172,9 +172,9 @@ full_clock_expanded`` on this path) showed the reference
 ``u_tile4/u_delay/g_entry[1].g_part[1].value[5]$_DFF_P_/CLK`` at 311.1 ps, where sign-off,
 which times the tiles by their views, takes the top's own port registers' mean, 352.2 ps. The
 input's data therefore arrives about 41 ps earlier in the flat session than in sign-off, and
-its port paths read that much less hold. Port-path slacks of the flat sessions, here and in
-``make flat-timing-final``, are pessimistic by that amount; their worst figures above are
-port paths only where this is said. The new wire reads +201.1 ps of setup at SS and +217.7 ps of hold at FF on this
+its port paths should read about that much less hold. This is reasoned from the reference's
+arrival; the path's own slack in sign-off was not read. Input-port hold in the flat sessions,
+here and in ``make flat-timing-final``, is pessimistic for this reason. The new wire reads +201.1 ps of setup at SS and +217.7 ps of hold at FF on this
 extraction.
 
 Own checks on the ECO'd top
