@@ -51,7 +51,7 @@ and top B9.
 | coverage, 90% lines and branches | top 99.4% and 99.3%, tile 99.3% and 99.1% | release sign-off (coverage) |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass | `make scan-shift-top scan-shift-tile` |
 | DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile | release sign-off (drc, routing) |
-| hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, resolved SDC per mode, reports; every view read once (24 checks) | `make views` after the release runs |
+| hand-off views | GDS, LEF, Liberty at SS, TT, FF, netlist, SPEF, resolved SDC per mode, reports; every view read once (24 checks); revision 1.1's views carry sign-off's SPEF and the registers' clock-tree paths (43 checks, runs/views.rst) | `make views` after the release runs |
 
 ## Revision 1.1
 
@@ -98,14 +98,18 @@ frozen at commit b8c5493. Closed in this release:
 
 Closed for revision 1.1: RETIRE_WAITS with its tests, the ECO stage and its sign-off
 configuration with bounds, the path-by-path comparison with B9, `make signoff` over the tile,
-the 1.0 top and the ECO'd top with the own checks on both tops, and review findings E1, R4-3
-and R4-4 (doc/design_review.rst). Findings R4-1 and R4-2 on the hand-off views stay open.
+the 1.0 top and the ECO'd top with the own checks on both tops, and review findings E1 and R4-1
+to R4-4 (doc/design_review.rst): the top's timing views give the registers' insertion delay as
+their clock-tree paths, within 0.12 ps of flat timing, and the hand-off carries the SPEF that
+sign-off timed at each corner, with which the views give sign-off's slacks within 0.9 ps
+(runs/views.rst).
 
 Open items, each with its figure:
 
-- The ECO'd top is not signed off: its whole sign-off passed 30 checks and failed only record,
-  since runs/signoff.csv holds no row for the level. It needs one run with --record and that
-  row committed.
+- The ECO'd top's whole sign-off on the working build passed 30 checks and failed only record,
+  since runs/signoff.csv held no row for the level. The row is now committed, from a run with
+  --record on the checks that give the recorded figures (runs/eco1.rst); no whole run with it
+  is recorded here yet.
 - Revision 1.1 is not released. Its release run (`make signoff` from a clean checkout with an
   empty build folder, `signoff run --release` on the tile, the 1.0 top and the ECO'd top, and
   `make views` on the ECO'd top) has not been made; the figures above come from whole
@@ -139,15 +143,11 @@ Open items, each with its figure:
 - The hand-off abstract's SIZE is the bounding box of the L (745.2 x 372.6 um), as LEF has no
   other outline. Its obstructions leave the notch free, but the chip's floorplan must declare
   the notch free too (doc/integration.rst).
-- Finding R4-1: the clock-tree paths in the top's timing views (508.8 to 645.6 ps at SS) lie
-  below the measured insertion delay (567.5 to 662.3 ps) and have not been reconciled.
 - Only the functional and shift modes are constrained: scan capture is not timed, and the
   project has no test patterns.
-- Finding R4-2: the hand-off SPEF is the flow's extraction, not sign-off's; timed with it the top reads
-  +7.5 ps of setup at SS and +7.7 ps of hold at FF, against sign-off's +10.7 and +4.9 ps
-  (runs/views.rst). In plain OpenSTA sessions the kit's clock gates pass only the falling edge
-  under `scan_en`, so shift-mode timing there leaves most registers out; sign-off's own shift
-  timing is not affected.
+- In the views' shift mode, plain OpenSTA sessions pass only the falling edge through the kit's
+  clock gates under `scan_en`, so shift-mode hold read there leaves the gated registers out; the
+  view-reading check lists it beside sign-off's and does not judge it (runs/views.rst).
 - Every SRAM figure (timing through the SRAMs, their clock arrival and power, and the drops
   that follow) rests on typical-only views and is an estimate.
 
