@@ -187,6 +187,7 @@ outline goals of the corrected limits), views.rst (the hand-off views and their 
 stall-assertions.rst (the stall and p/ds checks and the bench run ``reset_writes``) and
 release-1.0.rst (the release run of 1.0, which rebuilt T4 and B9), releases.rst (each release
 by its commit), eco1.rst (the ECO of revision 1.1 on B9, its comparison with B9 and its
-sign-off) and eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies).
+sign-off), eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies) and
+release-1.1.rst (the release run of 1.1: the tile, B9 and the ECO'd top).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

@@ -20,7 +20,8 @@ of main holds none, and these records name none.
      - runs/release-1.0.rst: SIGNOFF PASS at both levels, release runs with
        signoff/pending empty
    * - 1.1
-     - not released
+     - 3887a0c
      - b8c5493 with eco/rtl.patch
      - tile T4, top B9 with the ECO of revision 1.1
-     - runs/eco1.rst
+     - runs/release-1.1.rst: SIGNOFF PASS at the tile, the 1.0 top and the ECO'd top, release
+       runs with signoff/pending empty; runs/eco1.rst
