@@ -34,11 +34,12 @@ for vt in LVT RVT SLVT; do
 done
 
 # REFERENCE
+# DESIGN_FILE names another design file, such as that of a patched copy of the sources
 mapfile -t sources < <(python3 -c '
 import json, sys
 for name in json.load(open(sys.argv[1]))["files"]:
     print(sys.argv[2] + "/" + name)
-' "$root/design.json" "$root")
+' "${DESIGN_FILE:-$root/design.json}" "$root")
 library_options=()
 for library in "${libraries[@]}"; do
   library_options+=(--lib "$library")
