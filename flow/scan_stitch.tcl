@@ -52,6 +52,12 @@ proc drop_unloaded {net} {
   }
 }
 
+# Chains stitched after the clock tree follow its leaves instead (scan_order leaf).
+if {[info exists scan_order] && $scan_order eq "leaf"} {
+  source flow/scan_stitch_leaf.tcl
+  return
+}
+
 set domains {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} { continue }

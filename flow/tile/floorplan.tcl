@@ -31,9 +31,17 @@ set margin_x [expr {10 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$sites * $site_width + 2 * $margin_x}]
 set die_height [expr {$rows * $row_height + 2 * $margin_y}]
-initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set die_area [list 0 0 $die_width $die_height]
+set core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+
+# A layout that replaces another one (REFERENCE_DEF) keeps its die and core, whatever its own
+# cell area.
+if {[info exists ::env(REFERENCE_DEF)]} {
+  source flow/reference_def.tcl
+  lassign [reference_outline $::env(REFERENCE_DEF)] die_area core_area
+  lassign [lrange $die_area 2 3] die_width die_height
+}
+initialize_floorplan -site asap7sc7p5t -die_area $die_area -core_area $core_area
 puts [format "outline: %.3f x %.3f um, cell area %.1f um2" $die_width $die_height $cell_area]
 
 source $platform/openRoad/make_tracks.tcl

@@ -46,11 +46,22 @@ foreach {pattern names} $counts {
 }
 place_pins -hor_layers M4 -ver_layers M5
 
+# A layout that replaces another one (REFERENCE_DEF) takes that one's pins exactly.
+if {[info exists ::env(REFERENCE_DEF)]} {
+  source flow/reference_def.tcl
+  place_reference_pins $::env(REFERENCE_DEF)
+}
+
 # GLOBAL PLACEMENT AND SCAN CHAINS
 set_routing_layers -signal M2-M5 -clock M4-M5
 global_placement -density 0.65 -timing_driven
 set scan_chains {clk_core {0 1 2 3}}
-source flow/scan_stitch.tcl
+# Chains ordered by clock leaf (SCAN_ORDER=leaf) are stitched after the tree, in a stage of
+# their own.
+set scan_order [expr {[info exists ::env(SCAN_ORDER)] ? $::env(SCAN_ORDER) : "location"}]
+if {$scan_order eq "location"} {
+  source flow/scan_stitch.tcl
+}
 
 # REPAIR AND LEGALIZATION
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_cts
+read_stage [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "5_cts"}]
 source flow/tile/modes.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -13,7 +13,7 @@ report_worst_slack -min
 
 # REPAIR ON GLOBAL ROUTES
 set setup_margin 5
-set hold_margin 10
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
 global_route -start_incremental
 repair_design_with_scan_enable
 repair_timing -setup -setup_margin $setup_margin
