@@ -18,6 +18,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
+
+# HOLD ON EXTRACTED WIRES
+# Where the earlier stages keep only a small hold margin (HOLD_MARGIN given), the few paths that
+# routing took further are repaired here, with the margin that sign-off's own extraction needs.
+if {[info exists ::env(HOLD_MARGIN)]} {
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+}
 detailed_placement
 
 # Nets of every cell that was added, resized or moved are routed again.

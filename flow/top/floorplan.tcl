@@ -46,9 +46,26 @@ if {$height < $least_height} { set height $least_height }
 set rows [expr {2 * int(ceil($height / 2 / $row_height))}]
 set die_height [expr {$rows * $row_height}]
 set die_width [expr {2 * round($die_height / $site_width) * $site_width}]
+
+# A layout that replaces another one (REFERENCE_DEF) keeps its outline, whatever its own cell
+# area, and the L drawn from it must be the reference's die exactly.
+if {[info exists ::env(REFERENCE_DEF)]} {
+  source flow/reference_def.tcl
+  set reference_die [lindex [reference_outline $::env(REFERENCE_DEF)] 0]
+  set die_width [tcl::mathfunc::max {*}[lmap {x y} $reference_die {set x}]]
+  set die_height [tcl::mathfunc::max {*}[lmap {x y} $reference_die {set y}]]
+}
 set corner_x [expr {$die_width / 2}]
 set corner_y [expr {$die_height / 2}]
 set die [list 0 0 $die_width 0 $die_width $corner_y $corner_x $corner_y $corner_x $die_height 0 $die_height]
+if {[info exists reference_die]} {
+  proc corner_points {points} {
+    lsort [lmap {x y} $points {format %.3f,%.3f $x $y}]
+  }
+  if {[corner_points $die] ne [corner_points $reference_die]} {
+    error "floorplan: the L [corner_points $die] is not the reference's die [corner_points $reference_die]"
+  }
+}
 set core [list $margin $margin [expr {$die_width - $margin}] $margin \
   [expr {$die_width - $margin}] [expr {$corner_y - $margin}] [expr {$corner_x - $margin}] [expr {$corner_y - $margin}] \
   [expr {$corner_x - $margin}] [expr {$die_height - $margin}] $margin [expr {$die_height - $margin}]]

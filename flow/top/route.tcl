@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_stage 5_cts
+read_stage [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "5_cts"}]
 source flow/top/modes.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -15,7 +15,7 @@ report_worst_slack -min
 # Detailed routing took 6 to 10 ps of hold from the global routes' figure, so hold is repaired
 # here with 15 ps to spare.
 set setup_margin 5
-set hold_margin 15
+set hold_margin [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 15}]
 global_route -start_incremental
 # Sign-off's extraction read one repair buffer's edge at 0.327 ns against the 0.32 limit
 # where the routes' estimate saw it within, so slews and loads keep 10% in hand.
