@@ -6,6 +6,13 @@ proc fail {reason} {
 if {![info exists ::env(LEVEL_DIR)]} {
   fail "LEVEL_DIR is not set"
 }
+set limit ""
+if {[info exists ::env(HOLD_LIMIT)]} {
+  set limit [string trim $::env(HOLD_LIMIT)]
+}
+if {$limit ne "" && ![regexp {^[1-9][0-9]*$|^0$} $limit]} {
+  fail "HOLD_LIMIT '$limit' is not a count"
+}
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "6_final.odb"}]
 set source [file join $::env(LEVEL_DIR) $database]
 
@@ -105,6 +112,9 @@ proc drives_sram {inst} {
   }
   return 0
 }
+proc is_register {master} {
+  return [regexp {^(SDF|DFF|DHL|DLL)} [$master getName]]
+}
 proc pin_kind {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -118,7 +128,7 @@ proc pin_kind {iterm} {
   if {[string match ICG* $name]} {
     return [expr {$clock ? "" : "clock_gate"}]
   }
-  if {[regexp {^(SDF|DFF|DHL|DLL)} $name]} {
+  if {[is_register $master]} {
     if {$clock} { return "" }
     if {$pin eq "SI"} { return scan }
     if {$pin eq "D"} { return flop_d }
@@ -164,7 +174,9 @@ proc buffer_loads {inst} {
     if {$kind eq ""} {
       return [list error "drives the clock pin [plain [$load getName]]/[[$iterm getMTerm] getName]"]
     }
-    lappend end_pins "[plain [$load getName]]/[[$iterm getMTerm] getName]" $kind
+    set pin "[plain [$load getName]]/[[$iterm getMTerm] getName]"
+    set ::end_inst($pin) $load
+    lappend end_pins $pin $kind
   }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} {
@@ -178,7 +190,7 @@ proc buffer_loads {inst} {
   return [list ok $buffers $end_pins]
 }
 
-# Hold buffers in series up to a buffer, itself included.
+# Hold buffers in series up to a buffer, itself included, and the first of them (the root).
 set loops 0
 proc chain_length {inst} {
   if {[info exists ::lengths($inst)]} { return $::lengths($inst) }
@@ -188,11 +200,13 @@ proc chain_length {inst} {
   }
   set ::visiting($inst) 1
   set length 1
+  set ::roots($inst) $inst
   set net [[pins_of_direction $inst Input] getNet]
   if {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [info exists ::is_hold([$driver getInst])]} {
       set length [expr {[chain_length [$driver getInst]] + 1}]
+      set ::roots($inst) $::roots([$driver getInst])
     }
   }
   unset ::visiting($inst)
@@ -200,22 +214,24 @@ proc chain_length {inst} {
   return $length
 }
 
-# End pin kinds reached from a buffer through the hold buffers behind it.
-proc reached {inst} {
-  if {[info exists ::reach($inst)]} { return $::reach($inst) }
+# Labels of the end pins reached from a buffer through the hold buffers behind it, from the
+# array $table (end pin to label), kept in reach_$table.
+proc reached {inst table} {
+  upvar #0 $table label reach_$table reach
+  if {[info exists reach($inst)]} { return $reach($inst) }
   if {[info exists ::visiting($inst)]} {
     set ::loops 1
     return {}
   }
   set ::visiting($inst) 1
   lassign $::loads($inst) status buffers end_pins
-  set found [dict values $end_pins]
+  set found [lmap pin [dict keys $end_pins] {set label($pin)}]
   foreach buffer $buffers {
-    lappend found {*}[reached $buffer]
+    lappend found {*}[reached $buffer $table]
   }
   unset ::visiting($inst)
-  set ::reach($inst) [lsort -unique $found]
-  return $::reach($inst)
+  set reach($inst) [lsort -unique $found]
+  return $reach($inst)
 }
 
 # FORWARD WALK
@@ -232,11 +248,15 @@ if {[llength $unfollowed] > 0} {
 
 array set end_pin {}
 foreach inst [array names is_hold] {
-  reached $inst
   set length [chain_length $inst]
   foreach {pin kind} [lindex $loads($inst) 2] {
     set end_pin($pin) [list $kind $length]
+    set end_kind($pin) $kind
+    set end_buffer($pin) $inst
   }
+}
+foreach inst [array names is_hold] {
+  reached $inst end_kind
 }
 if {$loops} {
   fail "the hold buffers form a loop"
@@ -252,14 +272,14 @@ set combinations {}
 foreach inst [array names is_hold] {
   set main {}
   foreach kind $kinds {
-    if {$kind in [string map {gate_sram gate} $reach($inst)]} { lappend main $kind }
+    if {$kind in [string map {gate_sram gate} $reach_end_kind($inst)]} { lappend main $kind }
   }
   if {[llength $main] == 0} {
     fail "[plain [$inst getName]] reaches no end pin"
   }
   if {[llength $main] == 1} {
     set kind_of($inst) $main
-    if {$reach($inst) eq "gate_sram"} { incr buffers_ahead_of_sram }
+    if {$reach_end_kind($inst) eq "gate_sram"} { incr buffers_ahead_of_sram }
   } else {
     set kind_of($inst) several
     dict incr combinations [join [lmap kind $main {set kind_label($kind)}] " + "]
@@ -316,6 +336,207 @@ foreach inst [array names is_hold] {
   }
 }
 
+# DRIVERS
+# What drives a net, as {kind object}: an input port, a tile or SRAM output, a register, a
+# clock gate, a cell without inputs (constant), a buffer or inverter (pass) or another gate.
+proc driver_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port $bterm] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} { return {none ""} }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [list [expr {[string match fakeram* [$master getName]] ? "sram" : "tile"}] $inst]
+  }
+  if {[is_register $master]} { return [list register $inst] }
+  if {[string match ICG* [$master getName]]} { return [list clock_gate $inst] }
+  set inputs [pins_of_direction $inst Input]
+  if {[llength $inputs] == 0} { return [list constant $inst] }
+  if {[llength $inputs] == 1 && [llength [pins_of_direction $inst Output]] == 1} { return [list pass $inst] }
+  return [list gate $inst]
+}
+proc input_net {inst} {
+  return [[lindex [pins_of_direction $inst Input] 0] getNet]
+}
+proc net_label {net} {
+  return [expr {$net eq "NULL" ? "" : [plain [$net getName]]}]
+}
+proc leaf_of {flop} {
+  set clock [$flop findITerm CLK]
+  return [expr {$clock eq "NULL" ? "NULL" : [$clock getNet]}]
+}
+
+# SCAN LINKS
+# Every scan input is followed back through buffers and inverters to the flop that launches
+# it, or to the port or other driver where its chain starts. A leaf is the net on a flop's
+# clock pin, after the tree's last buffer or a clock gate. A few links leave their flop
+# through the pair of inverters that feeds its functional loads, and are also counted apart.
+proc scan_link {flop} {
+  set net [[$flop findITerm SI] getNet]
+  set holds {}
+  set inverters 0
+  for {set cells 0} {$net ne "NULL" && $cells < 1000} {incr cells} {
+    lassign [driver_of $net] kind object
+    if {$kind ne "pass"} { return [list $kind $object $holds $inverters] }
+    if {[info exists ::is_hold($object)]} { lappend holds $object }
+    if {[string match INV* [[$object getMaster] getName]]} { incr inverters }
+    set net [input_net $object]
+  }
+  return [list none "" $holds $inverters]
+}
+
+set link_kinds {across inside chain_start}
+array set link_label {
+  across      "between flops on different leaves"
+  inside      "between flops on one leaf"
+  chain_start "from a port or other driver (chain start)"
+}
+foreach link $link_kinds {
+  set links($link) 0
+  set links_held($link) 0
+  set links_inverted($link) 0
+  set link_buffers($link) {}
+}
+set link_rows {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SI] eq "NULL" || ![is_register [$inst getMaster]]} { continue }
+  lassign [scan_link $inst] kind launch holds inverters
+  set leaf [leaf_of $inst]
+  set launch_leaf NULL
+  if {$kind eq "register"} {
+    set launch_leaf [leaf_of $launch]
+    set link [expr {$launch_leaf eq $leaf ? "inside" : "across"}]
+    set launch_name [plain [$launch getName]]
+  } else {
+    set link chain_start
+    set launch_name $kind
+    if {$kind eq "port"} {
+      append launch_name " [$launch getName]"
+    } elseif {$launch ne ""} {
+      append launch_name " [plain [$launch getName]]"
+    }
+  }
+  set link_of($inst) $link
+  incr links($link)
+  if {[llength $holds] > 0} { incr links_held($link) }
+  if {$inverters > 0} { incr links_inverted($link) }
+  foreach buffer $holds { dict set link_buffers($link) $buffer 1 }
+  lappend link_rows [list [plain [$inst getName]] $link $launch_name [net_label $launch_leaf] \
+    [net_label $leaf] [llength $holds]]
+}
+
+# ORIGINS
+# A functional end pin is traced from the start of its chain of hold buffers to the nearest
+# start points, counted in gates with buffers and inverters left out. Its origin is the kind
+# of that start point, taken directly (no gate) or through gates. Where start points of
+# several kinds are equally near, a port comes before a tile, an SRAM and a register.
+proc nearest_start {net} {
+  if {[info exists ::nearest($net)]} { return $::nearest($net) }
+  set level [list $net]
+  set seen [dict create]
+  for {set gates 0} {$gates <= 40 && [llength $level] > 0 && [dict size $seen] < 20000} {incr gates} {
+    set found {}
+    set next {}
+    while {[llength $level] > 0} {
+      set level [lassign $level current]
+      if {$current eq "NULL" || [dict exists $seen $current]} { continue }
+      dict set seen $current 1
+      lassign [driver_of $current] kind inst
+      switch $kind {
+        pass { lappend level [input_net $inst] }
+        gate { foreach input [pins_of_direction $inst Input] { lappend next [$input getNet] } }
+        default { lappend found $kind }
+      }
+    }
+    if {[llength $found] > 0} { break }
+    set level $next
+  }
+  set ::nearest($net) [list $gates [lsort -unique $found]]
+  return $::nearest($net)
+}
+proc origin_of {start} {
+  lassign $start gates kinds
+  set way [expr {$gates == 0 ? "direct" : "gates"}]
+  foreach kind {port tile sram register} {
+    if {$kind in $kinds} { return "$way $kind" }
+  }
+  return "$way other"
+}
+
+set starts {register port tile sram other}
+array set start_heading {register register port "in port" tile tile sram SRAM other none}
+
+# CAUSES
+set causes {across inside chain_start sram gate_sram d_logic d_register d_port d_tile d_sram d_other
+  gate clock_gate flop_other tile port}
+array set cause_label {
+  across      "scan link across leaves"
+  inside      "scan link inside one leaf"
+  chain_start "scan input at a chain start"
+  sram        "SRAM input"
+  gate_sram   "one gate ahead of an SRAM input"
+  d_logic     "flop D behind logic"
+  d_register  "flop D directly from a register"
+  d_port      "flop D directly from an input port"
+  d_tile      "flop D directly from a tile output"
+  d_sram      "flop D directly from an SRAM output"
+  d_other     "flop D with no start point"
+  gate        "other gate input"
+  clock_gate  "clock-gate input"
+  flop_other  "flop SE, set or reset"
+  tile        "tile input"
+  port        "output port"
+}
+set functional {flop_d gate gate_sram clock_gate flop_other tile port}
+foreach kind $functional {
+  foreach way {direct gates} {
+    foreach start $starts { set from($kind,$way,$start) 0 }
+  }
+}
+foreach cause $causes {
+  set cause_pins($cause) 0
+  set cause_buffers($cause) 0
+}
+foreach {pin kind} [array get end_kind] {
+  set end_origin($pin) ""
+  if {$kind eq "scan"} {
+    set end_cause($pin) $link_of($end_inst($pin))
+  } else {
+    set root $roots($end_buffer($pin))
+    lassign [origin_of [nearest_start [input_net $root]]] way start
+    set end_origin($pin) "$way $start"
+    incr from($kind,$way,$start)
+    set end_cause($pin) $kind
+    if {$kind eq "flop_d"} {
+      set end_cause($pin) [expr {$way eq "gates" ? "d_logic" : "d_$start"}]
+    }
+  }
+  incr cause_pins($end_cause($pin))
+}
+
+# A buffer whose chain forks to end pins of more than one cause is counted as several causes.
+set several_causes 0
+set cause_combinations {}
+set buffers_at_sram 0
+set buffers_only_at_sram 0
+foreach inst [array names is_hold] {
+  set reach [reached $inst end_cause]
+  if {[llength $reach] == 1} {
+    incr cause_buffers($reach)
+  } else {
+    incr several_causes
+    dict incr cause_combinations [join [lmap cause $reach {set cause_label($cause)}] " + "]
+  }
+  set at_sram [llength [lsearch -all -regexp $reach {^(gate_)?sram$}]]
+  if {$at_sram > 0} { incr buffers_at_sram }
+  if {$at_sram == [llength $reach]} { incr buffers_only_at_sram }
+}
+if {$loops} {
+  fail "the hold buffers form a loop"
+}
+
 # REPORT
 set lines {}
 lappend lines "Hold buffers of $design in $source"
@@ -357,6 +578,39 @@ foreach {combination count} [lsort -stride 2 -index 0 $combinations] {
 }
 lappend lines [format "  %-34s %8d %7s %9d" total $hold_count "" [array size end_pin]]
 lappend lines ""
+lappend lines "Scan links (every scan input, with or without a hold buffer)"
+lappend lines [format "  %-44s %8s %17s %13s %15s" link links "with hold buffer" "hold buffers" "via inverters"]
+foreach link $link_kinds {
+  lappend lines [format "  %-44s %8d %17d %13d %15d" $link_label($link) $links($link) $links_held($link) \
+    [dict size $link_buffers($link)] $links_inverted($link)]
+}
+lappend lines ""
+lappend lines "By cause (buffers whose chains end at pins of that cause alone)"
+lappend lines [format "  %-40s %8s %7s %9s" cause buffers share "end pins"]
+foreach cause $causes {
+  lappend lines [format "  %-40s %8d %6.1f%% %9d" $cause_label($cause) $cause_buffers($cause) \
+    [expr {100.0 * $cause_buffers($cause) / $hold_count}] $cause_pins($cause)]
+}
+lappend lines [format "  %-40s %8d %6.1f%%" "several causes" $several_causes [expr {100.0 * $several_causes / $hold_count}]]
+foreach {combination count} [lsort -stride 2 -index 1 -integer -decreasing $cause_combinations] {
+  lappend lines "    $combination: $count"
+}
+lappend lines [format "  %-40s %8d, and %d with chains that also reach other pins" \
+  "at or one gate ahead of an SRAM input" $buffers_only_at_sram $buffers_at_sram]
+lappend lines ""
+lappend lines "Functional end pins by the nearest start point behind their chain, directly or through gates"
+lappend lines [format "  %-24s %-45s %s" "" "  directly from" "  through gates from"]
+set headings [lmap start $starts {format %9s $start_heading($start)}]
+lappend lines [format "  %-24s %s%s" "end pin" [join $headings ""] [join $headings ""]]
+foreach kind $functional {
+  set label [expr {$kind eq "gate_sram" ? "gate ahead of an SRAM" : $kind_label($kind)}]
+  set counts {}
+  foreach way {direct gates} {
+    foreach start $starts { lappend counts [format %9d $from($kind,$way,$start)] }
+  }
+  lappend lines [format "  %-24s %s" $label [join $counts ""]]
+}
+lappend lines ""
 lappend lines "Chain length at the end pins (hold buffers in series)"
 foreach length [lsort -integer [dict keys $length_counts]] {
   lappend lines [format "  %2d: %d" $length [dict get $length_counts $length]]
@@ -373,18 +627,31 @@ if {$output_dir ne ""} {
     lassign $loads($inst) status buffers end_pins
     set names [concat [lmap buffer $buffers {plain [$buffer getName]}] [dict keys $end_pins]]
     puts $listing [join [list [plain [$inst getName]] [[$inst getMaster] getName] $lengths($inst) \
-      $kind_of($inst) [join $reach($inst) ,] [join $names ,]] \t]
+      $kind_of($inst) [join $reach_end_kind($inst) ,] [join $names ,]] \t]
   }
   close $listing
   set listing [open [file join $output_dir end_pins.tsv] w]
   puts $listing "# generated by scripts/hold_buffers.tcl from $source"
-  puts $listing "pin\tkind\tchain_length"
+  puts $listing "pin\tkind\tchain_length\tcause\torigin"
   foreach pin [lsort [array names end_pin]] {
-    puts $listing [join [list $pin {*}$end_pin($pin)] \t]
+    puts $listing [join [list $pin {*}$end_pin($pin) $end_cause($pin) $end_origin($pin)] \t]
   }
   close $listing
-  lappend lines "" "Listings in $output_dir: hold_buffers.tsv, end_pins.tsv"
+  set listing [open [file join $output_dir scan_links.tsv] w]
+  puts $listing "# generated by scripts/hold_buffers.tcl from $source"
+  puts $listing "flop\tlink\tlaunch\tlaunch_leaf\tleaf\thold_buffers"
+  foreach row [lsort -index 0 $link_rows] {
+    puts $listing [join $row \t]
+  }
+  close $listing
+  lappend lines "" "Listings in $output_dir: hold_buffers.tsv, end_pins.tsv, scan_links.tsv"
 }
 
 puts [join $lines \n]
-puts [format "PASS hold_buffers: %d hold buffers in %s, every one followed to its end pins" $hold_count $design]
+
+# LIMIT
+if {$limit ne "" && $hold_count > $limit} {
+  fail "$hold_count hold buffers in $design, above the limit of $limit"
+}
+puts [format "PASS hold_buffers: %d hold buffers in %s, every one followed to its end pins%s" $hold_count $design \
+  [expr {$limit eq "" ? "" : ", within the limit of $limit"}]]
