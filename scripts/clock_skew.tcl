@@ -10,13 +10,8 @@ if {$clocks ne "propagated"} { stop "clock skew needs propagated clocks" }
 # gates are no sinks, since their delay is counted at the registers behind them.
 set groups {}
 proc add_sink {group pin} {
-  set late [string trim [get_property $pin arrival_max_rise]]
-  set early [string trim [get_property $pin arrival_min_rise]]
-  if {![string is double -strict $late] || ![string is double -strict $early] || $late > 1e6} {
-    fail "no core clock arrival at [plain_name $pin]"
-    return
-  }
-  dict lappend ::groups $group [list [expr {($early + $late) / 2}] $pin]
+  set arrival [midway_arrival $pin rise]
+  if {$arrival ne ""} { dict lappend ::groups $group [list $arrival $pin] }
 }
 
 foreach cell [get_cells -quiet *] {
@@ -29,14 +24,7 @@ foreach sram $srams {
   add_sink sram $pin
 }
 
-foreach pin [all_registers -rise_clock clk_core -edge_triggered -clock_pins] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match fakeram7_* [get_property $cell ref_name]]} { continue }
-  set gate 0
-  foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-    if {[sta::is_clock $output]} { set gate 1 }
-  }
-  if {$gate} { continue }
+foreach pin [register_clock_pins clk_core] {
   set name [plain_name $pin]
   set group top
   foreach tile $tiles {

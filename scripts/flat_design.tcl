@@ -61,8 +61,14 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [lindex $files 0]
   }
 }
+set cell_libraries [lmap library [get_libs *] { get_name $library }]
 foreach library $::env(MACRO_LIBS) {
   read_liberty $library
+}
+set macro_masters {}
+foreach library [get_libs *] {
+  if {[get_name $library] in $cell_libraries} { continue }
+  foreach cell [get_lib_cells [get_name $library]/*] { dict set macro_masters [get_name $cell] 1 }
 }
 
 # FLAT DESIGN
@@ -108,6 +114,79 @@ proc read_parasitics {} {
     read_spef -path $path $::env(TILE_SPEF)
   }
 }
+
+# CLOCK SINKS
+# Clock pins of the rising-edge registers of a clock at both levels, without clock gates and
+# macros, and their arrival midway between early and late, which takes out the derates.
+proc register_clock_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[dict exists $::macro_masters [get_property $cell ref_name]]} { continue }
+    set gate 0
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      if {[sta::is_clock $output]} { set gate 1 }
+    }
+    if {!$gate} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc midway_arrival {object edge} {
+  set early [get_property $object arrival_min_$edge]
+  set late [get_property $object arrival_max_$edge]
+  if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
+    fail "no $edge arrival at [plain_name $object]"
+    return ""
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# PORT REFERENCE
+# Sign-off times the top with the tiles as macros, so its clock-arrival script takes the mean
+# over the top's own registers. In this session it would also count the tiles' registers and
+# the SRAM clock pins, which moved the reference about 41 ps earlier at FF. Once the SDC has
+# sourced that script, its two procs are replaced by the same choice over the top's registers.
+proc top_register_arrivals {clock} {
+  set_propagated_clock [all_clocks]
+  set arrivals {}
+  foreach pin [register_clock_pins $clock] {
+    if {[lindex [split [plain_name $pin] /] 0] in $::tiles} { continue }
+    set arrival [midway_arrival $pin rise]
+    if {$arrival ne ""} { lappend arrivals [list $arrival $pin] }
+  }
+  if {[llength $arrivals] == 0} { stop "no register of the top on $clock for the port reference" }
+  return $arrivals
+}
+
+proc top_mean_arrival {arrivals} {
+  expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 0 }]] / [llength $arrivals]}
+}
+
+proc top_clock_reference {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list -clock $clock] }
+  set arrivals [top_register_arrivals $clock]
+  set mean [top_mean_arrival $arrivals]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $arrivals {
+    list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry
+  }]] 0]
+  lassign $nearest offset arrival pin
+  puts [format "port reference %s: %s at %.1f ps, mean of %d registers of the top %.1f ps" \
+    $clock [plain_name $pin] $arrival [llength $arrivals] $mean]
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc top_mean_clock_arrival {clock} {
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return 0.0 }
+  top_mean_arrival [top_register_arrivals $clock]
+}
+
+proc take_top_reference {command code result operation} {
+  if {[info commands ::at_mean_arrival] eq ""} { return }
+  proc ::at_mean_arrival {clock} { top_clock_reference $clock }
+  proc ::mean_clock_arrival {clock {corner ""}} { top_mean_clock_arrival $clock }
+}
+trace add execution source leave take_top_reference
 
 # The SDC's port budgets count from the mean clock arrival at the registers, so the
 # parasitics are read before it. They are read again after it, because its set_load is

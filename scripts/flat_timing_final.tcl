@@ -154,6 +154,49 @@ foreach group {stall pds} {
   }
 }
 
+# PORTS
+# Each interface's worst slack as sign-off's port table gives it: an input's is that of the
+# worst endpoint whose own worst path starts at one of its ports, an output's that of the
+# port itself. The figures are listed and judged only through the whole design's.
+set interfaces [dict get {func {s_kv_ s_qd_ m_ret_ csr_ rst_} shift {scan_}} $mode]
+proc port_group_slack {ports direction delay} {
+  if {$direction eq "out"} {
+    set path [lindex [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} { return {} }
+    return [list [figure "port slack" [get_property $path slack]] $path]
+  }
+  foreach path [find_timing_paths -from $ports -path_delay $delay -group_path_count 1000000 \
+                  -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set slack [figure "port slack" [get_property $path slack]]
+    set endpoint [get_property $path endpoint]
+    set own [get_property $endpoint slack_$delay]
+    if {[string is double -strict $own] && $own < $slack - 0.001} { continue }
+    return [list $slack $path]
+  }
+  return {}
+}
+
+set port_rows {}
+foreach prefix $interfaces {
+  foreach direction {in out} {
+    set ports [get_ports -quiet ${prefix}* -filter "direction == [dict get {in input out output} $direction]"]
+    if {[llength $ports] == 0} { continue }
+    set row [list $prefix $direction [llength $ports]]
+    foreach delay {max min} {
+      set found [port_group_slack $ports $direction $delay]
+      if {$found eq ""} {
+        lappend row - ""
+        continue
+      }
+      lassign $found slack path
+      lappend row [format %.1f $slack] \
+        "[plain_name [get_property $path startpoint]] -> [plain_name [get_property $path endpoint]]"
+    }
+    lappend port_rows $row
+  }
+}
+if {[llength $port_rows] == 0} { fail "no port of $interfaces" }
+
 # SUMMARY
 puts "\nFlat timing, $mode mode at $corner, clocks $clocks, slack in ps against $target"
 puts $inputs
@@ -183,6 +226,14 @@ if {$mode eq "func"} {
   }
 } else {
   puts "One-cycle paths: timed in the func mode"
+}
+
+puts "Ports, worst slack (an input's over the endpoints whose worst path starts at it):"
+puts [format "%-7s %-3s %5s %8s %8s  %s" ports dir count setup hold "worst setup path; worst hold path"]
+foreach row $port_rows {
+  lassign $row prefix direction count setup setup_path hold hold_path
+  puts [format "%-7s %-3s %5d %8s %8s  %s; %s" "${prefix}*" $direction $count $setup $hold \
+    [expr {$setup_path eq "" ? "-" : $setup_path}] [expr {$hold_path eq "" ? "-" : $hold_path}]]
 }
 
 if {$failures > 0} {

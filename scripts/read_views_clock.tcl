@@ -8,27 +8,11 @@ set clock_ports {}
 foreach clock [all_clocks] {
   lappend clock_ports [get_full_name $clock] [get_property $clock sources]
 }
-proc registers {clock} {
-  set pins {}
-  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    if {[string match $::env(MACRO_CELLS) [get_property $cell ref_name]]} { continue }
-    set gate 0
-    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-      if {[sta::is_clock $output]} { set gate 1 }
-    }
-    if {!$gate} { lappend pins $pin }
-  }
-  return $pins
-}
 
 proc middle {object edge} {
-  set early [get_property $object arrival_min_$edge]
-  set late [get_property $object arrival_max_$edge]
-  if {![string is double -strict $early] || ![string is double -strict $late] || $late > 1e6} {
-    stop "no $edge arrival at [plain_name $object]"
-  }
-  expr {($early + $late) / 2.0}
+  set arrival [midway_arrival $object $edge]
+  if {$arrival eq ""} { stop "clock tree paths not measured" }
+  return $arrival
 }
 
 # Earliest and latest arrival, midway between early and late, from the port's own edge.
@@ -44,7 +28,7 @@ proc insertion {clock port pins} {
 
 set sinks {}
 foreach {clock port} $clock_ports {
-  dict set sinks $clock [registers $clock]
+  dict set sinks $clock [register_clock_pins $clock]
   puts "REGISTERS $clock [llength [dict get $sinks $clock]]"
 }
 
