@@ -392,8 +392,14 @@ dict for {clock chains} [dict get $target chains] {
   }
 }
 set lengths [dict values $chain_lengths]
-result [expr {[llength $chain_faults] == 0 && $balanced && $scan_flops > 0}] scan_chains \
-  "$scan_flops scan flops on [dict size $chain_lengths] chains of $lengths flops, [llength $plain_flops] plain sequential cells [lrange $chain_faults 0 3]"
+# A layout whose chains are stitched after the clock tree has none yet when placed. Its chains
+# are checked on the stitched layout (scripts/check_chains.tcl), so here the item is only named.
+if {[info exists ::env(CHAINS_AFTER_TREE)] && $::env(CHAINS_AFTER_TREE) eq "1"} {
+  puts "NOT CHECKED scan_chains: stitched after the clock tree, checked on the stitched layout"
+} else {
+  result [expr {[llength $chain_faults] == 0 && $balanced && $scan_flops > 0}] scan_chains \
+    "$scan_flops scan flops on [dict size $chain_lengths] chains of $lengths flops, [llength $plain_flops] plain sequential cells [lrange $chain_faults 0 3]"
+}
 
 # Chains of the tiles run straight from the top's ports through each tile.
 if {[dict exists $target tile_chains]} {

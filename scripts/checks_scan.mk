@@ -52,3 +52,54 @@ checks-selftest-scan: $(SCAN_TILE_NETLIST)
 	$(call scan_must_fail,no_compile,$(SCAN_SELFTEST)/no_compile.v,simulator exit)
 	$(call scan_must_fail,stopped,$(SCAN_TILE_NETLIST),no closing line,SCAN_SHIFT_STOP_NS=100)
 	@echo "PASS checks-selftest-scan"
+
+# CHAIN PARITY
+# Each chain of a new level against the same chain of a reference level, both traced through
+# their netlists, the top's with the tile's under it. Every scan flop inverts, since it gives
+# only QN, so a length that changes by an odd count inverts the chain. Such a change must stand
+# in the declared file, one row a chain with its number, new length and "inverting" or
+# "non-inverting", as the integration notes give it.
+SCAN_PARITY_TOP       ?= sanya_atb
+SCAN_PARITY_REFERENCE ?= $(FINAL_ECO1_DIR)/6_final.v $(SCAN_TILE_NETLIST)
+SCAN_PARITY_NEW       ?=
+SCAN_PARITY_DECLARED  ?=
+SCAN_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v
+SCAN_PARITY = $(PYTHON_EXE) scripts/scan_parity.py $(addprefix --cells ,$(SCAN_CELL_MODELS)) \
+              $(addprefix --models ,$(wildcard macros/*.sv))
+.PHONY: scan-parity checks-selftest-scan-parity
+
+scan-parity:
+	@test -n "$(strip $(SCAN_PARITY_NEW))" || { echo "FAIL scan_parity: SCAN_PARITY_NEW names no netlist"; exit 1; }
+	@$(SCAN_PARITY) --top $(SCAN_PARITY_TOP) $(addprefix --reference ,$(SCAN_PARITY_REFERENCE)) \
+	  $(addprefix --new ,$(SCAN_PARITY_NEW)) $(if $(SCAN_PARITY_DECLARED),--declared $(SCAN_PARITY_DECLARED))
+
+# SELF-TEST
+# On the tile: the netlist against itself passes, the netlist with one flop bypassed fails on
+# that chain alone, and passes once the row that the failure names is declared. A missing
+# netlist fails.
+SCAN_PARITY_SELFTEST := $(SCAN_WORK)/selftest_parity
+
+# case, new netlist, expected exit, text of the expected line, declared file
+define scan_parity_case
+	@echo "$(1)"; log=$(SCAN_PARITY_SELFTEST)/$(1).log; \
+	  $(SCAN_PARITY) --top atb_tile --reference $(SCAN_TILE_NETLIST) --new $(2) $(if $(5),--declared $(5)) \
+	  > $$log 2>&1; status=$$?; line=$$(grep -m1 -F '$(4)' $$log); \
+	  if [ $$status -eq $(3) ] && [ -n "$$line" ]; then echo "  $$line"; \
+	  else echo "FAIL checks-selftest-scan-parity: $(1) gave exit $$status without a line with '$(4)'"; exit 1; fi
+endef
+
+checks-selftest-scan-parity:
+	@test -s $(SCAN_TILE_NETLIST) || { echo "FAIL checks-selftest-scan-parity: missing file $(SCAN_TILE_NETLIST)"; exit 1; }
+	@rm -rf $(SCAN_PARITY_SELFTEST)
+	@mkdir -p $(SCAN_PARITY_SELFTEST)
+	@$(PYTHON_EXE) scripts/scan_break_link.py $(SCAN_TILE_NETLIST) $(SCAN_PARITY_SELFTEST)/one_flop_fewer.v
+	$(call scan_parity_case,same,$(SCAN_TILE_NETLIST),0,PASS scan_parity)
+	$(call scan_parity_case,one_flop_fewer,$(SCAN_PARITY_SELFTEST)/one_flop_fewer.v,1,which no declared row states)
+	@test "$$(grep -c '^FAIL' $(SCAN_PARITY_SELFTEST)/one_flop_fewer.log)" = 1 || \
+	  { echo "FAIL checks-selftest-scan-parity: one_flop_fewer did not fail on exactly one chain"; exit 1; }
+	@sed -n 's/.*(row: \([0-9]* [0-9]* [a-z-]*\))$$/\1/p' $(SCAN_PARITY_SELFTEST)/one_flop_fewer.log \
+	  > $(SCAN_PARITY_SELFTEST)/declared.txt
+	$(call scan_parity_case,declared,$(SCAN_PARITY_SELFTEST)/one_flop_fewer.v,0,1 with a declared change, \
+	  $(SCAN_PARITY_SELFTEST)/declared.txt)
+	$(call scan_parity_case,missing_netlist,$(SCAN_PARITY_SELFTEST)/absent.v,1,missing file)
+	@echo "PASS checks-selftest-scan-parity"

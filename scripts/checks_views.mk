@@ -46,11 +46,12 @@ define views_case
 endef
 
 # The flow's SPEF of the tile with the divider that the flow's names need, as earlier
-# hand-offs carried it, and 5 ps added to the top's latest clock tree path of clk_core at SS.
+# hand-offs carried it, and the top's latest clock tree path of clk_core at SS made later by the
+# number of ps given.
 views_flow_spef = sed '1,30s/^\*DIVIDER \/$$/*DIVIDER |/' $(abspath $(VIEWS_TILE_LEVEL))/6_final.spef
-views_late_tree = awk '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { late = 1 } \
+views_late_tree = awk -v late_ps=$(1) '/pin\("clk_core"\)/ { pin = 1 } pin && /max_clock_tree_path/ { late = 1 } \
   late && /values\(/ { start = index($$0, "\""); text = substr($$0, start + 1); text = substr(text, 1, index(text, "\"") - 1); \
-  count = split(text, value, ","); line = value[1] + 5; for (i = 2; i <= count; i++) line = line "," value[i] + 5; \
+  count = split(text, value, ","); line = value[1] + late_ps; for (i = 2; i <= count; i++) line = line "," value[i] + late_ps; \
   $$0 = substr($$0, 1, start) line "\");"; late = 0; pin = 0 } { print }'
 
 views-read-selftest:
@@ -73,5 +74,45 @@ views-read-selftest:
 	  rm atb_tile_ss.spef atb_tile_tt.spef atb_tile_ff.spef && $(views_flow_spef) > atb_tile_ss.spef && \
 	  cp atb_tile_ss.spef atb_tile_tt.spef && cp atb_tile_ss.spef atb_tile_ff.spef,--only timing)
 	$(call views_case,late_clock_tree,sanya_atb,clock tree paths SS, \
-	  rm sanya_atb_ss.lib && $(views_late_tree) $(abspath $(VIEWS_TOP))/sanya_atb_ss.lib > sanya_atb_ss.lib,--only clock)
+	  rm sanya_atb_ss.lib && $(call views_late_tree,5) $(abspath $(VIEWS_TOP))/sanya_atb_ss.lib > sanya_atb_ss.lib,--only clock)
 	@echo "PASS views_read_selftest: every case failed as expected"
+
+# CLOCK TREE PATHS AGAINST A REFERENCE
+# The chip balances its clock tree on the top's clock tree paths, so the views of a new layout
+# must give every clock pin's earliest and latest register insertion delay, rising and falling
+# at every transition of the tables, within 10 ps of the reference views at SS, TT and FF. The
+# reference is release 1.1's views.
+VIEWS_CLOCK_REFERENCE ?= $(BUILD)/views_r11/sanya_atb
+VIEWS_CLOCK_NEW       ?= $(VIEWS_TOP)
+VIEWS_CLOCK_COMPARE = $(PYTHON_EXE) scripts/views_clock_compare.py --design sanya_atb --limit-ps 10
+.PHONY: views-clock-compare views-clock-compare-selftest
+
+views-clock-compare:
+	@$(VIEWS_CLOCK_COMPARE) --reference $(VIEWS_CLOCK_REFERENCE) --new $(VIEWS_CLOCK_NEW)
+
+# The reference views against themselves pass. Copies of them fail with the latest clock tree
+# path of clk_core 11 ps late at SS, and without the TT view.
+VIEWS_CLOCK_SELFTEST := $(VIEWS)/selftest_clock
+
+# $(1) case, $(2) commands that make the new views from links to the reference, $(3) expected
+# exit, $(4) text of the expected line
+define views_clock_case
+	@rm -rf $(VIEWS_CLOCK_SELFTEST)/$(1)
+	@mkdir -p $(VIEWS_CLOCK_SELFTEST)/$(1)
+	@ln -s $(abspath $(VIEWS_CLOCK_REFERENCE))/sanya_atb_*.lib $(VIEWS_CLOCK_SELFTEST)/$(1)/
+	@cd $(VIEWS_CLOCK_SELFTEST)/$(1) && $(2)
+	@echo "$(1)"; log=$(VIEWS_CLOCK_SELFTEST)/$(1).log; \
+	  $(VIEWS_CLOCK_COMPARE) --reference $(VIEWS_CLOCK_REFERENCE) --new $(VIEWS_CLOCK_SELFTEST)/$(1) > $$log 2>&1; \
+	  status=$$?; line=$$(grep -m1 -F '$(4)' $$log); \
+	  if [ $$status -eq $(3) ] && [ -n "$$line" ]; then echo "  $$line"; \
+	  else echo "FAIL views_clock_compare_selftest: $(1) gave exit $$status without a line with '$(4)'"; exit 1; fi
+endef
+
+views-clock-compare-selftest:
+	@test -s $(VIEWS_CLOCK_REFERENCE)/sanya_atb_ss.lib || \
+	  { echo "FAIL views_clock_compare_selftest: no views in $(VIEWS_CLOCK_REFERENCE)"; exit 1; }
+	$(call views_clock_case,same,true,0,PASS views_clock_compare)
+	$(call views_clock_case,late_clock_tree,rm sanya_atb_ss.lib && \
+	  $(call views_late_tree,11) $(abspath $(VIEWS_CLOCK_REFERENCE))/sanya_atb_ss.lib > sanya_atb_ss.lib,1,moved +11.00 ps)
+	$(call views_clock_case,missing_corner,rm sanya_atb_tt.lib,1,missing file)
+	@echo "PASS views_clock_compare_selftest: the reference passed, every faulty copy failed"
