@@ -260,6 +260,32 @@ $(ECO1)/6_final.gds: $(ECO1)/6_final.def $(ECO1)/klayout.lyt $(TILE)/6_final.gds
 $(ECO1)/6_final.png: $(ECO1)/6_final.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(ECO1)/logs/6_picture.log)
 
+# REVISION 1.2
+# The sources of 1.1 (the 1.0 sources and the patches of revision 1.1) with the power patch
+# after them, in a copy of their own with a design file for each level, so that the 1.1 copy,
+# its ECO and its sign-off stay as released.
+R12           := $(BUILD)/r12
+R12_SRC       := $(R12)/src
+R12_PATCHES   := $(ECO1_PATCHES) $(wildcard eco/power.patch)
+R12_RTL_FILES := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL_FILES))
+R12_TILE_RTL_FILES := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TILE_RTL_FILES))
+.PHONY: r12-sources
+
+r12-sources: $(R12)/design.json
+
+$(R12)/sources.sum: FORCE
+	$(call content_sum,$(R12_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv macros/*.sv model/*.py) design.json designs/atb_tile.json scripts/eco_design.py)
+$(R12)/design.json: $(R12)/sources.sum
+	rm -rf $(R12_SRC)
+	mkdir -p $(R12_SRC)
+	cp -r rtl tb model macros designs design.json $(R12_SRC)/
+	for patch in $(R12_PATCHES); do patch -s -p1 -d $(R12_SRC) < $$patch || exit 1; done
+	$(PYTHON_EXE) scripts/eco_design.py --source $(R12_SRC) --output $@
+	$(PYTHON_EXE) scripts/eco_design.py --source $(R12_SRC) --design designs/atb_tile.json --output $(R12)/atb_tile.json
+$(R12)/atb_tile.json $(R12_RTL_FILES): $(R12)/design.json ;
+
+include flow/r12_tile.mk flow/r12_top.mk
+
 # PICTURES AND CHECKS
 pictures: $(TILE)/4_place.png $(TILE)/6_final.png $(TOP)/4_place.png $(TOP)/6_final.png
 
@@ -301,7 +327,6 @@ include scripts/views_handoff.mk
 .PHONY: signoff signoff-tile signoff-top signoff-eco1 checks-final checks-final-eco1 hold-buffers-eco1
 checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state stall-checks \
               check-final-tile check-final-top ir-drop hold-buffers
-flat-timing-final clock-skew check-final-tile check-final-top: $(TOP)/6_final.odb $(TILE)/6_final.odb
 
 # The same checks of the revision 1.1 top, with the unchanged tile under it, in a folder of their
 # own. The tile's own checks are not repeated. These variables are the checks' own and leave the
@@ -315,21 +340,30 @@ checks-final-eco1: flat-timing-final-eco1 clock-skew-eco1 scan-shift-eco1 reset-
                    check-final-eco1 ir-drop-eco1 eco1-compare eco1-proof hold-buffers-eco1
 hold-buffers-eco1:
 	@$(MAKE) --no-print-directory hold-buffers HOLD_LEVEL=$(FINAL_ECO1_DIR) HOLD_WORK=$(ECO1_CHECKS)/hold_buffers
-flat-timing-final-eco1 clock-skew-eco1 check-final-eco1: $(FINAL_ECO1_DIR)/6_final.odb $(TILE)/6_final.odb
 
 # The IR drop check takes the cells' power at the workload from the sign-off runs. The views
 # come last, so that they carry this run's reports. A release is made with
 # SIGNOFF_FLAGS=--release, so that each level's sign-off run is its release run, with the
 # release bars and nothing pending.
-SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-top signoff-eco1 checks-final checks-final-eco1
+# The layouts are built first at THREADS. Both tops depend only on the tile's verdict, so
+# once the tile has passed they are signed off side by side, each with SIDE_THREADS, and each
+# run's output is printed when it ends.
+SIGNOFF_FLAGS   ?=
+SIGNOFF_THREADS ?= $(THREADS)
+SIDE_THREADS    ?= 7
+signoff:
+	@$(MAKE) --no-print-directory tile top eco1 eco1-sources
+	@$(MAKE) --no-print-directory signoff-tile
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target TILE_SIGNED=1 SIGNOFF_THREADS=$(SIDE_THREADS) \
+	  signoff-top signoff-eco1
+	@$(MAKE) --no-print-directory checks-final checks-final-eco1
 	@$(MAKE) --no-print-directory views
 signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
-	signoff run signoff/atb_tile.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/atb_tile
-signoff-top: $(TOP)/6_final.gds signoff-tile
-	signoff run signoff/sanya_atb.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb
-signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json signoff-tile
-	signoff run signoff/sanya_atb_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_eco1
+	signoff run signoff/atb_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/atb_tile
+signoff-top: $(TOP)/6_final.gds $(if $(TILE_SIGNED),,signoff-tile)
+	signoff run signoff/sanya_atb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb
+signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json $(if $(TILE_SIGNED),,signoff-tile)
+	signoff run signoff/sanya_atb_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_eco1
 
 # The top's bump feeds for sign-off's IR drop, read from the routed grid. The file is
 # committed, so it is written again after any change to the M8 or M9 straps.
@@ -349,9 +383,12 @@ clean-top:
 	rm -rf $(TOP)
 
 include scripts/checks.mk
+include scripts/checks_chains.mk
 include scripts/checks_hold.mk
+include scripts/checks_power.mk
 include scripts/checks_integration.mk
 include scripts/eco1_faults.mk
+include scripts/checks_r12.mk
 
 # A script of one's own in a level's setting: make tcl-top SCRIPT=path
 tcl-tile:

@@ -51,6 +51,21 @@ step eco1_reset_4state make THREADS="$THREADS" reset-4state-eco1
 step eco1_stall_checks make THREADS="$THREADS" stall-checks-eco1
 step eco1_faults make THREADS="$THREADS" eco1-faults
 
+# Revision 1.2: the revision's copy of the sources and its function checks, the new tile through
+# the tree and the leaf-ordered chains, and the new top placed on it
+step r12_sources make THREADS="$THREADS" r12-sources
+step r12_function signoff run signoff/sanya_atb_r12.toml -j "$THREADS" --out build/ci/signoff_r12 --only lock,design,bench,coverage,mutants
+step r12_tile_function signoff run signoff/atb_tile_r12.toml -j "$THREADS" --out build/ci/signoff_tile_r12 --only lock,design,bench
+step r12_reset_4state make THREADS="$THREADS" reset-4state-r12
+step r12_stall_checks make THREADS="$THREADS" stall-checks-r12
+step r12_tile_stitch make THREADS="$THREADS" build/tile_r12/5_2_stitch.def build/tile_r12/5_2_stitch.v
+step r12_tile_chains make THREADS="$THREADS" check-chains-tile-r12 checks-selftest-chains
+step r12_tile_equivalence make THREADS="$THREADS" equivalence-tile-r12
+step r12_tile_early signoff run signoff/atb_tile_r12.toml -j "$THREADS" --out build/ci/early_tile_r12 --early build/tile_r12/5_2_stitch.def
+step r12_top_placement make THREADS="$THREADS" build/top_r12/4_place.def
+step r12_top_layout_check make THREADS="$THREADS" check-layout-top-r12
+step r12_top_early signoff run signoff/sanya_atb_r12.toml -j "$THREADS" --out build/ci/early_top_r12 --early build/top_r12/4_place.def
+
 echo "ci: ${failures[*]:-no failures}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

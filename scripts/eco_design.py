@@ -4,10 +4,11 @@ import os
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--source", required=True, help="root of the patched copy")
+parser.add_argument("--design", default="design.json", help="design file in the copy")
 parser.add_argument("--output", required=True)
 arguments = parser.parse_args()
 
-with open(os.path.join(arguments.source, "design.json")) as handle:
+with open(os.path.join(arguments.source, arguments.design)) as handle:
     design = json.load(handle)
 
 

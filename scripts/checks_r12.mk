@@ -1,0 +1,73 @@
+# CHECKS OF REVISION 1.2
+# The own checks of T5 and B10, with the sources of the revision's copy and T5 under B10. Like
+# the checks of 1.1 they build neither level, so a missing file fails its check. Each uses the
+# same session or script as the check of 1.1 of its name.
+R12_CHECKS        ?= $(CHECKS)/r12
+R12_TILE_SIGNOFF  ?= $(BUILD)/signoff/atb_tile_r12
+R12_TOP_SIGNOFF   ?= $(BUILD)/signoff/sanya_atb_r12
+R12_TOP_LEFS      := $(SRAM_LEFS) $(TILE_R12)/atb_tile.lef
+R12_TIMING_ENV     = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LIBS="$(SRAM_LIBS)" \
+                     TOP_NETLIST=$(TOP_R12)/6_final.v TOP_SPEF=$(TOP_R12)/6_final.spef \
+                     TILE_NETLIST=$(TILE_R12)/6_final.v TILE_SPEF=$(TILE_R12)/6_final.spef
+R12_SCAN_LOGS     := --stitch-log atb_tile=$(TILE_R12)/logs/5_2_stitch.log \
+                     --stitch-log sanya_atb=$(TOP_R12)/logs/5_2_stitch.log
+
+.PHONY: checks-final-r12 checks-final-tile-r12 flat-timing-final-r12 clock-skew-r12 scan-shift-tile-r12 \
+        scan-shift-top-r12 scan-parity-r12 check-final-tile-r12 check-final-top-r12 ir-drop-r12 \
+        reset-4state-r12 stall-checks-r12 equivalence-tile-r12 check-layout-top-r12
+
+# The tile's own checks need no top, so they can run beside the top's sign-off.
+checks-final-tile-r12: scan-shift-tile-r12 check-final-tile-r12 hold-buffers-tile-r12 reset-4state-r12 stall-checks-r12
+checks-final-r12: flat-timing-final-r12 clock-skew-r12 scan-shift-top-r12 scan-parity-r12 check-final-top-r12 \
+                  ir-drop-r12 hold-buffers-top-r12
+
+# FUNCTION
+reset-4state-r12: $(R12)/design.json
+	@SOURCE_DIR=$(R12_SRC) THREADS=$(THREADS) tools/reset_4state.sh $(R12_CHECKS)/reset_4state
+stall-checks-r12: $(R12)/design.json
+	@SOURCE_DIR=$(R12_SRC) THREADS=$(THREADS) tools/bench_checks.sh $(R12_CHECKS)/stall_checks
+
+# TIMING
+flat-timing-final-r12:
+	$(call flat_timing_final,$(R12_CHECKS)/logs,$(R12_TIMING_ENV))
+clock-skew-r12:
+	$(call clock_skew,$(R12_CHECKS)/logs,$(R12_TIMING_ENV))
+
+# SCAN
+# The chains' lengths come from the logs of the stitch stages, and their inversion is held to
+# that of the 1.1 chains.
+scan-shift-tile-r12:
+	@$(SCAN_SHIFT) $(R12_CHECKS)/scan_shift/tile --top atb_tile --netlist $(TILE_R12)/6_final.v \
+	  --stitch-log atb_tile=$(TILE_R12)/logs/5_2_stitch.log
+scan-shift-top-r12:
+	@SOURCE_DIR=$(R12_SRC) $(SCAN_SHIFT) $(R12_CHECKS)/scan_shift/top --top sanya_atb \
+	  --netlist $(TOP_R12)/6_final.v --netlist $(TILE_R12)/6_final.v $(R12_SCAN_LOGS)
+scan-parity-r12:
+	@$(MAKE) --no-print-directory scan-parity SCAN_PARITY_NEW="$(TOP_R12)/6_final.v $(TILE_R12)/6_final.v"
+
+# LAYOUT AND IR DROP
+check-final-tile-r12: FINAL_TILE_DEF := $(TILE_R12)/6_final.def
+check-final-tile-r12: LAYOUT_WORK := $(R12_CHECKS)/layout
+check-final-tile-r12: check-final-tile
+check-final-top-r12: TOP_MACRO_LEFS := $(R12_TOP_LEFS)
+check-final-top-r12:
+	$(call check_final_top,$(R12_CHECKS)/layout,$(TOP_R12)/6_final.def)
+ir-drop-r12: TOP_MACRO_LEFS := $(R12_TOP_LEFS)
+ir-drop-r12: FINAL_TILE_DEF := $(TILE_R12)/6_final.def
+ir-drop-r12: FINAL_TILE_SPEF := $(TILE_R12)/6_final.spef
+ir-drop-r12: IR_TILE_POWER := $(R12_TILE_SIGNOFF)/power/instances.tsv
+ir-drop-r12: IR_TOP_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TOP_SDC) MACRO_LEFS="$(R12_TOP_LEFS)" \
+               MACRO_LIBS="$(SRAM_LIBS) $(TILE_R12)/atb_tile_tt.lib" FEED_LAYER=M9 FEED_ACROSS=M8 FEED_SIZE=10
+ir-drop-r12:
+	$(call ir_drop,$(R12_CHECKS)/layout,$(TOP_R12)/6_final.def,$(TOP_R12)/6_final.spef,$(R12_TOP_SIGNOFF)/power/instances.tsv)
+
+# LANDING CHECKS
+# The last netlist that the landing checks make of T5 is the stitched one, proved equal to the
+# revision's RTL of the tile. The placed top is checked as the 1.1 top is, but for its chains,
+# which it does not have yet.
+equivalence-tile-r12:
+	@PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN_FILE=$(R12)/design.json \
+	  tools/equivalence_tile.sh $(TILE_R12)/5_2_stitch.v $(R12_CHECKS)/equivalence
+check-layout-top-r12:
+	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP_R12)/4_place.def MACRO_LEFS="$(R12_TOP_LEFS)" CHAINS_AFTER_TREE=1 \
+	  $(LAYOUT_CHECK) scripts/check_layout.tcl
