@@ -365,6 +365,27 @@ signoff-top: $(TOP)/6_final.gds $(if $(TILE_SIGNED),,signoff-tile)
 signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json $(if $(TILE_SIGNED),,signoff-tile)
 	signoff run signoff/sanya_atb_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_eco1
 
+# REVISION 1.2
+# Until release 1.2 the new layouts are signed off by a target of their own. The 1.1 layouts
+# are built first, as the references of [frozen] and of the views' clock-tree paths. The tile
+# is signed off, then the top beside the tile's own checks, and the top's own checks and the
+# views follow. A failing own check stops nothing after it, but fails the target.
+.PHONY: signoff-r12 signoff-tile-r12 signoff-top-r12
+signoff-r12:
+	@$(MAKE) --no-print-directory tile top eco1 eco1-sources r12-sources tile-r12 top-r12
+	@$(MAKE) --no-print-directory signoff-tile-r12
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target TILE_SIGNED=1 SIGNOFF_THREADS=$(SIDE_THREADS) \
+	  signoff-top-r12 checks-final-tile-r12 views-r11-reference
+	@failed=0; \
+	$(MAKE) --no-print-directory -k checks-final-r12 || failed=1; \
+	$(MAKE) --no-print-directory views-r12 || failed=1; \
+	$(MAKE) --no-print-directory views-clock-compare-r12 || failed=1; \
+	exit $$failed
+signoff-tile-r12: $(TILE_R12)/6_final.gds $(TILE_R12)/atb_tile.lef
+	signoff run signoff/atb_tile_r12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/atb_tile_r12
+signoff-top-r12: $(TOP_R12)/6_final.gds $(if $(TILE_SIGNED),,signoff-tile-r12)
+	signoff run signoff/sanya_atb_r12.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_r12
+
 # The top's bump feeds for sign-off's IR drop, read from the routed grid. The file is
 # committed, so it is written again after any change to the M8 or M9 straps.
 .PHONY: bump-feeds

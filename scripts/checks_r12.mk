@@ -71,3 +71,26 @@ equivalence-tile-r12:
 check-layout-top-r12:
 	PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=top DEF=$(TOP_R12)/4_place.def MACRO_LEFS="$(R12_TOP_LEFS)" CHAINS_AFTER_TREE=1 \
 	  $(LAYOUT_CHECK) scripts/check_layout.tcl
+
+# VIEWS
+# The hand-off views of T5 and B10, made and read as those of 1.1, and the top's clock-tree
+# paths against 1.1's. The 1.1 views are made from the 1.1 layouts with the parasitics of
+# sign-off's timing runs on them, which is all that their Liberty views need.
+R12_VIEWS        ?= $(BUILD)/views_r12
+R11_VIEWS        ?= $(BUILD)/views_r11
+R11_SLACK        ?= $(BUILD)/signoff_slack
+R11_VIEW_LIBS    := $(foreach corner,ss tt ff,$(R11_VIEWS)/sanya_atb/sanya_atb_$(corner).lib)
+.PHONY: views-r12 views-r11-reference views-clock-compare-r12
+
+views-r12:
+	@$(MAKE) --no-print-directory views VIEWS=$(R12_VIEWS) VIEWS_TILE_LEVEL=$(TILE_R12) \
+	  VIEWS_TILE_SIGNOFF=$(R12_TILE_SIGNOFF) VIEWS_TOP_LEVEL=$(TOP_R12) VIEWS_TOP_SIGNOFF=$(R12_TOP_SIGNOFF) \
+	  VIEWS_TOP_CHECKS_DIR=$(R12_CHECKS) LAYOUT_WORK=$(R12_CHECKS)/layout SCAN_WORK=$(R12_CHECKS)/scan_shift
+views-r11-reference:
+	signoff run signoff/atb_tile.toml -j $(SIGNOFF_THREADS) --only slack --out $(R11_SLACK)/atb_tile
+	signoff run signoff/sanya_atb_eco1.toml -j $(SIGNOFF_THREADS) --only slack --out $(R11_SLACK)/sanya_atb_eco1
+	@$(MAKE) --no-print-directory VIEWS=$(R11_VIEWS) VIEWS_TILE_SIGNOFF=$(R11_SLACK)/atb_tile \
+	  VIEWS_TOP_SIGNOFF=$(R11_SLACK)/sanya_atb_eco1 $(R11_VIEW_LIBS)
+views-clock-compare-r12:
+	@$(MAKE) --no-print-directory views-clock-compare VIEWS_CLOCK_REFERENCE=$(R11_VIEWS)/sanya_atb \
+	  VIEWS_CLOCK_NEW=$(R12_VIEWS)/sanya_atb
