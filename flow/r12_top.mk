@@ -57,17 +57,24 @@ $(eval $(call top_r12_stage,stitch,5_2_stitch,tree,5_1_tree,flow/scan_stitch.tcl
 $(TOP_R12)/4_place.def: $(TOP_R12)/4_place.odb
 
 # HOLD MARGINS
-# Hold is repaired with 10 ps to spare on the placement's and the global routes' estimates,
-# and then on the extracted wires with 5 ps, the most that sign-off's own extraction read
-# worse than the flow's at a hold end in 1.1 (2.7 ps), rounded up. From global routes to the
-# extracted wires, 95% of the ends near hold lost at most 2 ps and a few lost up to 33 ps, so
-# no margin on the estimates covers the few; the last repair on the extracted wires does.
+# Hold is repaired with 10 ps to spare on the placement's estimates, and then on the extracted
+# wires with 5 ps, the most that sign-off's own extraction read worse than the flow's at a hold
+# end in 1.1 (2.7 ps), rounded up. It is not repaired on the global routes (ROUTE_HOLD_REPAIR=0),
+# whose estimate put the tree about 15% later than the extracted wires and unevenly by branch:
+# repaired there, hold took 2,426 buffers, where the extracted wires then needed 652.
 TOP_R12_REPAIR_STEP := $(TOP_R12_REPAIR) HOLD_MARGIN=10 CTS_STEPS=repair STAGE_INPUT=5_2_stitch STAGE_OUTPUT=5_3_repair
-TOP_R12_ROUTE       := $(TOP_R12_REPAIR) HOLD_MARGIN=10 STAGE_INPUT=5_3_repair
-TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5
+TOP_R12_ROUTE       := $(TOP_R12_REPAIR) ROUTE_HOLD_REPAIR=0 STAGE_INPUT=5_3_repair
+
+# EARLY CLOCKS
+# On the extracted wires, a tile or clock gate whose earliest register lands more than 30 ps
+# before the median of the top's registers gets buffers ahead of its clock pin. 30 ps is where
+# the earliest registers on the tree's own leaves lie, so the tiles and gates no longer set the
+# early end of the skew across the hierarchy. T5's earliest register lies 257 ps behind its
+# clock pin at SS.
+TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5 EARLY_CLOCK_LIMIT=30 EARLY_CLOCK_TILE=257
 $(eval $(call top_r12_stage,repair,5_3_repair,stitch,5_2_stitch,,$(TOP_R12_REPAIR_STEP),flow/top/cts.tcl))
 $(eval $(call top_r12_stage,route,6_route,repair,5_3_repair,flow/top/route.tcl,$(TOP_R12_ROUTE),flow/top/route.tcl))
-$(eval $(call top_r12_stage,eco,6_eco,route,6_route,flow/top/eco.tcl,$(TOP_R12_ECO),flow/top/eco.tcl))
+$(eval $(call top_r12_stage,eco,6_eco,route,6_route,flow/top/eco.tcl flow/top/early_clocks.tcl,$(TOP_R12_ECO),flow/top/eco.tcl))
 $(eval $(call top_r12_stage,finish,6_final,eco,6_eco,flow/top/finish.tcl,$(TOP_R12_REPAIR),flow/top/finish.tcl))
 $(TOP_R12)/6_final.def $(TOP_R12)/6_final.v $(TOP_R12)/6_final.spef: $(TOP_R12)/6_final.odb ;
 

@@ -10,6 +10,9 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # slews and loads are repaired once more on the routed wires.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_check_types -max_slew -max_capacitance -violators
+if {[info exists ::env(EARLY_CLOCK_LIMIT)]} {
+  source flow/top/early_clocks.tcl
+}
 
 set before {}
 foreach inst [$block getInsts] {

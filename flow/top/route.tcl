@@ -21,7 +21,12 @@ global_route -start_incremental
 # where the routes' estimate saw it within, so slews and loads keep 10% in hand.
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# With ROUTE_HOLD_REPAIR=0 hold is left to the ECO stage's repair on the extracted wires. In B10
+# the global routes put the clock tree about 15% later than the extracted wires, and unevenly by
+# branch, so most of what hold repair mended here was not there once the wires were extracted.
+if {![info exists ::env(ROUTE_HOLD_REPAIR)] || $::env(ROUTE_HOLD_REPAIR)} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 # Timing repair's own buffers can leave a slow edge behind (one at 0.323 ns), so the limits
 # are checked once more last.
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
