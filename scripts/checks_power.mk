@@ -38,11 +38,13 @@ power-groups-tile:
 power-groups-eco1:
 	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=sanya_atb_eco1 POWER_NETLIST=$(ECO1)/6_final.v \
 	  POWER_BLOCKS=atb_tile=$(SIGNOFF_POWER)/atb_tile/power/instances.tsv
+# The revision 1.2 levels are read from their whole sign-off runs.
 power-groups-tile-r12:
-	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=atb_tile_r12 POWER_NETLIST=$(BUILD)/tile_r12/6_final.v
+	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=atb_tile_r12 POWER_NETLIST=$(BUILD)/tile_r12/6_final.v \
+	  POWER_RUN=$(BUILD)/signoff/atb_tile_r12
 power-groups-top-r12:
 	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=sanya_atb_r12 POWER_NETLIST=$(BUILD)/top_r12/6_final.v \
-	  POWER_BLOCKS=atb_tile=$(SIGNOFF_POWER)/atb_tile_r12/power/instances.tsv
+	  POWER_RUN=$(BUILD)/signoff/sanya_atb_r12 POWER_BLOCKS=atb_tile=$(BUILD)/signoff/atb_tile_r12/power/instances.tsv
 
 # SELF-TEST
 # The level's listing must pass, and each faulty input must fail with the FAIL line of its
