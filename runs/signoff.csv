@@ -12,6 +12,19 @@ atb_tile,setup_slack_ns,0.04396
 atb_tile,synth_cells,23700
 atb_tile,timed_endpoints,26568
 atb_tile,wire_length_um,129470
+atb_tile_r12,bench_block_pair_cycles,1024
+atb_tile_r12,cell_area_um2,4249.92
+atb_tile_r12,core_area_um2,7314.06
+atb_tile_r12,die_area_um2,7504.47
+atb_tile_r12,excepted_endpoints,8
+atb_tile_r12,exceptions,4
+atb_tile_r12,hold_slack_ns,0.007279
+atb_tile_r12,period_ns,1.0416
+atb_tile_r12,power_mw,8.24707
+atb_tile_r12,setup_slack_ns,0.031946
+atb_tile_r12,synth_cells,20837
+atb_tile_r12,timed_endpoints,26622
+atb_tile_r12,wire_length_um,128399
 sanya_atb,bench_block_pair_cycles,1024
 sanya_atb,cell_area_um2,11197.5
 sanya_atb,core_area_um2,275252
@@ -40,3 +53,17 @@ sanya_atb_eco1,setup_slack_ns,0.012429
 sanya_atb_eco1,synth_cells,46465
 sanya_atb_eco1,timed_endpoints,68163
 sanya_atb_eco1,wire_length_um,1.83178e+06
+sanya_atb_r12,bench_block_pair_cycles,1024
+sanya_atb_r12,cell_area_um2,10601.3
+sanya_atb_r12,core_area_um2,275252
+sanya_atb_r12,die_area_um2,277662
+sanya_atb_r12,excepted_endpoints,5233
+sanya_atb_r12,exceptions,21
+sanya_atb_r12,hold_slack_ns,0.009674
+sanya_atb_r12,max_delays_ns,13.1248
+sanya_atb_r12,period_ns,1.0416
+sanya_atb_r12,power_mw,289.972
+sanya_atb_r12,setup_slack_ns,0.029309
+sanya_atb_r12,synth_cells,47189
+sanya_atb_r12,timed_endpoints,68160
+sanya_atb_r12,wire_length_um,1.81577e+06
