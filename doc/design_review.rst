@@ -361,3 +361,108 @@ what landed at release 1.0, made on a clean rebuild.
        the README's open items give its figures and their causes. The 1.0 layout is kept.
      - ``make hold-buffers`` on B9 and ``make hold-buffers-eco1`` on the ECO'd top, and
        ``make checks-selftest-hold`` on faulty copies of the final DEF (runs/top-final.rst).
+
+Revision 1.2 and the 1.1 release
+--------------------------------
+
+Rows P1 to P5 come from the review of the revision 1.2 plan, rows R5-1 to R5-3 from a reading
+of release 1.1, and row F1 from the work on the revision itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - At release 1.2 ``make signoff`` builds only T5 and B10, so ``[frozen]`` finds no T4 or
+       ECO'd top to start from, or, written into the same folders, compares each layout with
+       itself.
+     - high
+     - T5 and B10 are built in folders of their own (build/tile_r12, build/top_r12) and take
+       their outline and pins from T4 and the ECO'd top, which make builds in their 1.1
+       folders as references where they are missing.
+     - Frozen passed at T5's sign-off against T4 and at B10-1's against the ECO'd top
+       (runs/r12-tile.rst, runs/r12-top.rst). The release run is not yet made.
+   * - P2
+     - B10's rebuilt tree moves the port registers' insertion delay, so the chip, balanced on
+       the 1.1 views, loses setup and hold at the ports; a chain whose length changes by an
+       odd count inverts its scan data.
+     - medium
+     - ``make views-clock-compare`` fails a port whose clock-tree path moved more than 10 ps
+       at SS, TT or FF against the 1.1 views. The stitch keeps each chain's 1.1 length parity,
+       and ``make scan-parity`` fails a chain whose inversion changed unless a declared file
+       states it.
+     - Both checks' self-tests (runs/r12-checks.rst). Chain inversion passed on B10-1; the
+       views' comparison is not yet run with sign-off's parasitics (signoff/pending).
+   * - P3
+     - The landing checks read the placed tile's chains; with chains stitched after the tree
+       every landing fails, or the new chains go unchecked.
+     - medium
+     - The landing checks take T5 through the tree and the stitch, check its chains there
+       (``make check-chains-tile-r12``), prove the stitched netlist equal to the revision's
+       RTL and run the early sign-off on it. The placed-layout check names the chains of such a
+       layout as not checked there.
+     - Landing steps ``r12_tile_stitch``, ``r12_tile_chains``, ``r12_tile_equivalence`` and
+       ``r12_tile_early``, and ``make checks-selftest-chains`` (a copy with two flops swapped
+       across leaves fails).
+   * - P4
+     - A sign-off goal on hold buffers names a figure that sign-off never computes, so the
+       goals check fails at both levels.
+     - high
+     - Power is a goal on ``power_mw`` in each revision 1.2 configuration (9.7 mW, 300 mW).
+       The hold-buffer bounds (1,000 and 4,000) are an option of the project's count, which
+       fails above it, and a miss stands in signoff/pending.
+     - T5's goals check passed at 8.247 mW. ``make checks-selftest-hold`` fails B9 with a bound
+       one below its count; T5 passes its bound with 712.
+   * - P5
+     - The power patch applied to the 1.1 copy would synthesize the ECO's cones again and
+       change the ECO'd top and B10's reference under it.
+     - high
+     - eco/power.patch is applied after the 1.1 patches to build/r12/src, a copy of its own
+       with a design file for each level. build/eco1 and its sign-off configuration are
+       untouched.
+     - T4, B9 and the ECO'd top rebuilt byte-equal from main with the revision's scripts, in
+       folders apart (runs/r12-tile.rst, runs/r12-top.rst).
+   * - R5-1
+     - The release 1.1 run was built at one commit and moved to two later ones while its
+       sign-off runs went on, so no record shows one run of the release commit.
+     - medium
+     - runs/releases.rst states the rule: a fresh clone of the release commit alone, never
+       moved during the run; the record check's rows are committed before it from a run with
+       ``--record``, and the run's record lands later. It also gives the command that
+       rebuilds each release from its commit.
+     - The release 1.2 run, not yet made.
+   * - R5-2
+     - ``make signoff`` signed off the tile, the 1.0 top and the ECO'd top one after another
+       (22 min, 1 h 53 min, 2 h 6 min), though both tops depend only on the tile.
+     - medium
+     - ``make signoff`` builds the layouts first, signs off the tile, and then signs off both
+       tops side by side with 7 threads each, each run's output printed when it ends.
+     - Not yet run whole. B10-1's sign-off alone peaked at 29.8 GB, so two tops side by side
+       may not fit 48 GB (runs/r12-top.rst).
+   * - R5-3
+     - The flat sessions counted port delays from a register near the mean of both levels'
+       registers, not from sign-off's mean over the top's own, so port slacks there differed
+       from sign-off's.
+     - medium
+     - The flat sessions replace the constraints' mean-arrival functions by the mean over the
+       top's own registers, as sign-off takes it, and log the reference.
+     - Flat run on the ECO'd top with sign-off's parasitics (runs/r12-checks.rst): inputs on
+       ``clk_core`` within 0.4 ps of sign-off at SS and 4.0 ps at FF. Output ports still read
+       45 to 79 ps low, since the layout tool takes the reference pin's early and late
+       arrivals the other way round; that is listed, not mended.
+   * - F1
+     - The checks of the routed 1.1 levels depended on the levels' databases, so after an edit
+       to a shared flow script any check, run with another thread count, rebuilt T4 or B9 at
+       that count. Seen once during this revision: B9 was rebuilt at 2 threads (it came out
+       byte-equal to the 8-thread build).
+     - medium
+     - Those checks no longer name the databases as prerequisites (they read files as they
+       stand and fail when one is missing), and ``make signoff`` builds every layout first at
+       its own thread count.
+     - ``make -n flat-timing-final`` builds nothing; T4, B9 and the ECO'd top compared
+       byte-equal with their first rebuild after all of this revision's runs.

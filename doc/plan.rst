@@ -930,3 +930,94 @@ SLVT share                             6.86%                   6.87%
 
 The new wire has +197.7 ps of setup at SS and +217.3 ps of hold at FF. Paths that lost more
 than 2 ps, and why, are listed in runs/eco1.rst.
+
+Revision 1.2
+------------
+
+Revision 1.2 lays both levels out anew, as tile T5 and top B10, to recover the cells and power
+that hold repair and ungated registers took in 1.1. The function, the register map and the
+abstract of 1.1 stay: T5 keeps T4's outline, ports, pin places and pin order, and B10 those of
+the ECO'd top, so that each replaces its 1.1 layout unchanged. The floorplans, power grids and
+bumps are 1.1's. The testbench of 1.1 is locked for this revision. runs/r12-baseline.rst has
+the 1.1 figures that the changes answer.
+
+Late changes
+~~~~~~~~~~~~
+
+The revision's one RTL change is eco/power.patch, applied after the patches of revision 1.1
+to a copy of the sources of its own (build/r12/src, with a design file for each level), so
+that the 1.1 copy, its ECO and its sign-off stay as released.
+
+In T4's sign-off power at the workload (10.76 mW), the dot unit's 1,955 registers took 2.67
+mW, 1.36 uW a register against 0.22 uW in the gated delay line, because they held by
+recirculating their load enables and were clocked in every cycle. The exact path holds 1,088
+of them and is idle almost always. Each group that loads on a condition is now clocked
+through its own gate of the clock-gate wrapper, with the group's load condition as the enable
+and the test enable on ``scan_en``:
+
+- in the dot unit, the operand register, each group of product slots (the half register
+  shares the last group's gate), stage 2, stage 3, stage 4 and the output register
+- in the exact path, the product capture, the placement registers, each of the 17
+  accumulator words, the resolution registers and the extraction registers
+
+The 28 gates clock 1,885 of the 1,955 registers. The valid bits, the running maximum and
+flags, the aligner shifts, which load in every advancing cycle, and the exact path's control
+stay on the free clock. Each enable in the dot unit takes ``advance`` (the tile's inverted
+stall, ORed with its reset) through one AND gate, as the load enable did, so the registers hold
+at the same edges and requirement 8 and the stall checks hold unchanged. The exact path runs
+while the block is held, so only its capture gate takes ``advance``, through its start, and its
+other gates follow its state. The stage 2 gate also opens when the exact path finishes. The
+resolution registers are cleared in CLEAR rather than IDLE, so that their gate stays closed
+while the path waits; no value that is read changes. The stall now ends at 7 more gate enables
+in each tile in place of about 810 multiplexer selects.
+
+The function at the ports is 1.1's: the locked testbench passes, and the tile's stitched
+netlist is proved equal to the revision's RTL. Synthesis gives the tile 20,837 cells against
+23,700, with the same 6,589 registers, since the gates replace the recirculating
+multiplexers. The top's own registers were left as they were: its ungated groups are small
+and load in most cycles.
+
+Chains after the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 1.1 the chains were stitched by place after a first global placement, before the clock
+tree existed, so consecutive flops landed on different leaves at random and a link between
+leaves needed a hold buffer about half the time. Both levels now place without chains, build
+the tree, and stitch in a stage of their own before timing repair. Each clock's scan flops are
+grouped by the net that drives their clock pins (a leaf of the tree or a clock gate's output),
+and the leaves are taken in a depth-first walk of the tree, so that neighbouring leaves share
+most of their clock path. Chains are cut only at leaf boundaries, balanced, and held to the
+length parity of the 1.1 chain of the same number, since every link inverts. Chain counts and
+clock domains are 1.1's. doc/integration.rst gives the new lengths.
+
+Clock and hold
+~~~~~~~~~~~~~~
+
+- Tile. Hold is repaired with 8 ps over the constraints' 8 ps of uncertainty at the repair
+  stage: the sum of the largest losses after it in T4 and T5 (2.2 ps from the placement's
+  estimate to global routes, 2.3 ps from global to detailed routes, 1.5 ps from the flow's
+  extraction to sign-off's). 1.1 kept 4 ps more for flat timing of the top, but the flat
+  timing of B9 over T4 reads every path inside the tile as the tile alone does. On global
+  routes only failing ends are mended, because at any margin of zero or more the repair also
+  pads about 240 ends that meet hold, against coupling that sign-off does not time.
+- Top. Hold is repaired with 10 ps at the repair stage and with 5 ps on the extracted wires in
+  the ECO stage, 2.7 ps (sign-off's extraction against the flow's in 1.1) rounded up. It is
+  not repaired on global routes, whose estimate put the tree about 15% later than the
+  extracted wires, unevenly by branch: repaired there, hold took 2,426 buffers where the
+  extracted wires then needed 652.
+- Early clocks. The tree builder places each tile's clock pin by the insertion delay of the
+  tile's view, which left the four tiles at the inner corner about 35 ps ahead of the top's
+  registers and set the early end of the skew across the hierarchy. On the extracted wires,
+  every tile or clock gate whose earliest register lands more than 30 ps before the median of
+  the top's registers gets buffers ahead of its clock pin (30 ps is where the tree's own
+  leaves begin). In B10 that is tiles 0 to 3 (24 to 27 ps) and one gate of the partial-sum
+  banks (31.5 ps), and the skew falls from 111.6 to 90.2 ps at SS.
+- SRAM clock lead. In B9 the taps aimed at 50 ps ahead of the median register at SS, which
+  shrinks to about 27 ps at FF, and the registers that launch into the SRAMs sit ahead of the
+  median, so the pins led their launching registers by 18 ps at FF. Each SRAM's clock buffer
+  is now moved over the tree's taps, for up to five rounds, on the FF arrival and on the
+  SRAM's own worst input hold in both modes, aiming at 20 ps of hold and never giving up more
+  than 40 ps of setup at SS. The lead over the mean register is 58.4 ps at SS, 37.2 at TT and
+  25.5 at FF (B9: 41.6, 26.6, 18.2). The skew script lists the SRAM clock pins but counts only
+  registers against the 100 ps, because the lead is intended and its cost is timed directly as
+  setup and hold at the SRAM pins.

@@ -177,6 +177,40 @@ router's count of violations.
      - 0
      - 54.2% of the L
 
+   * - T5
+     - tile
+     - revision 1.2 sources, T4's outline and pins, chains by leaf after the tree, hold margin
+       8 ps
+     - GDS
+     - +18.1
+     - 0
+     - +7.5
+     - 5
+     - 0
+     - 58.5%
+   * - B10-1
+     - top
+     - revision 1.2 sources over T5, the ECO'd top's outline and pins, chains by leaf, SRAM
+       lead at FF, hold repaired on global routes
+     - GDS
+     - +16.0
+     - 0
+     - +12.0
+     - 5
+     - 0
+     - 53.9% of the L
+   * - B10
+     - top
+     - as B10-1, with hold left to the extracted wires and early clocks for the tiles at the
+       inner corner and one gated branch
+     - GDS
+     - +39.6
+     - 0
+     - +5.9
+     - 5
+     - 0
+     - n/a
+
 Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8),
 top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4), own-checks.rst (the own checks
 and their failing inputs), mutants.rst (tests for the surviving mutants),
@@ -188,6 +222,8 @@ stall-assertions.rst (the stall and p/ds checks and the bench run ``reset_writes
 release-1.0.rst (the release run of 1.0, which rebuilt T4 and B9), releases.rst (each release
 by its commit), eco1.rst (the ECO of revision 1.1 on B9, its comparison with B9 and its
 sign-off), eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies) and
-release-1.1.rst (the release run of 1.1: the tile, B9 and the ECO'd top).
+release-1.1.rst (the release run of 1.1: the tile, B9 and the ECO'd top), r12-baseline.rst
+(1.1 measured for revision 1.2), r12-tile.rst (T5), r12-top.rst (B10-1 and B10) and
+r12-checks.rst (the own checks of revision 1.2).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

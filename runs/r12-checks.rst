@@ -1,0 +1,99 @@
+Own checks of revision 1.2
+==========================
+
+Port reference of the flat sessions
+-----------------------------------
+
+The constraints count every port delay from the mean clock arrival of the registers
+(``at_mean_arrival``). In the flat sessions both levels' registers are loaded, so the mean
+took in the tiles' registers as well, while sign-off times the top with the tile as a macro.
+Sign-off's own timing listing (``signoff run signoff/sanya_atb_eco1.toml --only slack``, 18
+min at two threads) shows its mean: all 13,739 ``clk_core`` registers of the top, clock gates
+and macros left out, each arrival taken midway between early and late. At FF that is 352.2
+ps, nearest to ``u_retire/g_pair[1].late_beat[95]``, at SS 627.4 ps.
+
+scripts/flat_design.tcl now replaces the two functions of sign-off's helper, once the
+constraints have sourced it, by the same mean over the top's own registers and the register
+nearest it, and each session logs its reference. The flat sessions give 352.3 and 627.4 ps,
+and pick the same register.
+
+The old reference was 13 to 17 ps early at FF and 23 to 25 ps at SS on sign-off's
+extraction, not 41 ps as the 1.1 record gave from the flow's extraction. The flat run on the
+ECO'd top with T4, on sign-off's parasitics, in the functional mode (ps):
+
+=====================================  ========  ==============  =======
+port group and check                   sign-off  flat, old       flat,
+                                                 reference       now
+=====================================  ========  ==============  =======
+``s_kv_`` input setup at SS            55.9      79.3            56.2
+``s_qd_`` input setup at SS            25.8      48.9            25.8
+``m_ret_tready`` input setup at SS     12.4      35.7            12.6
+``s_kv_`` input hold at FF             40.6      26.0            38.9
+``s_qd_`` input hold at FF             14.7      0.2             13.2
+``m_ret_tready`` input hold at FF      38.8      21.8            34.8
+``csr_`` input setup at SS, hold FF    2401.1,   2400.5, 66.4    2400.5,
+                                       77.7                      66.4
+``m_ret_`` output setup at SS, hold    188.4,    101.4, 49.9     109.3,
+at FF                                  67.9                      22.6
+``s_kv_tready`` output setup at SS,    193.9,    84.2, 109.1     126.5,
+hold at FF                             137.9                     103.0
+whole design, setup SS and hold FF     +12.4,    ..              +12.6,
+                                       +5.0                      +4.9
+=====================================  ========  ==============  =======
+
+Input ports on ``clk_core`` now agree within 0.4 ps at SS and 1.5 to 4.0 ps at FF, where
+sign-off credits the clock path shared by the reference and the capturing register and the
+layout tool gives no such credit. On ``clk_csr``, whose tree is mostly shared, that credit is
+11 ps. Output ports read 45 ps low at FF and 67 to 79 ps low at SS in the flat sessions: the
+layout tool checks an output's setup against the reference pin's early arrival and its hold
+against the late one, with reconvergence credit, and sign-off's timer does the opposite. The
+same was seen on the tile alone in both timers (``flush_data[4]`` setup 274.8 against 294.2
+ps, ``part_data[11]`` hold 41.3 against 57.7 ps). The flat check is therefore pessimistic on
+outputs, and no reference can mend that. A flat run in plain OpenSTA, which reads the
+reference pin as sign-off does, stopped on signal 11 after about 15 minutes in its port
+search, so the flat check stays in the layout tool. Shift-mode scan inputs can't be compared,
+since the tile's views carry no scan arcs.
+
+Clock-tree paths of the views
+-----------------------------
+
+scripts/views_clock_compare.py (``make views-clock-compare``) reads each port's clock-tree
+path tables from two sets of the top's timing views and fails when a path moved by more than
+10 ps at any corner, or when a port, table or corner is missing or an entry can't be read.
+The 1.1 views were made again from the ECO'd top with sign-off's parasitics
+(build/views_r11, 1 min 18 s): 542.53 to 642.41 ps at SS, 394.81 to 464.03 ps at TT and
+308.74 to 365.11 ps at FF, as runs/views.rst gives. Its self-test passes the views against
+themselves, fails a copy whose ``clk_core`` paths are 11 ps later ("moved +11.00 ps") and a
+copy without its TT view, and passes a copy 10 ps later.
+
+Chain inversion
+---------------
+
+scripts/scan_parity.py (``make scan-parity``) traces every chain of a level and of its
+reference through their netlists, with the tile's under the top, counts the inverting links
+(every scan flop, since it gives only QN) and fails a chain whose inversion differs from the
+reference's unless a declared file states the change. 1.1's chains against B9's pass (chains
+32 and 35 moved by even counts). The self-test passes the tile against itself, fails a copy
+with one flop bypassed on that chain alone, passes it once the chain is declared, and fails a
+missing netlist.
+
+Chains of a stitched layout
+---------------------------
+
+scripts/check_chains.tcl (``make check-chains-tile-r12``, in the landing checks) reads a
+stitched DEF and fails unless every chain runs from its scan input to its scan output within
+its clock, every scan flop is on exactly one chain, each clock leaf's flops lie in one run,
+and a clock's chains are balanced. It passes T5's stitched layout in 3 s. Its self-test fails
+a copy with two flops of one chain swapped across leaves, on the leaf item alone, and a
+missing DEF. The placed-layout check names the chains of a layout stitched after the tree as
+not checked there.
+
+Hold-buffer bound and power groups
+----------------------------------
+
+``make hold-buffers`` takes an optional bound (``HOLD_LIMIT``), 1,000 for T5 and 4,000 for
+B10. Its self-test adds two cases to the five of 1.1: a bound that is not a count, and B9 with
+a bound one below its count ("13134 hold buffers in sanya_atb, above the limit of 13133").
+On the 1.1 layouts T4 fails a bound of 1,000 (3,068) and the ECO'd top one of 4,000 (13,139).
+``make checks-selftest-power`` passes T4's listing and fails a missing listing, a row cut
+short, a renamed column and a netlist instance cut open, each with its own line.

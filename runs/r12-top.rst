@@ -1,0 +1,193 @@
+Top B10
+=======
+
+B10 is the top of revision 1.2 over T5: the revision's sources, the ECO'd top's outline, pins
+and floorplan, chains stitched after the clock tree, the SRAM clock lead set at FF, and hold
+repaired last on the extracted wires. Its first build, B10-1, was made with ``make THREADS=8
+top-r12`` (9 min 58 s) from commit 6f564e9 and signed off whole with ``signoff run
+signoff/sanya_atb_r12.toml -j 7 --record``. B10 itself differs from it in the route and ECO
+stages only (section Early clocks below).
+
+Stages
+------
+
+The top's stages follow T5's (runs/r12-tile.rst): placement without chains, the tree with
+the SRAM taps and the late gated branches moved (branches more than 10 ps late at SS), the
+stitch, repair, routing with repair on global routes, the ECO stage, which now also repairs
+hold on the extracted wires, and finishing.
+
+B10-1, by stage:
+
+=========  ===============  ==========  ===========  ===========  ============
+stage      setup SS (ps)    TNS (ps)    hold FF      hold SS      hold buffers
+=========  ===============  ==========  ===========  ===========  ============
+tree       -359.2           -7,313      -67.0        -102.5       0
+stitch     -257.1           -9,714      -66.9        -102.4       0
+repair     +2.5             0           +10.1        +26.5        1,642
+final      +38.46           0           +11.10       +28.9        4,572
+=========  ===============  ==========  ===========  ===========  ============
+
+The final row is the flow's own timing on its extracted wires. Shift-mode setup is at least
++3,530 ps at every stage.
+
+SRAM clock lead
+---------------
+
+In B9 the SRAM clock pins led the mean register arrival by 41.6 ps at SS but only 18.2 ps at
+FF, and 1,175 hold buffers sat at or one gate ahead of SRAM inputs. Three causes were found:
+the taps aimed at 50 ps at SS against the median of all registers, which shrinks to about 27
+ps at FF; the registers that launch into the SRAMs sit ahead of that median; and the
+BUFx12f with its wire, taken as 45 ps at SS, is about 23 ps at FF. flow/top/sram_lead.tcl
+now moves each SRAM's clock buffer over the tree's taps for up to five rounds, on the FF
+arrivals and on the SRAM's own worst input hold in both modes (aim 20 ps), never giving up
+more than 40 ps of setup at SS, and returns each SRAM to the best tap it measured (without
+that the taps oscillated, and one run took 889 buffers at the SRAMs).
+
+======  =========  ==========
+corner  B9 (ps)    B10-1 (ps)
+======  =========  ==========
+SS      41.6       58.4
+TT      26.6       37.2
+FF      18.2       25.5
+======  =========  ==========
+
+At the tree stage 15 of 16 SRAMs kept at least 6.5 ps of hold on their own inputs, and bank 2
+port 0 ended at -1.7 ps. Setup into every SRAM kept at least 43 ps. Buffers at or one gate
+ahead of an SRAM input fell from 1,175 to 189.
+
+Hold buffers
+------------
+
+=========================  ==========  ======
+end pin                    ECO'd top   B10-1
+=========================  ==========  ======
+scan inputs                7,901       97
+flop D                     2,882       3,144
+other gate inputs          1,751       1,254
+SRAM inputs                347         76
+output ports               78          0
+all                        13,139      4,572
+=========================  ==========  ======
+
+Stitching by leaf put 12,597 of 13,802 links inside one leaf, none of which needs a buffer.
+B10-1 still misses the bound of 4,000. Two causes carry the rest:
+
+- Input ports, about 2,000 buffers. The minimum input delay is zero from the reference
+  register, the 5% derates take no pessimism off port paths, and the west edge's capture
+  registers are late on the tree: before repair -121 ps at SS and -72 ps at FF. Mending it at
+  the cause means moving the port registers off their 1.1 insertion delay, which the chip's
+  timing rests on.
+- Tree balance, about 2,000 buffers at flop D pins reached from registers. Gated branches
+  land late. The tree and the moves of late branches are decided on the placement's
+  estimates, which put the tree 5 to 29 ps earlier at FF (median 15) than global routes do,
+  unevenly by branch (the partial-sum banks about 30 ps). Hold repaired at the tree stage then
+  falls short again, and the route stage added 1,900 to 2,800 buffers in every run.
+
+Attempts that did not pay:
+
+=============================================  ====================================
+attempt                                        outcome
+=============================================  ====================================
+balance the tree on global routes              about 100 branches moved, 7,683
+                                               buffers at the tree stage
+SRAM lead and repair on global routes          6,000 buffers, hold still -10 ps
+SRAM lead keeping only 10 ps of setup          5,419 buffers, setup -4.96 ps at
+                                               ``u_retire/out_last``
+late branches moved from 10 ps (not 20)        4,330 buffers, skew 121.2 ps at SS
+hold margins of 0, 5 and 10 ps                 the count moved under 3%; the router's
+                                               repair keeps 11 to 12 ps whatever
+                                               margin is set below it
+the same flow over T4                          3,603 buffers with 1.1's margins
+=============================================  ====================================
+
+Skew
+----
+
+On B10-1, ``make clock-skew-r12`` (scripts/clock_skew.tcl over both levels' registers) gives
+111.6 ps at SS and 73.7 ps at FF, over the 100 ps of the specification at SS (1.1: 94.8 and 48.4 ps)::
+
+    top        13739     562.3     659.8     599.8
+    u_tile1     6589     548.2     573.2     563.0     291.2
+    u_tile5     6589     587.0     612.0     601.7     329.2
+    earliest     548.2  u_tile1/u_dot/u_exact/busy$_DFFE_PP_/CLK
+    latest       659.8  u_psum/g_bank[0].u_bank/g_word[1].g_element[5].element[28]$_DFF_P_/CLK
+    spread       111.6  registers of both levels (with the SRAM clock pins 153.1)
+    FAIL clock_skew SS: register spread 111.6 ps is above 100 ps
+
+The top's own registers spread 97.5 ps at SS, from the stream input's registers to the
+partial-sum banks' gated elements, and the north cluster's tiles sit 32 to 37 ps ahead of the
+top's mean. The late gated branches of the banks are those that the placement's estimates put
+earliest against their routed arrival.
+
+Early clocks, and hold left to the extracted wires
+--------------------------------------------------
+
+Two causes above were read further on B10-1's databases:
+
+- The global routes put the clock tree about 15% later than the extracted wires, unevenly by
+  branch: the median register arrival (late, SS) is 724.9 ps on global routes, about 677 ps on
+  the placement's estimate and about 628 ps extracted. Hold repaired on the global routes took
+  2,426 buffers, most of them for misses that the extracted wires don't have.
+- The tree builder places each tile's clock pin by the insertion delay of the tile's view, and
+  left the four tiles at the inner corner about 35 ps ahead of the top's registers. Tile 1 set
+  the earliest register (548.2 ps) against the banks' latest (659.8 ps).
+
+The route stage now leaves hold to the ECO stage's repair on the extracted wires
+(``ROUTE_HOLD_REPAIR=0``), and the ECO stage, on the extracted wires, puts buffers ahead of the
+clock pin of every tile or clock gate whose earliest register lands more than 30 ps before the
+median of the top's registers (flow/top/early_clocks.tcl). 30 ps is where the earliest
+registers of the tree's own leaves lie. The attempts, each from B10-1's repair or route
+database:
+
+===  ==========================================  ==============  =======  ==============
+run  change                                      skew SS / FF    hold     setup / hold
+                                                 (ps)            buffers  (ps)
+===  ==========================================  ==============  =======  ==============
+1    late branches moved again on global routes  111.2 / 75.9    4,709    +16.81 / +11.15
+2    early clocks only                           90.6 / 71.0     4,560    +38.30 / +11.10
+3    early clocks, no hold repair on global      90.2 / 74.9     2,699    +39.61 / +5.88
+     routes
+5    no hold repair on global routes only        111.7 / 81.9    2,817    +39.61 / +5.88
+===  ==========================================  ==============  =======  ==============
+
+Run 1 was dropped: on the routed wires 9 of its 26 tap moves were taken back (one branch went
+from 64.5 to 120.2 ps late), and a branch moved earlier became the new earliest register.
+Run 5 shows that the skew comes back with the early clocks, which also save 118 buffers. Run 3
+added 5 buffers: ahead of ``u_tile0`` to ``u_tile3`` (24 to 27 ps) and ahead of
+``u_psum/u_half_a_gate`` (31.5 ps). Setup and hold above are the flow's final figures on its
+own extraction; the final hold of +5.88 ps is what the 5 ps margin on the extracted wires
+leaves. Flat timing of run 3 passed (func SS setup +18.1 ps, hold +21.3 ps; FF setup +257.4
+ps, hold +5.9 ps; 16 one-cycle groups met), its port registers lie within 15.5 ps of the mean
+at SS, and its layout check passed. T5's earliest register lies 257 ps behind its clock pin
+at SS; the setting ``EARLY_CLOCK_TILE`` holds that figure and must follow T5.
+
+Sign-off
+--------
+
+B10-1's whole run took 1 h 54 min at seven threads and peaked at 29.8 GB over its process
+tree (sampled every 10 s)::
+
+    SIGNOFF PASS sanya_atb_r12: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: synth_cells=47189 power_mw=289.97 setup_slack_ns=0.029309 hold_slack_ns=0.009674
+
+Frozen passed against the ECO'd top (ports, pins, pin order, outline), goals the power of
+289.97 mW against 300 mW (``make power-groups-top-r12``: tiles 8 x 8.247 mW, SRAMs 204.5 mW,
+standard cells 19.5 mW, hold buffers 0.25 mW), and levels T5's run. The record check wrote
+B10-1's row into runs/signoff.csv. Mutants caught 29 of 30 and 19 of 20 in the control draw;
+the new survivor is the exact path's ``resolved_valid`` stuck at 1 in the flag update, which
+changes the sticky bit only for an exact-path slice whose leading word is word 1 at a tie, a
+case the locked bench doesn't reach. Own checks on B10-1: flat timing, scan shift of all 37
+chains, chain inversion (all kept), layout (53.9% of the L, channels 9.87 to 9.92 um) and SLVT
+(12.02%) passed; skew and the hold-buffer bound failed as above. IR drop was not run on it.
+
+B10 (``make THREADS=8 top-r12`` with the flow of the last commit, 9 min 34 s, checked in a
+folder apart) reproduced run 3: 2,699 hold buffers, skew 90.2 ps at SS and 74.9 ps at FF. It
+has no sign-off run yet, and its views were not made.
+
+The 1.1 layouts
+---------------
+
+With the revision's scripts, ``make THREADS=8 BUILD=... tile top eco1`` in a folder apart
+rebuilt T4, B9 and the ECO'd top: 1_synth.v, 4_place.def, 6_final.def, 6_final.v and
+6_final.spef of each, and the tile's and B9's LEF and Liberty views, compare equal with the
+working build. The GDS files differ only in their header dates.

@@ -77,6 +77,35 @@ the same release run:
 | hold buffers by end pin | 13,139 (B9 13,134: 7,896 at scan inputs, 2,882 at flop D pins, 1,751 at gate inputs, 347 at SRAM inputs, 78 at ports; 261 buffers drive 278 SRAM pins) | `make hold-buffers-eco1`, `make hold-buffers` |
 | RETIRE_WAITS tests | bench count against the pins after every pass of every run, per-edge checker, saturation proved by induction, 11 faulty copies each caught | `make eco1-faults`, sign-off bench |
 
+## Revision 1.2, in progress
+
+Revision 1.2 lays both levels out anew, tile T5 and top B10, with the function, register map
+and abstract of 1.1, to recover what hold repair and ungated registers cost (doc/plan.rst,
+section Revision 1.2). The chains are stitched after the clock tree, leaf by leaf, the SRAM
+clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of its own
+after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 and
+B10-1 were built at commit 6f564e9 (`make THREADS=8 tile-r12 top-r12`) and signed off whole;
+B10 is B10-1 with hold left to the extracted wires and early clocks at the tiles of the inner
+corner (flow of the last commit), measured by the own checks and not yet signed off
+(runs/r12-tile.rst, runs/r12-top.rst).
+
+| target | 1.1 | 1.2 | run |
+|---|---|---|---|
+| sign-off of the new tile | | SIGNOFF PASS, 28 checks, frozen against T4, power goal met | T5 sign-off |
+| sign-off of the new top | | B10-1: SIGNOFF PASS, 30 checks, frozen against the ECO'd top, power goal met; B10 not yet run | B10-1 sign-off |
+| hold buffers, tile, at most 1,000 | 3,068 | 712 | `make hold-buffers-tile-r12` |
+| hold buffers, top, at most 4,000 | 13,139 | B10 2,699 (B10-1 4,572) | `make hold-buffers-top-r12` |
+| power at the workload, tile, at most 9.7 mW | 10.76 mW | 8.247 mW | T5 sign-off |
+| power at the workload, top, at most 300 mW | 310.1 mW | 289.97 mW (B10-1) | B10-1 sign-off |
+| setup at SS, hold at FF, tile | +43.96 ps, +9.62 ps | +31.95 ps, +7.28 ps | T5 sign-off |
+| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | B10-1 +29.3 ps, +9.7 ps (sign-off); B10 +39.61 ps, +5.88 ps (flow's extraction) | B10-1 sign-off, B10 finishing stage |
+| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | B10 90.2 ps SS, 74.9 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
+| flat timing of both one-cycle paths | met | met on B10-1 (func SS setup +18.1 ps, hold +21.3 ps; FF setup +242.5 ps, hold +7.5 ps) and on B10 (FF hold +5.9 ps) | `make flat-timing-final-r12` |
+| scan chains, inversion kept | | all 37 kept; top 3,431, 3,439, 3,435, 3,427, 75; tile 1,644, 1,628, 1,658, 1,659 | `make scan-parity-r12`, `make scan-shift-top-r12` |
+| cells at synthesis, tile | 23,700 | 20,837 | T5 sign-off (size) |
+| standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 70,582 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
+| SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.02% | `make check-final-tile-r12 check-final-top-r12` |
+
 ## Status
 
 Release 1.1 is signed off: its release run gave SIGNOFF PASS at the tile, the 1.0 top and the
@@ -97,12 +126,8 @@ was. Closed in release 1.1:
 Open items, each with its figure:
 
 - Hold repair left 13,134 buffers in B9 (1,088.8 um2, 9.7% of its standard-cell area and 17.0%
-  of its cells; runs/top-final.rst) and 13,139 in the ECO'd top. 7,896 end at scan inputs,
-  because the chains are stitched by location before the clock tree clusters their flops on
-  different leaves, and 1,175 end at an SRAM input or one gate ahead of it, because the SRAMs'
-  typical views ask 50 ps of hold while their clock pins lead the registers by only 18.2 ps at
-  FF. The 1.0 layout keeps them; stitching by leaf after the tree and a larger SRAM clock lead
-  were not tried.
+  of its cells; runs/top-final.rst) and 13,139 in the ECO'd top, mostly on scan links between
+  clock leaves and at SRAM inputs. The 1.1 layouts keep them; revision 1.2 answers them below.
 - RETIRE_WAITS: a one-cycle lag shows only to the checker bound into the register block
   (`make stall-checks-eco1`), not to sign-off's bench, and counting outside BUSY only to the
   proof, which covers the register block alone. The bench's runs took 42 s in the ECO'd top's
@@ -112,10 +137,9 @@ Open items, each with its figure:
   of under 1 ps each and on `scan_out[8]`, whose shift hold lost 17.5 ps of reconvergence
   credit and keeps more than 12.8 ps; none has a written reason. On that extraction the flat
   session's worst hold is +0.24 ps (B9 +0.50 ps), on the input path from `s_qd_tdata[62]`,
-  where sign-off gives the whole top +5.0 ps. The flat sessions take the port delays' reference
-  register near the mean of both levels' registers, a tile register about 41 ps earlier at FF
-  than sign-off's mean of the top's port registers, so their port-path hold is pessimistic by
-  about that much (runs/eco1.rst); `make flat-timing-final` shares the reference.
+  where sign-off gives the whole top +5.0 ps. That run's flat sessions counted port delays from
+  the mean of both levels' registers; since revision 1.2 they take sign-off's reference
+  (runs/r12-checks.rst).
 - The bench's runs take 21.5 to 29.1 s of simulation in the four sign-off runs of release 1.0,
   over the 20 s aimed at.
 - The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
@@ -143,6 +167,43 @@ Open items, each with its figure:
 - Every SRAM figure (timing through the SRAMs, their clock arrival and power, and the drops
   that follow) rests on typical-only views and is an estimate.
 
+Revision 1.2 is not released. Closed on main, with the figures of the table above:
+
+- T5, signed off (SIGNOFF PASS at `atb_tile_r12`, frozen against T4), with the power patch, the
+  chains stitched after the tree and the hold margin of 8 ps stated with its reason
+  (runs/r12-tile.rst).
+- The 1.1 baseline measured by the project's scripts: hold buffers by cause and power by unit
+  and group (runs/r12-baseline.rst).
+- Findings P1 to P5 and R5-1 to R5-3 (doc/design_review.rst), and the own checks they need:
+  the hold-buffer bound, power by group, the stitched chains in the landing checks, the chains'
+  inversion and the views' clock-tree paths against 1.1's (runs/r12-checks.rst). `make
+  signoff-r12` signs off T5 and B10 as release 1.2 will.
+
+Open in revision 1.2 (signoff/pending lists the misses):
+
+- B10, which meets the hold-buffer bound and the skew (B10-1 missed both, runs/r12-top.rst),
+  has had no whole sign-off run; only B10-1 has. Its final hold on the flow's extraction is
+  +5.88 ps, the 5 ps margin of the ECO stage.
+- The views of 1.2 and their clock-tree paths against 1.1's (finding P2) were not made with
+  sign-off's parasitics. On views made during the layout work the ``clk_core`` earliest path
+  moved 36.5 to 51.3 ps at TT and FF and ``clk_csr`` 10 to 16 ps, beyond the 10 ps
+  (signoff/pending).
+- The SRAMs' clock pins toggle every cycle, and their Liberty charges 2.58 mW an SRAM for it.
+  A clock gate in each SRAM wrapper is worth about 34.5 mW at the workload's access rates
+  (runs/r12-baseline.rst); it is not applied.
+- Mutants on the patched RTL: 29 of 30 at the top and 28 of 30 in the tile. A new survivor in
+  the top's control draw, the exact path's `resolved_valid` stuck at 1 in the flag update,
+  changes the sticky bit only for an exact-path slice whose leading word is word 1 at a tie,
+  which the locked cases don't reach; the tile's new survivor (a delay-line write select stuck
+  at 1) is equivalent by argument only (runs/r12-tile.rst).
+- The bench's runs take 54 to 56 s in the revision's sign-off runs, over sign-off's 40 s aim.
+- The flat sessions read output ports 45 to 79 ps pessimistic against sign-off, because the
+  layout tool takes the reference pin's early and late arrivals the other way round; a flat
+  run in plain OpenSTA stopped on a crash (runs/r12-checks.rst).
+- `make signoff` signs off the two 1.1 tops side by side (finding R5-2) but has not been run
+  so; one top's run (B10-1) peaked at 29.8 GB, so two side by side may not fit the machine's 48 GB.
+- The release run of 1.2 is not made.
+
 ## Building
 
 Needs the installed synthesis, layout, simulation and equivalence tools (tools/README.rst
@@ -155,13 +216,17 @@ only its SIGNOFF PASS signs a level off.
     make eco1              # revision 1.1: the patched copy, its synthesis and the ECO on B9 to GDS
     make views             # hand-off views in build/views/{atb_tile,sanya_atb}, then read once
     make signoff           # sign-off on the tile, the 1.0 top and the ECO'd top, the own checks on both tops, the views
+    make signoff-r12       # revision 1.2: the 1.1 references, T5 and B10, their sign-off, own checks and views
     make ci                # the landing checks (the test command)
 
 `make ci` runs the model's self-check, sign-off's function checks with mutants on the top and
 on the tile, both levels through placement with the layout checks, the equivalence of the
 tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation and
 the stall and p/ds checks over every bench run, and for revision 1.1 the patched copy's
-function checks with mutants, its four-state reset and stall checks, and its faulty copies. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
+function checks with mutants, its four-state reset and stall checks, and its faulty copies,
+and for revision 1.2 the copy's function checks with mutants, its reset and stall checks, T5
+through the tree and the stitch with its chains, equivalence and early sign-off, and B10 placed
+with its layout check and early sign-off. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
 
 ## Layout of the repository
 
