@@ -78,14 +78,17 @@ $(VIEWS_TOP_SPEFS) &: $(VIEWS_TOP_LEVEL)/6_final.def $(VIEWS_TOP_SIGNOFF)/report
 # paths count the registers of both levels, each tile's from a table of the tile's own registers
 # at the transition of its clock pin, made from the tile with its sign-off parasitics.
 VIEWS_TILE_ENV = $(subst LEVEL_DIR=$(TILE) ,LEVEL_DIR=$(VIEWS_TILE_LEVEL) ,$(TILE_LAYOUT)) THREADS=$(THREADS)
-VIEWS_TOP_ENV  = $(subst LEVEL_DIR=$(TOP) ,LEVEL_DIR=$(VIEWS_TOP_LEVEL) ,$(TOP_LAYOUT)) THREADS=$(THREADS)
+# The top's session reads the abstract and slow view of the tile handed off with it.
+VIEWS_TOP_ENV  = $(subst $(TILE)/atb_tile,$(VIEWS_TILE)/atb_tile,$(subst LEVEL_DIR=$(TOP) ,LEVEL_DIR=$(VIEWS_TOP_LEVEL) ,$(TOP_LAYOUT))) \
+                 THREADS=$(THREADS)
 $(VIEWS_WORK)/atb_tile/atb_tile_clock_%.tcl: $(VIEWS_TILE)/atb_tile_%.spef $(VIEWS_TILE_LEVEL)/6_final.odb $(TILE_SDC) \
                                              flow/top/views_tile_clock.tcl flow/top/views_clock.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	$(call run_logged,$(VIEWS_TILE_ENV) CORNER=$(call views_corner,$*) SPEF=$< OUTPUT=$@ \
 	  $(PNR) flow/top/views_tile_clock.tcl,$(VIEWS_LOGS)/atb_tile_clock_$*.log)
 $(VIEWS_WORK)/sanya_atb/sanya_atb_%.lib: $(VIEWS_TOP)/sanya_atb_%.spef $(VIEWS_WORK)/atb_tile/atb_tile_clock_%.tcl \
-                                         $(VIEWS_TILE)/atb_tile_%.lib $(VIEWS_TOP_LEVEL)/6_final.odb $(TOP_SDC) \
+                                         $(VIEWS_TILE)/atb_tile_%.lib $(VIEWS_TILE)/atb_tile.lef $(VIEWS_TILE)/atb_tile_ss.lib \
+                                         $(VIEWS_TOP_LEVEL)/6_final.odb $(TOP_SDC) \
                                          flow/top/views.tcl flow/top/views_clock.tcl
 	@mkdir -p $(@D) $(VIEWS_LOGS)
 	$(call run_logged,$(VIEWS_TOP_ENV) CORNER=$(call views_corner,$*) SPEF=$< VIEWS_OUT=$(@D) \
