@@ -18,6 +18,9 @@ set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+if {[info exists ::env(PORT_REFERENCE)]} {
+  source flow/top/port_reference.tcl
+}
 remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
