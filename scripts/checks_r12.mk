@@ -94,3 +94,58 @@ views-r11-reference:
 views-clock-compare-r12:
 	@$(MAKE) --no-print-directory views-clock-compare VIEWS_CLOCK_REFERENCE=$(R11_VIEWS)/sanya_atb \
 	  VIEWS_CLOCK_NEW=$(R12_VIEWS)/sanya_atb
+
+# PORT REFERENCE
+# The port budgets count from the mean clock arrival of the top's registers, and the chip's tree
+# was balanced to it on the 1.1 views, so B10's mean must lie within 10 ps of the ECO'd top's at
+# SS, TT and FF for each clock (the port registers' insertion delay, review finding P2). Each
+# level is timed one corner a session, with the parasitics of its hand-off views, which are
+# those of its sign-off run, and the corner's views of its own tile. The views' earliest and
+# latest clock-tree paths are compared by views-clock-compare-r12.
+PORT_REFERENCE_WORK    ?= $(R12_CHECKS)/port_reference
+PORT_REFERENCE_LIMIT   ?= 10
+PORT_REFERENCE_COMPARE  = $(PYTHON_EXE) scripts/port_reference_compare.py --limit-ps $(PORT_REFERENCE_LIMIT)
+.PHONY: port-reference-r12 port-reference-selftest
+
+# $(1) folder, $(2) layout settings of the level, $(3) tile folder, $(4) views folder of the top
+define port_reference_level
+	@mkdir -p $(1)
+	@for corner in SS TT FF; do c=$$(echo $$corner | tr A-Z a-z); \
+	  test -s $(4)/sanya_atb_$$c.spef || { echo "FAIL port_reference: no $(4)/sanya_atb_$$c.spef"; exit 1; }; \
+	  env $(2) "MACRO_LIBS_$$corner=$(SRAM_LIBS) $(3)/atb_tile_$$c.lib" THREADS=$(THREADS) CORNER=$$corner \
+	    SPEF=$(4)/sanya_atb_$$c.spef OUTPUT=$(1)/$$c.tsv $(PNR) scripts/port_reference.tcl > $(1)/$$c.log 2>&1 || \
+	    { tail -20 $(1)/$$c.log; echo "FAIL port_reference: the session of $$corner stopped"; exit 1; }; \
+	  grep "^port reference" $(1)/$$c.log; \
+	done
+endef
+
+port-reference-r12:
+	$(call port_reference_level,$(PORT_REFERENCE_WORK)/r11,$(ECO1_LAYOUT),$(TILE),$(R11_VIEWS)/sanya_atb)
+	$(call port_reference_level,$(PORT_REFERENCE_WORK)/r12,$(TOP_R12_LAYOUT),$(TOP_R12_TILE),$(R12_VIEWS)/sanya_atb)
+	@$(PORT_REFERENCE_COMPARE) --reference $(PORT_REFERENCE_WORK)/r11 --new $(PORT_REFERENCE_WORK)/r12
+
+# Written cases: a top against itself passes; one whose clk_core mean is 11 ps later at SS, one
+# without its TT file and one with a line that does not parse fail.
+PORT_REFERENCE_SELFTEST := $(CHECKS)/selftest_port_reference
+# $(1) case, $(2) shell commands that make the case's folder new/ from a copy of ref/, $(3)
+# expected exit, $(4) text of the expected line
+define port_reference_case
+	@rm -rf $(PORT_REFERENCE_SELFTEST)/$(1) && mkdir -p $(PORT_REFERENCE_SELFTEST)/$(1)
+	@cp -r $(PORT_REFERENCE_SELFTEST)/ref $(PORT_REFERENCE_SELFTEST)/$(1)/new
+	@cd $(PORT_REFERENCE_SELFTEST)/$(1)/new && $(2)
+	@log=$(PORT_REFERENCE_SELFTEST)/$(1).log; \
+	  $(PORT_REFERENCE_COMPARE) --reference $(PORT_REFERENCE_SELFTEST)/ref --new $(PORT_REFERENCE_SELFTEST)/$(1)/new > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq $(3) ] && grep -q "$(4)" $$log; then echo "$(1): exit $$status, as expected"; \
+	  else cat $$log; echo "FAIL port_reference_selftest: $(1) gave exit $$status without '$(4)'"; exit 1; fi
+endef
+port-reference-selftest:
+	@rm -rf $(PORT_REFERENCE_SELFTEST) && mkdir -p $(PORT_REFERENCE_SELFTEST)/ref
+	@printf 'SS\tclk_core\t13739\t627.34\t572.07\t642.41\nSS\tclk_csr\t78\t155.68\t152.10\t158.20\n' > $(PORT_REFERENCE_SELFTEST)/ref/ss.tsv
+	@printf 'TT\tclk_core\t13739\t452.74\t409.40\t464.03\nTT\tclk_csr\t78\t113.76\t111.00\t115.10\n' > $(PORT_REFERENCE_SELFTEST)/ref/tt.tsv
+	@printf 'FF\tclk_core\t13739\t352.25\t315.68\t365.11\nFF\tclk_csr\t78\t89.77\t88.00\t90.90\n' > $(PORT_REFERENCE_SELFTEST)/ref/ff.tsv
+	$(call port_reference_case,same,true,0,PASS port_reference_compare)
+	$(call port_reference_case,late_mean,sed -i 's/627.34/638.34/' ss.tsv,1,SS clk_core: mean moved +11.00 ps)
+	$(call port_reference_case,missing_corner,rm tt.tsv,1,tt.tsv is missing)
+	$(call port_reference_case,unparsed_line,sed -i 's/452.74/four/' tt.tsv,1,does not parse)
+	@echo "PASS port_reference_selftest: the reference passed, every faulty copy failed"
