@@ -77,11 +77,12 @@ TOP_R12_ROUTE       := $(TOP_R12_REPAIR) ROUTE_HOLD_REPAIR=0 STAGE_INPUT=5_3_rep
 # tree was balanced to on the 1.1 views. B10's tree lands them 25.2 ps earlier at SS, 19.9 at TT
 # and 16.9 at FF for clk_core, and 11.4, 6.6 and 4.4 ps for clk_csr, so each clock gets buffers
 # ahead of its root buffer up to the 1.1 mean at SS: 627.3 and 155.7 ps, measured on the 1.1
-# views with sign-off's parasitics (make port-reference-r12). One BUFx4 of the regular threshold
-# adds 31 ps at SS ahead of either root, which suits clk_core; clk_csr takes the faster one of
-# the super-low threshold.
+# views with sign-off's parasitics (make port-reference-r12). A BUFx4 ahead of either root adds
+# 31 ps at SS in the regular threshold (36 ps on sign-off's extraction, which took clk_core
+# 10.5 ps past the 1.1 mean) and 19 ps in the super-low one, so clk_core takes the low
+# threshold's and clk_csr the super-low one's.
 TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5 EARLY_CLOCK_LIMIT=30 EARLY_CLOCK_TILE=257 \
-                       PORT_REFERENCE="clk_core 627.3 BUFx4_ASAP7_75t_R clk_csr 155.7 BUFx4_ASAP7_75t_SL"
+                       PORT_REFERENCE="clk_core 627.3 BUFx4_ASAP7_75t_L clk_csr 155.7 BUFx4_ASAP7_75t_SL"
 $(eval $(call top_r12_stage,repair,5_3_repair,stitch,5_2_stitch,,$(TOP_R12_REPAIR_STEP),flow/top/cts.tcl))
 $(eval $(call top_r12_stage,route,6_route,repair,5_3_repair,flow/top/route.tcl,$(TOP_R12_ROUTE),flow/top/route.tcl))
 $(eval $(call top_r12_stage,eco,6_eco,route,6_route,flow/top/eco.tcl flow/top/early_clocks.tcl flow/top/port_reference.tcl,$(TOP_R12_ECO),flow/top/eco.tcl))
