@@ -392,12 +392,18 @@ of release 1.1, and row F1 from the work on the revision itself.
        the 1.1 views, loses setup and hold at the ports; a chain whose length changes by an
        odd count inverts its scan data.
      - medium
-     - ``make views-clock-compare`` fails a port whose clock-tree path moved more than 10 ps
-       at SS, TT or FF against the 1.1 views. The stitch keeps each chain's 1.1 length parity,
-       and ``make scan-parity`` fails a chain whose inversion changed unless a declared file
-       states it.
-     - Both checks' self-tests (runs/r12-checks.rst). Chain inversion passed on B10-1; the
-       views' comparison is not yet run with sign-off's parasitics (signoff/pending).
+     - The port budgets count from the mean clock arrival of the top's registers, so that mean
+       is the port registers' insertion delay as the chip sees it. ``make
+       port-reference-r12`` fails a clock whose mean moved more than 10 ps at SS, TT or FF
+       against the ECO'd top's, on the hand-off views' parasitics. B10's ECO stage buffers
+       each clock's root up to the 1.1 mean at SS. ``make views-clock-compare`` compares the
+       views' earliest and latest clock-tree paths (registers of both levels) the same way.
+       The stitch keeps each chain's 1.1 length parity, and ``make scan-parity`` fails a chain
+       whose inversion changed unless a declared file states it.
+     - The checks' self-tests (runs/r12-checks.rst). On B10 the ``clk_core`` mean lies within
+       1.6 ps of 1.1's at every corner; ``clk_csr`` is 10.6 to 11.8 ps late and the views'
+       clock-tree paths moved beyond 10 ps, both listed in signoff/pending
+       (runs/r12-top.rst). Chain inversion kept on all 37 chains of B10.
    * - P3
      - The landing checks read the placed tile's chains; with chains stitched after the tree
        every landing fails, or the new chains go unchecked.

@@ -55,11 +55,20 @@ pins, pin order and outline. Until it is released, every figure of these notes s
                           3,425, 75              3,427, 75
   ======================  =====================  =====================
 
-- The SRAM clock pins lead the top's mean register arrival by 58.4 ps at SS, 37.2 at TT and
-  25.5 at FF (1.1: 41.6, 26.6, 18.2).
-- The port registers' clock-tree paths in the views are held within 10 ps of 1.1's at each
-  corner by ``make views-clock-compare-r12``; runs/r12-top.rst gives the figures once the
-  views are made.
+- The SRAM clock pins lead the top's mean register arrival by 56.5 ps at SS and 24.4 ps at
+  FF (1.1: 41.6 and 18.2; ``make clock-skew-r12`` on B10).
+- The port budgets keep counting from the mean clock arrival of the top's registers. For
+  ``clk_core`` that mean stays within 1.6 ps of 1.1's at SS, TT and FF (627.4, 452.1 and
+  350.7 ps on the hand-off views' parasitics), so the chip's tree as balanced on 1.1 needs no
+  change. ``clk_csr``'s mean is 10.6 to 11.8 ps later than 1.1's (167.5, 125.0 and 100.4
+  ps), against its 5 ns period; the chip loses that much of its register-port setup
+  budget's margin inward and of hold outward. It misses the revision's 10 ps and is listed (``make port-reference-r12``, runs/r12-top.rst).
+- The views' clock-tree paths, the earliest and latest register of both levels, move: for a
+  rising ``clk_core`` edge of 0 ps at the pin, 577.0 to 669.2 ps at SS, 411.2 to 491.8 ps at TT
+  and 314.1 to 391.0 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps), up
+  to +34.5 ps, beyond the revision's 10 ps (``make views-clock-compare-r12``). A chip that
+  keeps its tree as balanced on 1.1 sees the block's ports as before (the port reference
+  above); one that balances its tree again by the new figures aims its edge at the block later.
 
 Outline and orientation
 -----------------------

@@ -1021,3 +1021,11 @@ Clock and hold
   25.5 at FF (B9: 41.6, 26.6, 18.2). The skew script lists the SRAM clock pins but counts only
   registers against the 100 ps, because the lead is intended and its cost is timed directly as
   setup and hold at the SRAM pins.
+- Port reference. The port budgets count from the mean clock arrival of the top's registers,
+  and the chip's tree was balanced to it on the 1.1 views (review finding P2). B10's new trees
+  landed that mean 25.2 ps earlier than the ECO'd top's at SS for ``clk_core`` and 11.4 ps for
+  ``clk_csr``. On the extracted wires, the ECO stage puts buffers ahead of each clock's root
+  buffer until the mean at SS comes within half a buffer of the 1.1 figure (627.3 and 155.7
+  ps). A delay at the root moves every register of the clock alike, so timing inside the
+  block, the skew and the SRAM lead stay. ``make port-reference-r12`` compares the means at SS,
+  TT and FF on the hand-off views' parasitics within 10 ps.

@@ -201,15 +201,16 @@ router's count of violations.
      - 53.9% of the L
    * - B10
      - top
-     - as B10-1, with hold left to the extracted wires and early clocks for the tiles at the
-       inner corner and one gated branch
+     - as B10-1, with hold left to the extracted wires, early clocks for the tiles at the
+       inner corner and one gated branch, and each clock's root buffered to the 1.1 port
+       reference
      - GDS
-     - +39.6
+     - +40.0
      - 0
-     - +5.9
+     - +2.4
      - 5
      - 0
-     - n/a
+     - 53.8% of the L
 
 Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8),
 top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4), own-checks.rst (the own checks

@@ -66,6 +66,29 @@ The 1.1 views were made again from the ECO'd top with sign-off's parasitics
 themselves, fails a copy whose ``clk_core`` paths are 11 ps later ("moved +11.00 ps") and a
 copy without its TT view, and passes a copy 10 ps later.
 
+Port reference
+--------------
+
+The port budgets count from the mean clock arrival of the top's registers (the constraints'
+reference register is the one nearest it), and the chip's tree was balanced to that time on the
+1.1 views, so the port registers' insertion delay as the chip sees it is that mean. The views'
+clock-tree paths above are the earliest and latest register of both levels, tiles included,
+and say nothing of it. scripts/port_reference.tcl times a routed top one corner a session, on
+the parasitics of its hand-off views, with the functional constraints and their driver on the
+clock ports, and writes each clock's mean, earliest and latest register (rising-edge
+registers of the top, without clock gates, tiles and SRAMs, each midway between early and
+late, as the constraints' reference takes them). scripts/port_reference_compare.py (``make
+port-reference-r12``) fails a clock whose mean moved by more than 10 ps against the ECO'd
+top's at SS, TT or FF, and a missing file, corner or clock or a line that does not parse.
+
+On the ECO'd top with the views of build/views_r11 it gives ``clk_core`` 627.38 ps at SS,
+452.77 at TT and 352.26 at FF, and ``clk_csr`` 155.68, 113.76 and 89.77 ps, within 0.05 ps of
+the mean that the constraints' own script computes in the same session, and 627.3 ps at SS
+as doc/integration.rst gives from B9's sign-off. ``make port-reference-selftest`` writes a
+reference, passes it against itself, and fails a copy whose ``clk_core`` mean is 11 ps later
+at SS ("mean moved +11.00 ps"), a copy without its TT file and a copy with a value that does
+not parse; it runs in the landing checks.
+
 Chain inversion
 ---------------
 

@@ -187,7 +187,96 @@ has no sign-off run yet, and its views were not made.
 The 1.1 layouts
 ---------------
 
-With the revision's scripts, ``make THREADS=8 BUILD=... tile top eco1`` in a folder apart
+With the scripts of commit 94f179a, whose route and ECO scripts changed only under settings
+that 1.1 does not set, ``make THREADS=8 top eco1`` in the working build redid B9's routing,
+ECO and finishing stages and the ECO'd top (31 min); B9's 6_final.def and 6_final.v and the
+ECO'd top's 6_final.def compare equal (sha256) with those built before, and T4 was not redone.
+
+Before that, with the revision's scripts, ``make THREADS=8 BUILD=... tile top eco1`` in a folder apart
 rebuilt T4, B9 and the ECO'd top: 1_synth.v, 4_place.def, 6_final.def, 6_final.v and
 6_final.spef of each, and the tile's and B9's LEF and Liberty views, compare equal with the
 working build. The GDS files differ only in their header dates.
+
+Port reference
+--------------
+
+The port budgets count from the mean clock arrival of the top's registers, and the chip's tree
+was balanced to it on the 1.1 views. On B10's first build with sign-off's parasitics that mean
+was 25.2 ps earlier than the ECO'd top's at SS, 19.9 at TT and 16.9 at FF for ``clk_core``,
+and 11.4, 6.6 and 4.4 ps for ``clk_csr`` (``make port-reference-r12``, runs/r12-checks.rst).
+B10's trees were built anew and nothing in the flow aimed them at the 1.1 mean. That is
+finding P2's case: the chip, balanced on 1.1, would lose about 25 ps
+of setup at SS on the paths into the block and as much hold on those out of it.
+
+The ECO stage now puts buffers ahead of each clock's root buffer until the mean at SS comes
+within half a buffer of the ECO'd top's (``PORT_REFERENCE``, flow/top/port_reference.tcl).
+Buffering the root moves every register of the clock by the same delay, so the timing inside
+the block, the skew across the hierarchy and the SRAM lead stay as they were. A BUFx4 of the
+regular threshold took ``clk_core`` 35.7 ps later on sign-off's extraction (31.5 ps on the
+flow's), 10.5 ps past the 1.1 mean at SS; the low threshold's BUFx4 took it to within 2 ps at
+every corner. ``clk_csr`` took the super-low threshold's BUFx4, which added 18.4 ps at SS on
+one build's sign-off extraction and 23.2 ps on the next (18.9 ps on the flow's both times),
+and so ends 10.6 to 11.8 ps late.
+
+B10, from commit 94f179a (``make THREADS=8 top-r12``, the ECO stage and finishing again,
+4 min), port reference on its sign-off run's parasitics against the ECO'd top's views:
+
+=========  =====================  ======================  ======================
+clock      SS (ps)                TT (ps)                 FF (ps)
+=========  =====================  ======================  ======================
+clk_core   627.38 to 627.40       452.77 to 452.08        352.26 to 350.67
+           (+0.02)                (-0.69)                 (-1.59)
+clk_csr    155.68 to 167.48       113.76 to 125.01        89.77 to 100.35
+           (+11.80)               (+11.25)                (+10.58)
+=========  =====================  ======================  ======================
+
+The views' clock-tree paths (``make views-clock-compare-r12``, earliest and latest register
+of both levels, on B10's views made from its sign-off run by ``make views-r12``) moved beyond
+10 ps: for a rising ``clk_core`` edge of 0 ps, 542.53 to 576.98 ps earliest and 642.41 to
+669.16 ps latest at SS, up to +34.45 ps over the table's transitions; ``clk_csr`` up to
+26.4 ps. In 1.1 the earliest registers were tile 0's, about 30 ps ahead of the top's
+(build/views_r11 tables); B10's tiles land nearer the top's registers, and the root buffers
+move every register later together. The means from which the port budgets count are the
+figures above.
+
+``clk_csr`` misses the 10 ps at every corner and stands in signoff/pending, as do the views'
+clock-tree paths. A single buffer
+there is too coarse a step: 11.4 ps at SS were needed, and the smallest step tried added 18 to
+23 ps. The next attempt takes the step off the root buffer itself (a faster root in place of
+a buffer ahead of it), which needs a new layout and sign-off run.
+
+B10's sign-off
+--------------
+
+``signoff run signoff/sanya_atb_r12.toml -j 12 --record`` on B10 (commit 94f179a) took 1 h
+26 min at twelve threads::
+
+    SIGNOFF PASS sanya_atb_r12: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: synth_cells=47189 cell_area_um2=10440 wire_length_um=1.8096e+06 power_mw=289.92
+             setup_slack_ns=0.025824 hold_slack_ns=0.007097
+
+Frozen passed against the ECO'd top (ports, pins, pin order, outline) and goals the power of
+289.92 mW against 300 mW. Setup at SS +25.8 ps and hold at FF +7.1 ps, in func and shift alike
+(B10-1: +29.3 and +9.7 ps; the flow's own final figures were +40.0 and +2.4 ps). Sign-off's
+clock latency figure, the mean register arrival at SS, is 627.3 ps, the ECO'd top's. Its
+skew across the top's registers is 92.3 ps, port registers within 32.2 ps of their mean, IR
+drop 1.53%. The record check wrote B10's rows into runs/signoff.csv in place of B10-1's.
+``make power-groups-top-r12``: 289.921 mW, of which the SRAMs 204.5 mW, the tiles 8 x 8.247
+mW, the clock network 4.36 mW, registers 6.85 mW, combinational logic 8.12 mW and hold
+buffers 0.075 mW. ``make ir-drop-r12`` at the bump feeds: 1.71% on VDD and 1.68% on VSS
+(limit 2%).
+
+Own checks of B10 (``make -k THREADS=2 hold-buffers-top-r12 clock-skew-r12 scan-parity-r12
+check-final-top-r12 scan-shift-top-r12 flat-timing-final-r12`` on the same build, 7 min 45 s),
+all passed:
+
+- hold buffers 2,720 (bound 4,000; B10 before the port reference 2,699, B10-1 4,572, ECO'd top
+  13,139): 75 on scan links across leaves and none inside a leaf, 59 at SRAM inputs and 93 one
+  gate ahead of them, 718 at flop D pins fed straight from a register, 695 from an input port,
+  259 behind logic and 816 at other gate inputs;
+- skew across the hierarchy 88.3 ps at SS and 74.5 ps at FF over 66,467 sinks; the SRAM clock
+  pins lead the top's mean register arrival by 56.5 ps at SS and 24.4 ps at FF;
+- flat timing: func SS setup +18.1 ps, hold +18.9 ps; func FF setup +252.0 ps, hold +7.1 ps;
+  16 one-cycle groups met; shift SS hold +18.9 ps, FF hold +7.1 ps;
+- scan shift through all 37 chains (15 s of simulation); chain inversion kept on all 37;
+- layout: 53.8% of the L, channels 9.87 to 9.92 um, 0 pins off their edge, SLVT 12.33%.

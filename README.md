@@ -83,28 +83,33 @@ Revision 1.2 lays both levels out anew, tile T5 and top B10, with the function, 
 and abstract of 1.1, to recover what hold repair and ungated registers cost (doc/plan.rst,
 section Revision 1.2). The chains are stitched after the clock tree, leaf by leaf, the SRAM
 clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of its own
-after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 and
-B10-1 were built at commit 6f564e9 (`make THREADS=8 tile-r12 top-r12`) and signed off whole;
-B10 is B10-1 with hold left to the extracted wires and early clocks at the tiles of the inner
-corner (flow of the last commit), measured by the own checks and not yet signed off
-(runs/r12-tile.rst, runs/r12-top.rst).
+after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 was
+built at commit 6f564e9 and B10 at commit 94f179a (`make THREADS=8 tile-r12 top-r12`), and
+each was signed off whole with `--record`; B10's own checks ran on the same build
+(runs/r12-tile.rst, runs/r12-top.rst). B10-1 is B10's first build, before hold was left to
+the extracted wires, the tiles of the inner corner got early clocks and the clock roots were
+buffered to 1.1's port reference.
 
 | target | 1.1 | 1.2 | run |
 |---|---|---|---|
 | sign-off of the new tile | | SIGNOFF PASS, 28 checks, frozen against T4, power goal met | T5 sign-off |
-| sign-off of the new top | | B10-1: SIGNOFF PASS, 30 checks, frozen against the ECO'd top, power goal met; B10 not yet run | B10-1 sign-off |
+| sign-off of the new top | | SIGNOFF PASS, 30 checks, frozen against the ECO'd top, power goal met | B10 sign-off |
 | hold buffers, tile, at most 1,000 | 3,068 | 712 | `make hold-buffers-tile-r12` |
-| hold buffers, top, at most 4,000 | 13,139 | B10 2,699 (B10-1 4,572) | `make hold-buffers-top-r12` |
+| hold buffers, top, at most 4,000 | 13,139 | 2,720 (B10-1 4,572) | `make hold-buffers-top-r12` |
 | power at the workload, tile, at most 9.7 mW | 10.76 mW | 8.247 mW | T5 sign-off |
-| power at the workload, top, at most 300 mW | 310.1 mW | 289.97 mW (B10-1) | B10-1 sign-off |
+| power at the workload, top, at most 300 mW | 310.1 mW | 289.92 mW (B10-1 289.97) | B10 sign-off |
 | setup at SS, hold at FF, tile | +43.96 ps, +9.62 ps | +31.95 ps, +7.28 ps | T5 sign-off |
-| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | B10-1 +29.3 ps, +9.7 ps (sign-off); B10 +39.61 ps, +5.88 ps (flow's extraction) | B10-1 sign-off, B10 finishing stage |
-| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | B10 90.2 ps SS, 74.9 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
-| flat timing of both one-cycle paths | met | met on B10-1 (func SS setup +18.1 ps, hold +21.3 ps; FF setup +242.5 ps, hold +7.5 ps) and on B10 (FF hold +5.9 ps) | `make flat-timing-final-r12` |
-| scan chains, inversion kept | | all 37 kept; top 3,431, 3,439, 3,435, 3,427, 75; tile 1,644, 1,628, 1,658, 1,659 | `make scan-parity-r12`, `make scan-shift-top-r12` |
-| cells at synthesis, tile | 23,700 | 20,837 | T5 sign-off (size) |
-| standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 70,582 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
-| SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.02% | `make check-final-tile-r12 check-final-top-r12` |
+| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | +25.8 ps, +7.1 ps (B10-1 +29.3, +9.7) | B10 sign-off |
+| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | 88.3 ps SS, 74.5 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
+| port reference (mean register arrival), within 10 ps of 1.1 | clk_core 627.4, 452.8, 352.3 ps; clk_csr 155.7, 113.8, 89.8 ps at SS, TT, FF | clk_core +0.02, -0.69, -1.59 ps; clk_csr +11.80, +11.25, +10.58 ps (missed) | `make port-reference-r12` |
+| views' clock-tree paths within 10 ps of 1.1 | clk_core 542.5 to 642.4 ps at SS, 394.8 to 464.0 at TT, 308.7 to 365.1 at FF (rising edge, 0 ps) | 577.0 to 669.2, 411.2 to 491.8, 314.1 to 391.0 ps: moved up to +34.5 ps for clk_core and up to 26.4 ps for clk_csr (missed) | `make views-clock-compare-r12` |
+| flat timing of both one-cycle paths | met | met: func SS setup +18.1 ps, hold +18.9 ps; FF setup +252.0 ps, hold +7.1 ps | `make flat-timing-final-r12` |
+| scan chains, inversion kept | | all 37 kept; top 3,431, 3,439, 3,435, 3,427, 75; tile 1,644, 1,628, 1,658, 1,659; shift through all 37 | `make scan-parity-r12 scan-shift-top-r12` |
+| cells at synthesis, tile and top | 23,700 and 46,465 | 20,837 and 47,189 | T5 and B10 sign-off (size) |
+| standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 68,738 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
+| standard-cell area, tile and top | 4,694.9 and 11,230.3 um2 | 4,249.9 and 10,439.9 um2 | sign-off (placement) |
+| SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.33% | `make check-final-tile-r12 check-final-top-r12` |
+| IR drop, top | 1.63% (sign-off); 1.86% VDD, 1.71% VSS (own check) | 1.53% (sign-off); 1.71% VDD and 1.68% VSS at the bump feeds (own check) | B10 sign-off (ir) |
 
 ## Status
 
@@ -176,18 +181,25 @@ Revision 1.2 is not released. Closed on main, with the figures of the table abov
   and group (runs/r12-baseline.rst).
 - Findings P1 to P5 and R5-1 to R5-3 (doc/design_review.rst), and the own checks they need:
   the hold-buffer bound, power by group, the stitched chains in the landing checks, the chains'
-  inversion and the views' clock-tree paths against 1.1's (runs/r12-checks.rst). `make
-  signoff-r12` signs off T5 and B10 as release 1.2 will.
+  inversion, the port reference and the views' clock-tree paths against 1.1's
+  (runs/r12-checks.rst). `make signoff-r12` signs off T5 and B10 as release 1.2 will.
+- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +25.8 ps, hold +7.1 ps, 289.92 mW), with the hold-buffer bound, the skew, flat
+  timing, scan shift and chain inversion met by its own checks, and ``clk_core``'s port
+  reference back within 1.6 ps of 1.1's at every corner (runs/r12-top.rst).
 
 Open in revision 1.2 (signoff/pending lists the misses):
 
-- B10, which meets the hold-buffer bound and the skew (B10-1 missed both, runs/r12-top.rst),
-  has had no whole sign-off run; only B10-1 has. Its final hold on the flow's extraction is
-  +5.88 ps, the 5 ps margin of the ECO stage.
-- The views of 1.2 and their clock-tree paths against 1.1's (finding P2) were not made with
-  sign-off's parasitics. On views made during the layout work the ``clk_core`` earliest path
-  moved 36.5 to 51.3 ps at TT and FF and ``clk_csr`` 10 to 16 ps, beyond the 10 ps
-  (signoff/pending).
+- ``clk_csr``'s port reference lies 10.6 to 11.8 ps later than 1.1's at SS, TT and FF, beyond
+  the 10 ps: the one buffer ahead of its root adds 18 to 23 ps where 11.4 ps were needed at SS
+  (runs/r12-top.rst).
+- The views' clock-tree paths (earliest and latest register of both levels) moved beyond the
+  10 ps against 1.1's: ``clk_core`` up to +34.5 ps (the earliest at SS, from 542.5 to 577.0 ps)
+  and ``clk_csr`` up to 26.4 ps. In 1.1 the earliest registers were tile 0's, clocked early for
+  the top's skew; B10's tiles land nearer the top's registers, and the root buffers that bring
+  the port reference back to 1.1's move every register later together. A chip that balances
+  its tree by these figures, rather than keeping 1.1's, aims differently (runs/r12-top.rst).
+- B10's hand-off views are made (build/views_r12) but `make views-r12`'s reading of them, and
+  T5's views' reading, had not ended when these figures were taken.
 - The SRAMs' clock pins toggle every cycle, and their Liberty charges 2.58 mW an SRAM for it.
   A clock gate in each SRAM wrapper is worth about 34.5 mW at the workload's access rates
   (runs/r12-baseline.rst); it is not applied.
