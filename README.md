@@ -183,8 +183,9 @@ Revision 1.2 is not released. Closed on main, with the figures of the table abov
   the hold-buffer bound, power by group, the stitched chains in the landing checks, the chains'
   inversion, the port reference and the views' clock-tree paths against 1.1's
   (runs/r12-checks.rst). `make signoff-r12` signs off T5 and B10 as release 1.2 will.
-- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +25.8 ps, hold +7.1 ps, 289.92 mW), with the hold-buffer bound, the skew, flat
-  timing, scan shift and chain inversion met by its own checks, and ``clk_core``'s port
+- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +25.8 ps, hold
+  +7.1 ps, 289.92 mW), with the hold-buffer bound, the skew, flat timing, IR drop, scan shift
+  and chain inversion met by its own checks, and ``clk_core``'s port
   reference back within 1.6 ps of 1.1's at every corner (runs/r12-top.rst).
 
 Open in revision 1.2 (signoff/pending lists the misses):
@@ -194,8 +195,8 @@ Open in revision 1.2 (signoff/pending lists the misses):
   (runs/r12-top.rst).
 - The views' clock-tree paths (earliest and latest register of both levels) moved beyond the
   10 ps against 1.1's: ``clk_core`` up to +34.5 ps (the earliest at SS, from 542.5 to 577.0 ps)
-  and ``clk_csr`` up to 26.4 ps. In 1.1 the earliest registers were tile 0's, clocked early for
-  the top's skew; B10's tiles land nearer the top's registers, and the root buffers that bring
+  and ``clk_csr`` up to 26.4 ps. In 1.1 the earliest registers were tile 0's, about 30 ps
+  ahead of the top's earliest; B10's tiles land nearer the top's registers, and the root buffers that bring
   the port reference back to 1.1's move every register later together. A chip that balances
   its tree by these figures, rather than keeping 1.1's, aims differently (runs/r12-top.rst).
 - B10's hand-off views are made (build/views_r12) but `make views-r12`'s reading of them, and
