@@ -240,7 +240,14 @@ move every register later together. The means from which the port budgets count 
 figures above.
 
 ``clk_csr`` misses the 10 ps at every corner and stands in signoff/pending, as do the views'
-clock-tree paths. A single buffer
+clock-tree paths.
+
+``make THREADS=8 views-r12`` (12 min) made the hand-off views of T5 and B10 from their
+sign-off runs and read them in clean sessions: 39 of 43 checks passed. The four that failed
+compare the views' slacks with sign-off's within 2 ps: T5's shift-mode setup at SS, TT and
+FF (3497.15 against 3485.93 ps, 3633.22 against 3627.87, 3706.03 against 3703.16) and B10's
+functional setup at TT (179.85 against 176.82 ps). Hold, and setup at the other corners,
+agreed within 1.3 ps. The cause was not traced in this run. A single buffer
 there is too coarse a step: 11.4 ps at SS were needed, and the smallest step tried added 18 to
 23 ps. The next attempt takes the step off the root buffer itself (a faster root in place of
 a buffer ahead of it), which needs a new layout and sign-off run.

@@ -199,8 +199,11 @@ Open in revision 1.2 (signoff/pending lists the misses):
   ahead of the top's earliest; B10's tiles land nearer the top's registers, and the root buffers that bring
   the port reference back to 1.1's move every register later together. A chip that balances
   its tree by these figures, rather than keeping 1.1's, aims differently (runs/r12-top.rst).
-- B10's hand-off views are made (build/views_r12) but `make views-r12`'s reading of them, and
-  T5's views' reading, had not ended when these figures were taken.
+- The hand-off views of T5 and B10 (`make views-r12`, from their sign-off runs) were read in
+  clean sessions: 39 of 43 checks passed. Four slack comparisons lie beyond the 2 ps that
+  the views must keep to sign-off: T5's shift-mode setup reads 11.22, 5.35 and 2.88 ps
+  apart at SS, TT and FF, and B10's func setup at TT 3.03 ps apart (179.85 against
+  176.82 ps). The cause is not traced; 1.1's views passed all 43 (runs/r12-top.rst).
 - The SRAMs' clock pins toggle every cycle, and their Liberty charges 2.58 mW an SRAM for it.
   A clock gate in each SRAM wrapper is worth about 34.5 mW at the workload's access rates
   (runs/r12-baseline.rst); it is not applied.
