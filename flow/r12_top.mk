@@ -80,9 +80,12 @@ TOP_R12_ROUTE       := $(TOP_R12_REPAIR) ROUTE_HOLD_REPAIR=0 STAGE_INPUT=5_3_rep
 # views with sign-off's parasitics (make port-reference-r12). A BUFx4 ahead of either root adds
 # 31 ps at SS in the regular threshold (36 ps on sign-off's extraction, which took clk_core
 # 10.5 ps past the 1.1 mean) and 19 ps in the super-low one, so clk_core takes the low
-# threshold's and clk_csr the super-low one's.
+# threshold's. For clk_csr the super-low BUFx4 added 23.2 ps on sign-off's extraction, 11.8 ps
+# past the 1.1 mean at SS. With that layout's parasitics kept and the cell swapped in the timer,
+# a super-low BUFx6f took the mean to 4.0 ps past it at SS and 5.5 at FF (BUFx3 4.6 and 5.7,
+# BUFx4f 4.7 and 5.8).
 TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5 EARLY_CLOCK_LIMIT=30 EARLY_CLOCK_TILE=257 \
-                       PORT_REFERENCE="clk_core 627.3 BUFx4_ASAP7_75t_L clk_csr 155.7 BUFx4_ASAP7_75t_SL"
+                       PORT_REFERENCE="clk_core 627.3 BUFx4_ASAP7_75t_L clk_csr 155.7 BUFx6f_ASAP7_75t_SL"
 $(eval $(call top_r12_stage,repair,5_3_repair,stitch,5_2_stitch,,$(TOP_R12_REPAIR_STEP),flow/top/cts.tcl))
 $(eval $(call top_r12_stage,route,6_route,repair,5_3_repair,flow/top/route.tcl,$(TOP_R12_ROUTE),flow/top/route.tcl))
 $(eval $(call top_r12_stage,eco,6_eco,route,6_route,flow/top/eco.tcl flow/top/early_clocks.tcl flow/top/port_reference.tcl,$(TOP_R12_ECO),flow/top/eco.tcl))
