@@ -59,11 +59,11 @@ sanya_atb_r12,core_area_um2,275252
 sanya_atb_r12,die_area_um2,277662
 sanya_atb_r12,excepted_endpoints,5233
 sanya_atb_r12,exceptions,21
-sanya_atb_r12,hold_slack_ns,0.007097
+sanya_atb_r12,hold_slack_ns,0.006814
 sanya_atb_r12,max_delays_ns,13.1248
 sanya_atb_r12,period_ns,1.0416
-sanya_atb_r12,power_mw,289.921
-sanya_atb_r12,setup_slack_ns,0.025824
+sanya_atb_r12,power_mw,289.918
+sanya_atb_r12,setup_slack_ns,0.017375
 sanya_atb_r12,synth_cells,47189
 sanya_atb_r12,timed_endpoints,68160
-sanya_atb_r12,wire_length_um,1.80957e+06
+sanya_atb_r12,wire_length_um,1.80931e+06
