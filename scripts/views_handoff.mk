@@ -111,25 +111,56 @@ $(VIEWS_TOP)/sanya_atb.lef: $(VIEWS_WORK)/sanya_atb/sanya_atb.lef $(VIEWS_TOP_LE
 
 # CONSTRAINTS
 # Each mode's SDC is run with sign-off's clock-arrival script on the hand-off netlist and SPEF,
-# with SS and FF loaded together, and written with every figure resolved. This runs in the
-# timer that sign-off uses, since the layout tool picks, in shift mode, a register that the
-# timer clocks on the falling edge only (tools/README.rst). The session reads one SPEF for both
-# corners, so the rule stops where sign-off's SS and FF extractions differ.
+# and written with every figure resolved. This runs in the timer that sign-off uses, since the
+# layout tool picks, in shift mode, a register that the timer clocks on the falling edge only
+# (tools/README.rst). The session reads one SPEF for both corners, so the rule stops where
+# sign-off's SS and FF extractions differ.
+#
+# Sign-off counts each corner's port budgets from the register nearest that corner's mean clock
+# arrival. The written SDC names one register for all corners, the one nearest the mean at SS,
+# TT and FF, from each register's arrival in a session of each corner alone on the hand-off
+# netlist and the corner's SPEF with the functional constraints (scripts/views_reference.tcl).
+# The functional SDC takes any register; the shift SDC one whose clock passes no gate, since
+# shift mode holds the gates open and a timer may then clock their registers on the falling
+# edge only.
 define views_one_spef
 	@cmp -s $(1)_ss.spef $(1)_ff.spef || { echo "FAIL views: $(1)_ss.spef and $(1)_ff.spef differ, and the SDC is resolved on one SPEF"; exit 1; }
 endef
+VIEWS_REFERENCE_POOL_func  := all
+VIEWS_REFERENCE_POOL_shift := ungated
+VIEWS_TILE_REFERENCE := $(foreach corner,ss tt ff,$(VIEWS_WORK)/atb_tile/reference_$(corner).tsv)
+VIEWS_TOP_REFERENCE  := $(foreach corner,ss tt ff,$(VIEWS_WORK)/sanya_atb/reference_$(corner).tsv)
+$(VIEWS_WORK)/atb_tile/reference_%.tsv: $(VIEWS_TILE)/atb_tile.v $(VIEWS_TILE)/atb_tile_%.spef constraints/atb_tile_func.sdc \
+                                        scripts/views_reference.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile NETLIST=$< SPEF=$(VIEWS_TILE)/atb_tile_$*.spef \
+	  SDC=constraints/atb_tile_func.sdc CORNER=$(call views_corner,$*) OUTPUT=$@ \
+	  $(LAYOUT_TIMER) scripts/views_reference.tcl,$(VIEWS_LOGS)/atb_tile_reference_$*.log)
+$(VIEWS_WORK)/sanya_atb/reference_%.tsv: $(VIEWS_TOP)/sanya_atb.v $(VIEWS_TOP)/sanya_atb_%.spef constraints/sanya_atb_func.sdc \
+                                         $(VIEWS_TILE)/atb_tile.lef $(VIEWS_TILE)/atb_tile_%.lib scripts/views_reference.tcl
+	@mkdir -p $(@D) $(VIEWS_LOGS)
+	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sanya_atb NETLIST=$< SPEF=$(VIEWS_TOP)/sanya_atb_$*.spef \
+	  SDC=constraints/sanya_atb_func.sdc CORNER=$(call views_corner,$*) MACRO_LEFS="$(SRAM_LEFS) $(VIEWS_TILE)/atb_tile.lef" \
+	  MACRO_LIBS="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_$*.lib" OUTPUT=$@ \
+	  $(LAYOUT_TIMER) scripts/views_reference.tcl,$(VIEWS_LOGS)/sanya_atb_reference_$*.log)
 VIEWS_SDC_TILE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=atb_tile MACRO_LEFS= \
-                     NETLIST=$(VIEWS_TILE)/atb_tile.v SPEF=$(VIEWS_TILE)/atb_tile_ss.spef
+                     NETLIST=$(VIEWS_TILE)/atb_tile.v SPEF=$(VIEWS_TILE)/atb_tile_ss.spef \
+                     REFERENCE_TABLES="$(VIEWS_TILE_REFERENCE)"
 VIEWS_SDC_TOP_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) DESIGN=sanya_atb MACRO_LEFS="$(SRAM_LEFS) $(VIEWS_TILE)/atb_tile.lef" \
                      NETLIST=$(VIEWS_TOP)/sanya_atb.v SPEF=$(VIEWS_TOP)/sanya_atb_ss.spef \
-                     MACRO_LIBS_SS="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ss.lib" MACRO_LIBS_FF="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ff.lib"
-$(VIEWS_TILE)/atb_tile_%.sdc: constraints/atb_tile_%.sdc $(VIEWS_TILE)/atb_tile.v $(VIEWS_TILE_SPEFS) scripts/views_sdc.tcl
+                     MACRO_LIBS_SS="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ss.lib" MACRO_LIBS_FF="$(SRAM_LIBS) $(VIEWS_TILE)/atb_tile_ff.lib" \
+                     REFERENCE_TABLES="$(VIEWS_TOP_REFERENCE)"
+$(VIEWS_TILE)/atb_tile_%.sdc: constraints/atb_tile_%.sdc $(VIEWS_TILE)/atb_tile.v $(VIEWS_TILE_SPEFS) $(VIEWS_TILE_REFERENCE) \
+                              scripts/views_sdc.tcl
 	$(call views_one_spef,$(VIEWS_TILE)/atb_tile)
-	$(call run_logged,$(VIEWS_SDC_TILE_ENV) SDC_IN=$< SDC_OUT=$@ $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/atb_tile_$*_sdc.log)
-$(VIEWS_TOP)/sanya_atb_%.sdc: constraints/sanya_atb_%.sdc $(VIEWS_TOP)/sanya_atb.v $(VIEWS_TOP_SPEFS) \
+	$(call run_logged,$(VIEWS_SDC_TILE_ENV) REFERENCE_POOL=$(VIEWS_REFERENCE_POOL_$*) SDC_IN=$< SDC_OUT=$@ \
+	  $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/atb_tile_$*_sdc.log)
+$(VIEWS_TOP)/sanya_atb_%.sdc: constraints/sanya_atb_%.sdc $(VIEWS_TOP)/sanya_atb.v $(VIEWS_TOP_SPEFS) $(VIEWS_TOP_REFERENCE) \
                               $(VIEWS_TILE)/atb_tile.lef $(VIEWS_TILE)/atb_tile_ss.lib $(VIEWS_TILE)/atb_tile_ff.lib scripts/views_sdc.tcl
 	$(call views_one_spef,$(VIEWS_TOP)/sanya_atb)
-	$(call run_logged,$(VIEWS_SDC_TOP_ENV) SDC_IN=$< SDC_OUT=$@ $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/sanya_atb_$*_sdc.log)
+	$(call run_logged,$(VIEWS_SDC_TOP_ENV) REFERENCE_POOL=$(VIEWS_REFERENCE_POOL_$*) SDC_IN=$< SDC_OUT=$@ \
+	  $(LAYOUT_TIMER) scripts/views_sdc.tcl,$(VIEWS_LOGS)/sanya_atb_$*_sdc.log)
+.SECONDARY: $(VIEWS_TILE_REFERENCE) $(VIEWS_TOP_REFERENCE)
 
 # REPORTS AND LISTING
 # The sign-off report and the own checks' logs are taken as they stand. Where a check's log is

@@ -13,8 +13,9 @@ foreach lef $::env(MACRO_LEFS) {
 }
 
 # LIBERTY
-# The reference pins are chosen with the slow and the fast corner loaded together. Each
-# corner takes the first of the kit's files of a group, as the flow does.
+# The slow and the fast corner are loaded, so that the constraints are run as the flow runs
+# them; the reference pins come from the tables of single-corner sessions (CLOCK ARRIVAL).
+# Each corner takes the first of the kit's files of a group, as the flow does.
 namespace eval ::views { variable corners {SS FF} }
 define_corners {*}$::views::corners
 foreach corner $::views::corners {
@@ -119,37 +120,93 @@ foreach command $constraint_commands {
 }
 
 # CLOCK ARRIVAL
-# Sign-off's clock-arrival script is sourced where the source SDC sources it. With both
-# corners loaded, it picks the register whose clock arrival lies nearest the mean at each.
+# Sign-off's clock-arrival script is sourced where the source SDC sources it, and its port
+# budgets count from the register nearest the mean clock arrival of the corner that it times.
+# One SDC serves every corner, so the written SDC names the register nearest the mean at SS, TT
+# and FF alike: the one whose largest distance from the corner's mean is least. The arrivals
+# come from REFERENCE_TABLES, one file a corner written by scripts/views_reference.tcl, each in
+# a session that loads its corner alone, since a session with several corners mixes their
+# delays. With REFERENCE_POOL=ungated only registers whose clock passes no gate are taken: in
+# shift mode the gates are held open, and a timer may then pass no rising edge through them.
+proc ::views::read_tables {} {
+  variable tables {}
+  foreach file $::env(REFERENCE_TABLES) {
+    set input [open $file]
+    set lines [split [string trim [read $input]] \n]
+    close $input
+    if {[llength $lines] == 0} { error "$file has no register" }
+    foreach line $lines {
+      set fields [split $line \t]
+      if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 4]] || [lindex $fields 2] ni {0 1}} {
+        error "$file: '$line' does not parse"
+      }
+      lassign $fields corner clock gated pin arrival
+      dict set tables $clock $pin gated $gated
+      dict set tables $clock $pin $corner $arrival
+    }
+  }
+}
+
+proc ::views::table_reference {clock} {
+  variable tables
+  if {![dict exists $tables $clock]} { error "the reference tables have no register of $clock" }
+  set registers [dict get $tables $clock]
+  set corners {}
+  foreach file $::env(REFERENCE_TABLES) {
+    set input [open $file]
+    gets $input line
+    close $input
+    lappend corners [lindex [split $line \t] 0]
+  }
+  set means {}
+  foreach corner $corners {
+    set sum 0.0
+    dict for {pin entry} $registers {
+      if {![dict exists $entry $corner]} { error "$pin of $clock has no arrival at $corner" }
+      set sum [expr {$sum + [dict get $entry $corner]}]
+    }
+    dict set means $corner [expr {$sum / [dict size $registers]}]
+  }
+  set ungated [expr {[info exists ::env(REFERENCE_POOL)] && $::env(REFERENCE_POOL) eq "ungated"}]
+  set best ""
+  set pooled 0
+  dict for {pin entry} $registers {
+    if {$ungated && [dict get $entry gated]} { continue }
+    incr pooled
+    set off 0.0
+    foreach corner $corners {
+      set off [expr {max($off, abs([dict get $entry $corner] - [dict get $means $corner]))}]
+    }
+    if {$best eq "" || $off < [lindex $best 0] || ($off == [lindex $best 0] && [string compare $pin [lindex $best 1]] < 0)} {
+      set best [list $off $pin]
+    }
+  }
+  if {$best eq ""} { error "no register of $clock is in the pool" }
+  set pin [lindex $best 1]
+  set figures {}
+  foreach corner $corners {
+    lappend figures [format "%+.1f ps at %s" [expr {[dict get $registers $pin $corner] - [dict get $means $corner]}] $corner]
+  }
+  set pool [expr {$ungated ? "among the $pooled registers whose clock passes no gate" : "among all $pooled registers"}]
+  set note [list "# $clock: the register nearest the mean clock arrival at [join $corners {, }], each corner timed alone," \
+    "# $pool: $pin, off the mean by [join $figures {, }]"]
+  return [list $pin $note]
+}
+
 proc ::views::arrival_script {file} {
   uplevel #0 [list source $file]
   if {[info commands ::at_mean_arrival] eq ""} {
     error "$file defines no at_mean_arrival, and no other file is carried into the written SDC"
   }
   rename ::at_mean_arrival ::views::original_at_mean_arrival
+  ::views::read_tables
   proc ::at_mean_arrival {clock} {
-    set ::views::quiet 1
-    set words [::views::original_at_mean_arrival $clock]
-    set ::views::quiet 0
-    if {![dict exists $words -reference_pin]} {
-      error "at_mean_arrival $clock gave no reference pin ($words)"
-    }
-    lappend ::views::notes [::views::arrival_note $clock [dict get $words -reference_pin]]
-    return $words
+    lassign [::views::table_reference $clock] name note
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} { error "the reference register $name is not in the hand-off netlist" }
+    lappend ::views::notes $note
+    return [list -clock $clock -reference_pin $pin]
   }
-}
-
-proc ::views::arrival_note {clock pin} {
-  set figures {}
-  foreach corner $::views::corners {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-    if {![regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
-      error "no rising arrival of $clock at [get_full_name $pin] at $corner: $text"
-    }
-    lappend figures [format "%.1f ps at %s" [expr {($early + $late) / 2}] $corner]
-  }
-  return [list "# $clock: the register nearest the mean clock arrival with [join $::views::corners { and }] loaded together," \
-    "# [get_full_name $pin], arriving at [join $figures { and }] when chosen"]
 }
 
 # SOURCE SDC
