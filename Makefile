@@ -369,8 +369,9 @@ signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json $(if $(TILE_SIGNED),,signo
 # Until release 1.2 the new layouts are signed off by a target of their own. The 1.1 layouts
 # are built first, as the references of [frozen] and of the views' clock-tree paths. The tile
 # is signed off, then the top beside the tile's own checks, and the top's own checks and the
-# views follow, with the port reference and the clock-tree paths of the views against 1.1's. A
-# failing own check stops nothing after it, but fails the target.
+# views follow, with the port reference, the port registers' clock arrival and the clock-tree
+# paths of the views against 1.1's. A failing own check stops nothing after it, but fails the
+# target.
 .PHONY: signoff-r12 signoff-tile-r12 signoff-top-r12
 signoff-r12:
 	@$(MAKE) --no-print-directory tile top eco1 eco1-sources r12-sources tile-r12 top-r12
@@ -381,6 +382,7 @@ signoff-r12:
 	$(MAKE) --no-print-directory -k checks-final-r12 || failed=1; \
 	$(MAKE) --no-print-directory views-r12 || failed=1; \
 	$(MAKE) --no-print-directory port-reference-r12 || failed=1; \
+	$(MAKE) --no-print-directory port-registers-r12 || failed=1; \
 	$(MAKE) --no-print-directory views-clock-compare-r12 || failed=1; \
 	exit $$failed
 signoff-tile-r12: $(TILE_R12)/6_final.gds $(TILE_R12)/atb_tile.lef

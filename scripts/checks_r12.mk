@@ -149,3 +149,60 @@ port-reference-selftest:
 	$(call port_reference_case,missing_corner,rm tt.tsv,1,tt.tsv is missing)
 	$(call port_reference_case,unparsed_line,sed -i 's/452.74/four/' tt.tsv,1,does not parse)
 	@echo "PASS port_reference_selftest: the reference passed, every faulty copy failed"
+
+# PORT REGISTERS
+# The chip times each port of the block from the clock pin through the block's tree to the
+# register that the port reaches, so each such register of B10 must keep its insertion delay
+# within 10 ps of the ECO'd top's at SS, TT and FF (review finding P2), register by register.
+# A port register captures from an input port or launches to an output port in one stage under
+# the functional constraints. Each level is timed one corner a session, with the parasitics of
+# its hand-off views and the corner's views of its own tile, as for the port reference.
+PORT_REGISTERS_WORK    ?= $(R12_CHECKS)/port_registers
+PORT_REGISTERS_LIMIT   ?= 10
+PORT_REGISTERS_COMPARE  = $(PYTHON_EXE) scripts/port_registers_compare.py --limit-ps $(PORT_REGISTERS_LIMIT)
+.PHONY: port-registers-r12 port-registers-selftest
+
+# $(1) folder, $(2) layout settings of the level, $(3) tile folder, $(4) views folder of the top
+define port_registers_level
+	@mkdir -p $(1)
+	@for corner in SS TT FF; do c=$$(echo $$corner | tr A-Z a-z); \
+	  test -s $(4)/sanya_atb_$$c.spef || { echo "FAIL port_registers: no $(4)/sanya_atb_$$c.spef"; exit 1; }; \
+	  env $(2) "MACRO_LIBS_$$corner=$(SRAM_LIBS) $(3)/atb_tile_$$c.lib" THREADS=$(THREADS) CORNER=$$corner \
+	    SPEF=$(4)/sanya_atb_$$c.spef OUTPUT=$(1)/$$c.tsv $(PNR) scripts/port_registers.tcl > $(1)/$$c.log 2>&1 || \
+	    { tail -20 $(1)/$$c.log; echo "FAIL port_registers: the session of $$corner stopped"; exit 1; }; \
+	  grep "^port " $(1)/$$c.log; \
+	done
+endef
+
+port-registers-r12:
+	$(call port_registers_level,$(PORT_REGISTERS_WORK)/r11,$(ECO1_LAYOUT),$(TILE),$(R11_VIEWS)/sanya_atb)
+	$(call port_registers_level,$(PORT_REGISTERS_WORK)/r12,$(TOP_R12_LAYOUT),$(TOP_R12_TILE),$(R12_VIEWS)/sanya_atb)
+	@$(PORT_REGISTERS_COMPARE) --reference $(PORT_REGISTERS_WORK)/r11 --new $(PORT_REGISTERS_WORK)/r12
+
+# Written cases: a top against itself passes; one whose register is 11 ps later at SS, one
+# without a 1.1 port register, one without its FF file and one with a line that does not parse
+# fail.
+PORT_REGISTERS_SELFTEST := $(CHECKS)/selftest_port_registers
+# $(1) case, $(2) shell commands that make the case's folder new/ from a copy of ref/, $(3)
+# expected exit, $(4) text of the expected line
+define port_registers_case
+	@rm -rf $(PORT_REGISTERS_SELFTEST)/$(1) && mkdir -p $(PORT_REGISTERS_SELFTEST)/$(1)
+	@cp -r $(PORT_REGISTERS_SELFTEST)/ref $(PORT_REGISTERS_SELFTEST)/$(1)/new
+	@cd $(PORT_REGISTERS_SELFTEST)/$(1)/new && $(2)
+	@log=$(PORT_REGISTERS_SELFTEST)/$(1).log; \
+	  $(PORT_REGISTERS_COMPARE) --reference $(PORT_REGISTERS_SELFTEST)/ref --new $(PORT_REGISTERS_SELFTEST)/$(1)/new > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -eq $(3) ] && grep -q "$(4)" $$log; then echo "$(1): exit $$status, as expected"; \
+	  else cat $$log; echo "FAIL port_registers_selftest: $(1) gave exit $$status without '$(4)'"; exit 1; fi
+endef
+port-registers-selftest:
+	@rm -rf $(PORT_REGISTERS_SELFTEST) && mkdir -p $(PORT_REGISTERS_SELFTEST)/ref
+	@for corner in SS TT FF; do c=$$(echo $$corner | tr A-Z a-z); \
+	  printf '%s\tclk_core\tin\tu_stream_in/kv_beat[5]$$_DFFE_PP_\t627.40\n%s\tclk_core\tout\tu_retire/ret_valid$$_DFF_P_\t640.10\n%s\tclk_csr\tboth\tu_reg_port/csr_rdata[9]$$_DFFE_PP_\t155.70\n' \
+	    $$corner $$corner $$corner > $(PORT_REGISTERS_SELFTEST)/ref/$$c.tsv; done
+	$(call port_registers_case,same,true,0,PASS port_registers_compare)
+	$(call port_registers_case,late_register,sed -i 's/640.10/651.10/' ss.tsv,1,SS clk_core: 1 of 2 port registers moved beyond 10 ps)
+	$(call port_registers_case,missing_register,sed -i '/ret_valid/d' tt.tsv,1,TT: 1 port registers of 1.1 are not port registers here)
+	$(call port_registers_case,missing_corner,rm ff.tsv,1,ff.tsv is missing)
+	$(call port_registers_case,unparsed_line,sed -i 's/155.70/fast/' tt.tsv,1,does not parse)
+	@echo "PASS port_registers_selftest: the reference passed, every faulty copy failed"

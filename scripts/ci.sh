@@ -60,7 +60,7 @@ step r12_reset_4state make THREADS="$THREADS" reset-4state-r12
 step r12_stall_checks make THREADS="$THREADS" stall-checks-r12
 step r12_tile_stitch make THREADS="$THREADS" build/tile_r12/5_2_stitch.def build/tile_r12/5_2_stitch.v
 step r12_tile_chains make THREADS="$THREADS" check-chains-tile-r12 checks-selftest-chains
-step r12_port_reference_selftest make THREADS="$THREADS" port-reference-selftest
+step r12_port_reference_selftest make THREADS="$THREADS" port-reference-selftest port-registers-selftest
 step r12_tile_equivalence make THREADS="$THREADS" equivalence-tile-r12
 step r12_tile_early signoff run signoff/atb_tile_r12.toml -j "$THREADS" --out build/ci/early_tile_r12 --early build/tile_r12/5_2_stitch.def
 step r12_top_placement make THREADS="$THREADS" build/top_r12/4_place.def
