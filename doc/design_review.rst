@@ -392,18 +392,20 @@ of release 1.1, and row F1 from the work on the revision itself.
        the 1.1 views, loses setup and hold at the ports; a chain whose length changes by an
        odd count inverts its scan data.
      - medium
-     - The port budgets count from the mean clock arrival of the top's registers, so that mean
-       is the port registers' insertion delay as the chip sees it. ``make
+     - The port budgets count from the mean clock arrival of the top's registers. ``make
        port-reference-r12`` fails a clock whose mean moved more than 10 ps at SS, TT or FF
        against the ECO'd top's, on the hand-off views' parasitics. B10's ECO stage buffers
-       each clock's root up to the 1.1 mean at SS. ``make views-clock-compare`` compares the
-       views' earliest and latest clock-tree paths (registers of both levels) the same way.
-       The stitch keeps each chain's 1.1 length parity, and ``make scan-parity`` fails a chain
-       whose inversion changed unless a declared file states it.
-     - The checks' self-tests (runs/r12-checks.rst). On B10 the ``clk_core`` mean lies within
-       1.6 ps of 1.1's at every corner; ``clk_csr`` is 10.6 to 11.8 ps late and the views'
-       clock-tree paths moved beyond 10 ps, both listed in signoff/pending
-       (runs/r12-top.rst). Chain inversion kept on all 37 chains of B10.
+       each clock's root up to the 1.1 mean at SS. ``make port-registers-r12`` compares the
+       clock arrival of each register that a port reaches in one stage, within 10 ps, and
+       ``make views-clock-compare`` the views' earliest and latest clock-tree paths
+       (registers of both levels). The stitch keeps each chain's 1.1 length parity, and
+       ``make scan-parity`` fails a chain whose inversion changed unless a declared file
+       states it.
+     - The checks' self-tests (runs/r12-checks.rst). On B10 (9c2cf94) both clocks' means lie
+       within 2.2 ps of 1.1's at every corner. The port registers miss: on ``clk_core`` 502 of
+       986 lie beyond 10 ps at SS (-40.2 to +27.0 ps); the views' clock-tree paths moved up
+       to +36.2 ps. Both are listed in signoff/pending (runs/r12-top.rst). Chain inversion kept
+       on all 37 chains of B10.
    * - P3
      - The landing checks read the placed tile's chains; with chains stitched after the tree
        every landing fails, or the new chains go unchecked.

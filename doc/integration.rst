@@ -57,18 +57,25 @@ pins, pin order and outline. Until it is released, every figure of these notes s
 
 - The SRAM clock pins lead the top's mean register arrival by 56.5 ps at SS and 24.4 ps at
   FF (1.1: 41.6 and 18.2; ``make clock-skew-r12`` on B10).
-- The port budgets keep counting from the mean clock arrival of the top's registers. For
-  ``clk_core`` that mean stays within 1.6 ps of 1.1's at SS, TT and FF (627.4, 452.1 and
-  350.7 ps on the hand-off views' parasitics), so the chip's tree as balanced on 1.1 needs no
-  change. ``clk_csr``'s mean is 10.6 to 11.8 ps later than 1.1's (167.5, 125.0 and 100.4
-  ps), against its 5 ns period; the chip loses that much of its register-port setup
-  budget's margin inward and of hold outward. It misses the revision's 10 ps and is listed (``make port-reference-r12``, runs/r12-top.rst).
+- The port budgets keep counting from the mean clock arrival of the top's registers, which
+  stays within 2.2 ps of 1.1's at SS, TT and FF for both clocks (``clk_core`` 628.8, 453.2
+  and 351.5 ps, ``clk_csr`` 155.2, 115.1 and 92.0 ps on the hand-off views' parasitics;
+  ``make port-reference-r12``), so the budgets hold against the chip's tree as balanced on
+  1.1. The registers behind the ports moved one by one: on ``clk_core`` from -40.2 to +27.0 ps
+  at SS against 1.1's (502 of 986 beyond 10 ps; ``make port-registers-r12``), so the views'
+  arcs at the K/V, Q/dO and retire ports differ from 1.1's by as much. Sign-off holds every
+  port path within its budget; a chip that relied on 1.1's arcs beyond the budgets should
+  time the block again on the 1.2 views. This misses the revision's 10 ps and is listed
+  (runs/r12-top.rst).
 - The views' clock-tree paths, the earliest and latest register of both levels, move: for a
-  rising ``clk_core`` edge of 0 ps at the pin, 577.0 to 669.2 ps at SS, 411.2 to 491.8 ps at TT
-  and 314.1 to 391.0 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps), up
-  to +34.5 ps, beyond the revision's 10 ps (``make views-clock-compare-r12``). A chip that
-  keeps its tree as balanced on 1.1 sees the block's ports as before (the port reference
-  above); one that balances its tree again by the new figures aims its edge at the block later.
+  rising ``clk_core`` edge of 0 ps at the pin, 578.8 to 668.1 ps at SS, 410.8 to 490.7 ps at TT
+  and 314.2 to 390.1 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps), up
+  to +36.2 ps, beyond the revision's 10 ps (``make views-clock-compare-r12``). A chip that
+  keeps its tree as balanced on 1.1 keeps the budgets' reference (above); one that balances
+  its tree again by the new figures aims its edge at the block later.
+- The hand-off SDC of each mode counts port delays from one register, the one nearest the
+  mean clock arrival at SS, TT and FF (in shift mode one outside the clock gates); its comment
+  names it with its distance from each corner's mean.
 
 Outline and orientation
 -----------------------

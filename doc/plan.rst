@@ -1027,5 +1027,9 @@ Clock and hold
   ``clk_csr``. On the extracted wires, the ECO stage puts buffers ahead of each clock's root
   buffer until the mean at SS comes within half a buffer of the 1.1 figure (627.3 and 155.7
   ps). A delay at the root moves every register of the clock alike, so timing inside the
-  block, the skew and the SRAM lead stay. ``make port-reference-r12`` compares the means at SS,
-  TT and FF on the hand-off views' parasitics within 10 ps.
+  block, the skew and the SRAM lead stay. ``clk_core`` takes a low-threshold BUFx4 and
+  ``clk_csr`` a super-low BUFx6f, chosen by swapping cells in the timer on the previous
+  build's sign-off parasitics. ``make port-reference-r12`` compares the means at SS, TT and
+  FF on the hand-off views' parasitics within 10 ps; ``make port-registers-r12`` compares
+  each register that a port reaches, which only a tree aimed at 1.1's arrivals register by
+  register would keep within 10 ps.

@@ -203,11 +203,11 @@ router's count of violations.
      - top
      - as B10-1, with hold left to the extracted wires, early clocks for the tiles at the
        inner corner and one gated branch, and each clock's root buffered to the 1.1 port
-       reference
+       reference (commit 9c2cf94; at 94f179a +40.0 and +2.4)
      - GDS
-     - +40.0
+     - +38.2
      - 0
-     - +2.4
+     - +1.1
      - 5
      - 0
      - 53.8% of the L

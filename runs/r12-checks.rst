@@ -71,9 +71,8 @@ Port reference
 
 The port budgets count from the mean clock arrival of the top's registers (the constraints'
 reference register is the one nearest it), and the chip's tree was balanced to that time on the
-1.1 views, so the port registers' insertion delay as the chip sees it is that mean. The views'
-clock-tree paths above are the earliest and latest register of both levels, tiles included,
-and say nothing of it. scripts/port_reference.tcl times a routed top one corner a session, on
+1.1 views. The views' clock-tree paths above are the earliest and latest register of both
+levels, tiles included, and say nothing of it. scripts/port_reference.tcl times a routed top one corner a session, on
 the parasitics of its hand-off views, with the functional constraints and their driver on the
 clock ports, and writes each clock's mean, earliest and latest register (rising-edge
 registers of the top, without clock gates, tiles and SRAMs, each midway between early and
@@ -88,6 +87,27 @@ as doc/integration.rst gives from B9's sign-off. ``make port-reference-selftest`
 reference, passes it against itself, and fails a copy whose ``clk_core`` mean is 11 ps later
 at SS ("mean moved +11.00 ps"), a copy without its TT file and a copy with a value that does
 not parse; it runs in the landing checks.
+
+Port registers
+--------------
+
+The mean is where the budgets count from, but the chip times each port through the register
+that the port reaches, and the views' timing arcs at a port carry that register's insertion
+delay. Review finding P2 asks for the port registers' insertion delay within 10 ps of 1.1's,
+so scripts/port_registers.tcl takes, in the same sessions as the port reference, every
+register that an input port reaches in one stage or that launches to an output port, as the
+functional constraints time them (``find_timing_paths`` from every input but the clocks, and
+to every output), and writes each one's clock arrival midway between early and late. A port
+path that ends on a clock gate's enable counts the gate's clock pin; one that ends on another
+gate (a clock-gating check) is counted by kind and not written: 7 at the ECO'd top and 6 at
+B10, on OA222, AND2 and AO21 gates. The ECO'd top has 1,060 port registers, 986 on ``clk_core`` (852 input, 130
+output, 4 both) and 74 on ``clk_csr``. scripts/port_registers_compare.py (``make
+port-registers-r12``) fails a register whose arrival moved by more than 10 ps at any corner,
+a 1.1 port register that is none in the new top and the reverse, a register on another
+clock, and a missing file or corner or a line that does not parse. ``make
+port-registers-selftest`` passes a written reference against itself and fails a copy with
+one register 11 ps later at SS, one without a register at TT, one without its FF file and
+one with a value that does not parse; it runs in the landing checks.
 
 Chain inversion
 ---------------

@@ -211,79 +211,136 @@ of setup at SS on the paths into the block and as much hold on those out of it.
 The ECO stage now puts buffers ahead of each clock's root buffer until the mean at SS comes
 within half a buffer of the ECO'd top's (``PORT_REFERENCE``, flow/top/port_reference.tcl).
 Buffering the root moves every register of the clock by the same delay, so the timing inside
-the block, the skew across the hierarchy and the SRAM lead stay as they were. A BUFx4 of the
-regular threshold took ``clk_core`` 35.7 ps later on sign-off's extraction (31.5 ps on the
-flow's), 10.5 ps past the 1.1 mean at SS; the low threshold's BUFx4 took it to within 2 ps at
-every corner. ``clk_csr`` took the super-low threshold's BUFx4, which added 18.4 ps at SS on
-one build's sign-off extraction and 23.2 ps on the next (18.9 ps on the flow's both times),
-and so ends 10.6 to 11.8 ps late.
+the block, the skew across the hierarchy and the SRAM lead stay as they were. Three builds:
 
-B10, from commit 94f179a (``make THREADS=8 top-r12``, the ECO stage and finishing again,
-4 min), port reference on its sign-off run's parasitics against the ECO'd top's views:
+- A BUFx4 of the regular threshold ahead of each root took ``clk_core`` 35.7 ps later on
+  sign-off's extraction (31.5 ps on the flow's), 10.5 ps past the 1.1 mean at SS.
+- Commit 94f179a: the low threshold's BUFx4 ahead of ``clk_core``'s root, within 1.6 ps of
+  the 1.1 mean at every corner; the super-low BUFx4 ahead of ``clk_csr``'s added 23.2 ps at SS
+  where 11.4 were needed, 10.6 to 11.8 ps past the 1.1 mean.
+- Commit 9c2cf94: ``clk_csr`` takes a super-low BUFx6f. On 94f179a's layout with its sign-off
+  parasitics kept, each candidate cell was swapped in the timer in place of the BUFx4 and
+  timed at SS and FF (build/top_r12, one session a corner): BUFx6f read 159.67 ps at SS and
+  95.28 at FF (BUFx3 160.31 and 95.42, BUFx4f 160.42 and 95.52, BUFx4 167.48 and 100.35). A
+  smaller or slower root in place of a buffer was worse: BUFx12 of the regular threshold is
+  the root now, and a BUFx5 or BUFx4 there read 183.9 and 196.9 ps at SS.
+
+B10 from commit 9c2cf94 (``make THREADS=8 top-r12``, the ECO stage and finishing again,
+4 min 47 s), port reference on its sign-off run's parasitics against the ECO'd top's views
+(``make port-reference-r12``), passed:
 
 =========  =====================  ======================  ======================
 clock      SS (ps)                TT (ps)                 FF (ps)
 =========  =====================  ======================  ======================
-clk_core   627.38 to 627.40       452.77 to 452.08        352.26 to 350.67
-           (+0.02)                (-0.69)                 (-1.59)
-clk_csr    155.68 to 167.48       113.76 to 125.01        89.77 to 100.35
-           (+11.80)               (+11.25)                (+10.58)
+clk_core   627.38 to 628.80       452.77 to 453.15        352.26 to 351.52
+           (+1.42)                (+0.38)                 (-0.74)
+clk_csr    155.68 to 155.18       113.76 to 115.06        89.77 to 91.96
+           (-0.50)                (+1.30)                 (+2.19)
 =========  =====================  ======================  ======================
 
+Port registers
+--------------
+
+The mean is where the port budgets count from; the chip's timing of each port runs through
+the register that the port reaches. ``make port-registers-r12`` (runs/r12-checks.rst)
+compares, register by register, the clock arrival of the 1,060 top registers that a port
+reaches in one stage (986 on ``clk_core``, 74 on ``clk_csr``; the same names in both tops)
+on each level's hand-off parasitics. It fails on 9c2cf94:
+
+=======  =========  ===========================  ===========  ==================
+corner   clock      moved (ps)                   mean (ps)    beyond 10 ps
+=======  =========  ===========================  ===========  ==================
+SS       clk_core   -40.17 to +27.04             -1.79        502 of 986
+TT       clk_core   -35.07 to +18.40             -1.85        285 of 986
+FF       clk_core   -34.49 to +11.89             -2.79        137 of 986
+SS       clk_csr    -0.98 to +0.04               -0.52        0 of 74
+TT       clk_csr    +0.88 to +1.94               +1.29        0 of 74
+FF       clk_csr    +1.68 to +2.91               +2.19        0 of 74
+=======  =========  ===========================  ===========  ==================
+
+At SS, 837 of the ``clk_core`` port registers are ``u_stream_in``'s input registers, which
+moved from -40.2 to +27.0 ps; the 129 output registers of ``u_retire`` moved +1.5 to
++16.3 ps. B10's tree was built anew on T5's tiles and B10's placement, and only its mean was
+brought back to 1.1's. Sign-off times every port path against the budgets from that mean (its
+port skew, the spread of the port registers about their mean, is 27.8 ps), so the block meets
+its budgets; but a chip closed on the 1.1 views' arcs sees each of these ports move by its
+register's shift. Matching each register needs a tree aimed at 1.1's arrivals register by
+register: of the 502 at SS, the 217 early ones could be delayed on their leaf nets, but the
+285 late ones would need earlier taps. This was not tried, and is listed in signoff/pending.
+
+Hand-off views
+--------------
+
 The views' clock-tree paths (``make views-clock-compare-r12``, earliest and latest register
-of both levels, on B10's views made from its sign-off run by ``make views-r12``) moved beyond
-10 ps: for a rising ``clk_core`` edge of 0 ps, 542.53 to 576.98 ps earliest and 642.41 to
-669.16 ps latest at SS, up to +34.45 ps over the table's transitions; ``clk_csr`` up to
-26.4 ps. In 1.1 the earliest registers were tile 0's, about 30 ps ahead of the top's
-(build/views_r11 tables); B10's tiles land nearer the top's registers, and the root buffers
-move every register later together. The means from which the port budgets count are the
-figures above.
+of both levels, on B10's views made by ``make views-r12``) moved beyond 10 ps: for a rising
+``clk_core`` edge at 0 ps transition, 542.53 to 578.75 ps earliest and 642.41 to 668.14 ps
+latest at SS, up to +36.22 ps over the table's transitions. ``clk_csr``'s lie within 4.5 ps
+of 1.1's at 0 ps transition but up to 52.8 ps earlier at the table's 318 ps: the BUFx6f ahead
+of its root slows less on a slow edge than 1.1's first cell. In 1.1 the earliest registers
+were tile 0's, about 30 ps ahead of the top's (build/views_r11 tables); B10's tile registers
+lie later against the top's mean, which the root buffers hold at 1.1's. Listed in
+signoff/pending.
 
-``clk_csr`` misses the 10 ps at every corner and stands in signoff/pending, as do the views'
-clock-tree paths.
+``make THREADS=6 views-r12`` (19 min) made the hand-off views of T5 and B10 from their
+sign-off runs and read them in clean sessions: 40 of 43 checks passed. On 94f179a's views,
+T5's shift-mode setup had read 11.22 ps apart from sign-off's at SS. Traced: the hand-off SDC
+counts port delays from one register for all corners, and its session loaded SS and FF
+together. Against sessions of one corner each (the corners' means of T5's 6,589 registers,
+273.01, 194.73 and 150.60 ps), that session read the registers 5 ps early at FF, and under
+the shift case analysis it timed the registers behind clock gates about 6 ps early at SS, so
+it chose ``u_delay/write_entry[3]``, 7.46 ps before the SS mean; sign-off's choice at each
+corner lies within 0.01 ps of these means. scripts/views_reference.tcl now writes each
+register's arrival in a session of each corner alone with the functional constraints, and
+the SDC names the register nearest the mean at SS, TT and FF (runs/views.rst): in func
+mode any register (0.1 ps off the mean at most in T5 and B10), in shift mode one whose clock passes
+no gate, since a gate held open passes no rising edge in OpenSTA (a gated reference there
+read 9180 ps of setup). Three comparisons still lie beyond 2 ps:
 
-``make THREADS=8 views-r12`` (12 min) made the hand-off views of T5 and B10 from their
-sign-off runs and read them in clean sessions: 39 of 43 checks passed. The four that failed
-compare the views' slacks with sign-off's within 2 ps: T5's shift-mode setup at SS, TT and
-FF (3497.15 against 3485.93 ps, 3633.22 against 3627.87, 3706.03 against 3703.16) and B10's
-functional setup at TT (179.85 against 176.82 ps). Hold, and setup at the other corners,
-agreed within 1.3 ps. The cause was not traced in this run. A single buffer
-there is too coarse a step: 11.4 ps at SS were needed, and the smallest step tried added 18 to
-23 ps. The next attempt takes the step off the root buffer itself (a faster root in place of
-a buffer ahead of it), which needs a new layout and sign-off run.
+=========  =====  =======  ==========  ==========  ==========
+level      mode   corner   views (ps)  sign-off    apart
+=========  =====  =======  ==========  ==========  ==========
+T5         shift  SS       3490.74     3485.93     4.81
+T5         shift  FF       3699.57     3703.16     3.59
+B10        func   TT       176.15      178.64      2.49
+=========  =====  =======  ==========  ==========  ==========
+
+T5 has 138 registers outside its clock gates, and the nearest to the mean at every corner,
+``u_dot/lane_shift[2][3]``, lies -3.0, +1.3 and +3.3 ps off it. B10's worst path at TT, from
+``m_ret_tready`` to a clock gate's enable, counts from ``group_rows[92]`` (0.01 ps from the
+TT mean), whose late arrival is 2.5 ps after that of the register sign-off took at TT. Listed
+in signoff/pending.
 
 B10's sign-off
 --------------
 
-``signoff run signoff/sanya_atb_r12.toml -j 12 --record`` on B10 (commit 94f179a) took 1 h
-26 min at twelve threads::
+``signoff run signoff/sanya_atb_r12.toml -j 11 --record`` on B10 (commit 9c2cf94, ``make
+signoff-top-r12 TILE_SIGNED=1``) took 1 h 32 min at eleven threads::
 
     SIGNOFF PASS sanya_atb_r12: 30 passed; not applicable: antenna, rebuilt, faults, record
-    figures: synth_cells=47189 cell_area_um2=10440 wire_length_um=1.8096e+06 power_mw=289.92
-             setup_slack_ns=0.025824 hold_slack_ns=0.007097
+    figures: synth_cells=47189 cell_area_um2=10440 wire_length_um=1.8093e+06 power_mw=289.92
+             setup_slack_ns=0.017375 hold_slack_ns=0.006814
 
 Frozen passed against the ECO'd top (ports, pins, pin order, outline) and goals the power of
-289.92 mW against 300 mW. Setup at SS +25.8 ps and hold at FF +7.1 ps, in func and shift alike
-(B10-1: +29.3 and +9.7 ps; the flow's own final figures were +40.0 and +2.4 ps). Sign-off's
-clock latency figure, the mean register arrival at SS, is 627.3 ps, the ECO'd top's. Its
-skew across the top's registers is 92.3 ps, port registers within 32.2 ps of their mean, IR
-drop 1.53%. The record check wrote B10's rows into runs/signoff.csv in place of B10-1's.
-``make power-groups-top-r12``: 289.921 mW, of which the SRAMs 204.5 mW, the tiles 8 x 8.247
+289.92 mW against 300 mW. Setup at SS +17.4 ps, from ``s_kv_tvalid`` to a clock gate's enable
+through two hold buffers, and hold at FF +6.8 ps (94f179a: +25.8 and +7.1 ps; B10-1 +29.3
+and +9.7). Sign-off's clock latency figure, the mean register arrival at SS, is 628.7 ps, its
+skew across the top's registers 89.3 ps, port skew 27.8 ps, IR drop 1.53%. The record check
+wrote these rows into runs/signoff.csv.
+``make power-groups-top-r12``: 289.918 mW, of which the SRAMs 204.5 mW, the tiles 8 x 8.247
 mW, the clock network 4.36 mW, registers 6.85 mW, combinational logic 8.12 mW and hold
-buffers 0.075 mW. ``make ir-drop-r12`` at the bump feeds: 1.71% on VDD and 1.68% on VSS
+buffers 0.075 mW. ``make ir-drop-r12`` at the bump feeds: 1.71% on VDD and 1.69% on VSS
 (limit 2%).
 
-Own checks of B10 (``make -k THREADS=2 hold-buffers-top-r12 clock-skew-r12 scan-parity-r12
-check-final-top-r12 scan-shift-top-r12 flat-timing-final-r12`` on the same build, 7 min 45 s),
-all passed:
+Own checks of B10 (``make -k THREADS=8 checks-final-r12`` on the same build, 4 min 7 s), all
+passed:
 
-- hold buffers 2,720 (bound 4,000; B10 before the port reference 2,699, B10-1 4,572, ECO'd top
-  13,139): 75 on scan links across leaves and none inside a leaf, 59 at SRAM inputs and 93 one
-  gate ahead of them, 718 at flop D pins fed straight from a register, 695 from an input port,
-  259 behind logic and 816 at other gate inputs;
-- skew across the hierarchy 88.3 ps at SS and 74.5 ps at FF over 66,467 sinks; the SRAM clock
-  pins lead the top's mean register arrival by 56.5 ps at SS and 24.4 ps at FF;
-- flat timing: func SS setup +18.1 ps, hold +18.9 ps; func FF setup +252.0 ps, hold +7.1 ps;
-  16 one-cycle groups met; shift SS hold +18.9 ps, FF hold +7.1 ps;
-- scan shift through all 37 chains (15 s of simulation); chain inversion kept on all 37;
+- hold buffers 2,720 (bound 4,000; B10-1 4,572, ECO'd top 13,139), by cause as on 94f179a:
+  75 on scan links across leaves and none inside a leaf, 5 at a chain's scan input, 59 at SRAM
+  inputs and 93 one gate ahead of them, 718 at flop D pins fed straight from a register, 695
+  from an input port, 259 behind logic and 816 at other gate inputs;
+- skew across the hierarchy 87.9 ps at SS and 73.3 ps at FF over 66,467 sinks; the SRAM clock
+  pins lead the top's mean register arrival by 57.3 ps at SS and 24.8 ps at FF;
+- flat timing: func SS setup +18.1 ps, hold +18.0 ps; func FF setup +253.5 ps, hold +4.9 ps;
+  16 one-cycle groups met; shift SS hold +18.0 ps, FF hold +4.9 ps;
+- scan shift through all 37 chains (6 s of simulation); chain inversion kept on all 37;
 - layout: 53.8% of the L, channels 9.87 to 9.92 um, 0 pins off their edge, SLVT 12.33%.

@@ -96,13 +96,28 @@ commands wrapped, so that each call is written once the timer has taken it: obje
 ``get_ports``, ``get_pins``, ``get_clocks`` or ``get_lib_cells`` on the names they hold,
 numbers as computed. In place of the ``source`` of sign-off's clock-arrival script it writes
 ``set_propagated_clock`` and, after each ``at_mean_arrival``, a comment with the chosen
-register and its arrival. The session reads the hand-off netlist and SPEF with SS and FF
-loaded together, so each clock has one reference pin near the mean arrival at both corners::
+register and its arrival. Up to revision 1.2's views the session chose the reference pins
+itself, with SS and FF loaded together, so each clock had one reference pin near the mean
+arrival at both corners::
 
     # clk_core: the register nearest the mean clock arrival with SS and FF loaded together,
     # u_retire/g_pair[2].late_beat[90]$_DFF_P_/CLK, arriving at 616.5 ps at SS and 331.3 ps at FF when chosen
     ...
     set_input_delay -clock clk_core -reference_pin [get_pins {u_retire/g_pair[2].late_beat[90]$_DFF_P_/CLK}] -max 416.64 [get_ports {
+
+On T5 that choice lay 7.46 ps before the SS mean in shift mode, and the views' shift setup
+read 11.22 ps apart from sign-off's (runs/r12-top.rst, Hand-off views): the two-corner
+session read T5's registers 5 ps apart from single-corner sessions at FF, and under the
+shift case analysis timed the registers behind clock gates about 6 ps early at SS. The
+reference pins now come from scripts/views_reference.tcl, which writes every register's
+clock arrival in a session of each corner alone on the hand-off netlist and the corner's SPEF
+with the functional constraints, marking the registers whose clock passes a gate. The SDC
+names the register whose largest distance from the corner's mean at SS, TT and FF is least;
+in shift mode only among registers whose clock passes no gate, since a gate held open passes
+no rising edge in OpenSTA. On B10 (make views-r12 at 9c2cf94)::
+
+    # clk_core: the register nearest the mean clock arrival at SS, TT, FF, each corner timed alone,
+    # among all 13739 registers: u_stager/g_ld_buf[1].g_ld_kind[0].g_ld_group[1].group_rows[92]$_DFF_P_/CLK, off the mean by +0.1 ps at SS, +0.0 ps at TT, -0.0 ps at FF
 
 The top's functional SDC is 2.3 MB, because the reset ports' false path to
 ``all_registers -data_pins`` is written as its 47,489 pins.

@@ -84,7 +84,7 @@ and abstract of 1.1, to recover what hold repair and ungated registers cost (doc
 section Revision 1.2). The chains are stitched after the clock tree, leaf by leaf, the SRAM
 clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of its own
 after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 was
-built at commit 6f564e9 and B10 at commit 94f179a (`make THREADS=8 tile-r12 top-r12`), and
+built at commit 6f564e9 and B10 at commit 9c2cf94 (`make THREADS=8 tile-r12 top-r12`), and
 each was signed off whole with `--record`; B10's own checks ran on the same build
 (runs/r12-tile.rst, runs/r12-top.rst). B10-1 is B10's first build, before hold was left to
 the extracted wires, the tiles of the inner corner got early clocks and the clock roots were
@@ -99,17 +99,18 @@ buffered to 1.1's port reference.
 | power at the workload, tile, at most 9.7 mW | 10.76 mW | 8.247 mW | T5 sign-off |
 | power at the workload, top, at most 300 mW | 310.1 mW | 289.92 mW (B10-1 289.97) | B10 sign-off |
 | setup at SS, hold at FF, tile | +43.96 ps, +9.62 ps | +31.95 ps, +7.28 ps | T5 sign-off |
-| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | +25.8 ps, +7.1 ps (B10-1 +29.3, +9.7) | B10 sign-off |
-| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | 88.3 ps SS, 74.5 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
-| port reference (mean register arrival), within 10 ps of 1.1 | clk_core 627.4, 452.8, 352.3 ps; clk_csr 155.7, 113.8, 89.8 ps at SS, TT, FF | clk_core +0.02, -0.69, -1.59 ps; clk_csr +11.80, +11.25, +10.58 ps (missed) | `make port-reference-r12` |
-| views' clock-tree paths within 10 ps of 1.1 | clk_core 542.5 to 642.4 ps at SS, 394.8 to 464.0 at TT, 308.7 to 365.1 at FF (rising edge, 0 ps) | 577.0 to 669.2, 411.2 to 491.8, 314.1 to 391.0 ps: moved up to +34.5 ps for clk_core and up to 26.4 ps for clk_csr (missed) | `make views-clock-compare-r12` |
-| flat timing of both one-cycle paths | met | met: func SS setup +18.1 ps, hold +18.9 ps; FF setup +252.0 ps, hold +7.1 ps | `make flat-timing-final-r12` |
+| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | +17.4 ps, +6.8 ps (B10-1 +29.3, +9.7) | B10 sign-off |
+| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | 87.9 ps SS, 73.3 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
+| port reference (mean register arrival), within 10 ps of 1.1 | clk_core 627.4, 452.8, 352.3 ps; clk_csr 155.7, 113.8, 89.8 ps at SS, TT, FF | clk_core +1.42, +0.38, -0.74 ps; clk_csr -0.50, +1.30, +2.19 ps | `make port-reference-r12` |
+| port registers' clock arrival, each within 10 ps of 1.1 | 986 on clk_core, 74 on clk_csr | clk_core -40.2 to +27.0 ps at SS, 502 beyond 10 ps (285 at TT, 137 at FF); clk_csr within 2.9 ps (missed) | `make port-registers-r12` |
+| views' clock-tree paths within 10 ps of 1.1 | clk_core 542.5 to 642.4 ps at SS, 394.8 to 464.0 at TT, 308.7 to 365.1 at FF (rising edge, 0 ps) | 578.8 to 668.1, 410.8 to 490.7, 314.2 to 390.1 ps: moved up to +36.2 ps for clk_core; clk_csr within 4.5 ps at 0 ps transition, up to 52.8 ps earlier at 318 ps (missed) | `make views-clock-compare-r12` |
+| flat timing of both one-cycle paths | met | met: func SS setup +18.1 ps, hold +18.0 ps; FF setup +253.5 ps, hold +4.9 ps | `make flat-timing-final-r12` |
 | scan chains, inversion kept | | all 37 kept; top 3,431, 3,439, 3,435, 3,427, 75; tile 1,644, 1,628, 1,658, 1,659; shift through all 37 | `make scan-parity-r12 scan-shift-top-r12` |
 | cells at synthesis, tile and top | 23,700 and 46,465 | 20,837 and 47,189 | T5 and B10 sign-off (size) |
 | standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 68,738 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
 | standard-cell area, tile and top | 4,694.9 and 11,230.3 um2 | 4,249.9 and 10,439.9 um2 | sign-off (placement) |
 | SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.33% | `make check-final-tile-r12 check-final-top-r12` |
-| IR drop, top | 1.63% (sign-off); 1.86% VDD, 1.71% VSS (own check) | 1.53% (sign-off); 1.71% VDD and 1.68% VSS at the bump feeds (own check) | B10 sign-off (ir) |
+| IR drop, top | 1.63% (sign-off); 1.86% VDD, 1.71% VSS (own check) | 1.53% (sign-off); 1.71% VDD and 1.69% VSS at the bump feeds (own check) | B10 sign-off (ir) |
 
 ## Status
 
@@ -181,29 +182,34 @@ Revision 1.2 is not released. Closed on main, with the figures of the table abov
   and group (runs/r12-baseline.rst).
 - Findings P1 to P5 and R5-1 to R5-3 (doc/design_review.rst), and the own checks they need:
   the hold-buffer bound, power by group, the stitched chains in the landing checks, the chains'
-  inversion, the port reference and the views' clock-tree paths against 1.1's
+  inversion, the port reference, the port registers and the views' clock-tree paths against 1.1's
   (runs/r12-checks.rst). `make signoff-r12` signs off T5 and B10 as release 1.2 will.
-- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +25.8 ps, hold
-  +7.1 ps, 289.92 mW), with the hold-buffer bound, the skew, flat timing, IR drop, scan shift
-  and chain inversion met by its own checks, and ``clk_core``'s port
-  reference back within 1.6 ps of 1.1's at every corner (runs/r12-top.rst).
+- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +17.4 ps, hold
+  +6.8 ps, 289.92 mW), with the hold-buffer bound, the skew, flat timing, IR drop, scan shift
+  and chain inversion met by its own checks, and the port reference of both clocks back within
+  2.2 ps of 1.1's at every corner (runs/r12-top.rst).
+- The hand-off SDC names the register nearest the mean clock arrival at SS, TT and FF, each
+  corner timed in a session of its own (runs/views.rst).
 
 Open in revision 1.2 (signoff/pending lists the misses):
 
-- ``clk_csr``'s port reference lies 10.6 to 11.8 ps later than 1.1's at SS, TT and FF, beyond
-  the 10 ps: the one buffer ahead of its root adds 18 to 23 ps where 11.4 ps were needed at SS
-  (runs/r12-top.rst).
+- B10's port registers, checked one by one (`make port-registers-r12`, a new own check for
+  finding P2): on ``clk_core`` 502 of 986 lie beyond 10 ps of 1.1's arrival at SS (-40.2 to
+  +27.0 ps), 285 at TT and 137 at FF; ``clk_csr``'s lie within 2.9 ps. Only the mean, from
+  which the budgets count, was brought back to 1.1's; sign-off times every port path against
+  those budgets, but a chip closed on the 1.1 views' arcs sees each port move by its
+  register's shift (runs/r12-top.rst).
 - The views' clock-tree paths (earliest and latest register of both levels) moved beyond the
-  10 ps against 1.1's: ``clk_core`` up to +34.5 ps (the earliest at SS, from 542.5 to 577.0 ps)
-  and ``clk_csr`` up to 26.4 ps. In 1.1 the earliest registers were tile 0's, about 30 ps
-  ahead of the top's earliest; B10's tiles land nearer the top's registers, and the root buffers that bring
-  the port reference back to 1.1's move every register later together. A chip that balances
-  its tree by these figures, rather than keeping 1.1's, aims differently (runs/r12-top.rst).
-- The hand-off views of T5 and B10 (`make views-r12`, from their sign-off runs) were read in
-  clean sessions: 39 of 43 checks passed. Four slack comparisons lie beyond the 2 ps that
-  the views must keep to sign-off: T5's shift-mode setup reads 11.22, 5.35 and 2.88 ps
-  apart at SS, TT and FF, and B10's func setup at TT 3.03 ps apart (179.85 against
-  176.82 ps). The cause is not traced; 1.1's views passed all 43 (runs/r12-top.rst).
+  10 ps against 1.1's: ``clk_core`` up to +36.2 ps (the earliest at SS from 542.5 to 578.8 ps,
+  the latest from 642.4 to 668.1 ps), since B10's tile registers lie later against the top's
+  mean, which the root buffers hold at 1.1's; ``clk_csr``'s within 4.5 ps at a fast edge but
+  up to 52.8 ps earlier at the table's 318 ps transition (runs/r12-top.rst).
+- The hand-off views of T5 and B10 (`make views-r12`) were read in clean sessions: 40 of 43
+  checks passed. Three slack comparisons lie beyond the 2 ps that the views must keep to
+  sign-off: T5's shift-mode setup at SS and FF (4.81 and 3.59 ps apart) and B10's func setup at
+  TT (2.49 ps). One SDC serves all corners with one reference register, where sign-off takes
+  the one nearest each corner's mean; T5's shift SDC needs a register outside the clock gates,
+  and none lies nearer than 3.3 ps to the mean at every corner (runs/r12-top.rst).
 - The SRAMs' clock pins toggle every cycle, and their Liberty charges 2.58 mW an SRAM for it.
   A clock gate in each SRAM wrapper is worth about 34.5 mW at the workload's access rates
   (runs/r12-baseline.rst); it is not applied.
