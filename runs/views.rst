@@ -119,6 +119,16 @@ no rising edge in OpenSTA. On B10 (make views-r12 at 9c2cf94)::
     # clk_core: the register nearest the mean clock arrival at SS, TT, FF, each corner timed alone,
     # among all 13739 registers: u_stager/g_ld_buf[1].g_ld_kind[0].g_ld_group[1].group_rows[92]$_DFF_P_/CLK, off the mean by +0.1 ps at SS, +0.0 ps at TT, -0.0 ps at FF
 
+The same scripts on the 1.1 layouts (``make views VIEWS=build/views_r11_new
+VIEWS_TILE_SIGNOFF=build/signoff_slack/atb_tile
+VIEWS_TOP_SIGNOFF=build/signoff_slack/sanya_atb_eco1 THREADS=6`` at commit 1e15ee7's
+scripts, against the slack-only sign-off runs of ``make views-r11-reference``, 19 min) read
+43 of 43 checks passed, every slack within 1.22 ps of sign-off's (T4's shift setup at FF).
+T4 has 2,023 registers outside its clock gates, and the shift SDC's lies within 0.1 ps of
+the mean at every corner; T5, whose dot unit the power patch put behind gates, has 138, the
+nearest 3.3 ps off, and its shift setup reads 4.81 ps apart from sign-off's at SS
+(runs/r12-top.rst).
+
 The top's functional SDC is 2.3 MB, because the reset ports' false path to
 ``all_registers -data_pins`` is written as its 47,489 pins.
 
