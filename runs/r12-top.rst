@@ -265,8 +265,25 @@ brought back to 1.1's. Sign-off times every port path against the budgets from t
 port skew, the spread of the port registers about their mean, is 27.8 ps), so the block meets
 its budgets; but a chip closed on the 1.1 views' arcs sees each of these ports move by its
 register's shift. Matching each register needs a tree aimed at 1.1's arrivals register by
-register: of the 502 at SS, the 217 early ones could be delayed on their leaf nets, but the
-285 late ones would need earlier taps. This was not tried, and is listed in signoff/pending.
+register. The shifts go by gated branch (each port register's leaf buffer read from B10's
+database at 9c2cf94, against the tables of ``make port-registers-r12``):
+
+===========================  =========  ========================================  ================
+branch (leaf buffers)        registers  moved at SS / TT / FF (ps)                kind
+===========================  =========  ========================================  ================
+``u_stream_in/_0180_`` (6)   128        -40.2..-33.6 / -26.5..-20.9 /              input, early
+                                        -19.9..-14.8
+``u_stream_in/_0175_`` (20)  128        +5.4..+26.4 / -2.4..+12.9 /                input, late at SS
+                                        -6.3..+5.8
+``u_stream_in/_0179_`` (6)   128        +6.2..+19.0 / +3.9..+14.4 /                input, late
+                                        +1.4..+10.5
+``u_retire/_1048_`` (8)      128        +1.5..+16.3 / -0.7..+9.3 / -2.1..+5.4       output
+===========================  =========  ========================================  ================
+
+The early branch scales with the corners as cell delay does (about 38, 25 and 18 ps), so a
+delay at its gate's output is expected to bring it within the 10 ps at every corner; the late
+branches lose more at SS than at FF and would need their gates' clock taken from an earlier
+point of the tree. Neither has been built; the miss is listed in signoff/pending.
 
 Hand-off views
 --------------
