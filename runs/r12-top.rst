@@ -280,8 +280,12 @@ branch (leaf buffers)        registers  moved at SS / TT / FF (ps)              
 ``u_retire/_1048_`` (8)      128        +1.5..+16.3 / -0.7..+9.3 / -2.1..+5.4       output
 ===========================  =========  ========================================  ================
 
-The early branch scales with the corners as cell delay does (about 38, 25 and 18 ps), so a
-delay at its gate's output is expected to bring it within the 10 ps at every corner; the late
+The early branch scales with the corners as cell delay does (about 38, 25 and 18 ps). In a
+timer session on B10 with its sign-off parasitics, one BUFx2 of the regular threshold put
+between its gate (``u_stream_in/u_kv_hold_gate``) and the branch's root buffer delayed
+``kv_hold[98]`` by 20.8 ps at SS and 10.4 ps at FF, so two are expected to bring the branch
+within the 10 ps at every corner (it needs 30.2 to 43.6 ps at SS and 9.9 to 24.8 at FF); the
+registers' own paths and input hold would then take it as they did in 1.1. The late
 branches lose more at SS than at FF and would need their gates' clock taken from an earlier
 point of the tree. Neither has been built; the miss is listed in signoff/pending.
 
