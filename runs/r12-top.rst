@@ -286,8 +286,14 @@ between its gate (``u_stream_in/u_kv_hold_gate``) and the branch's root buffer d
 ``kv_hold[98]`` by 20.8 ps at SS and 10.4 ps at FF, so two are expected to bring the branch
 within the 10 ps at every corner (it needs 30.2 to 43.6 ps at SS and 9.9 to 24.8 at FF); the
 registers' own paths and input hold would then take it as they did in 1.1. The late
-branches lose more at SS than at FF and would need their gates' clock taken from an earlier
-point of the tree. Neither has been built; the miss is listed in signoff/pending.
+branches lose more at SS than at FF, as a change of threshold voltage does. Swapped in the
+same sessions (SS and FF), the super-low ICGx1 took each late branch's root 16.4 and 4.9 ps
+earlier (``_0175_``), 9.8 and 3.2 (``_0179_``) and 17.5 and 5.4 (``_1048_``); a regular ICGx2
+6.8 and 2.1 ps (``_1048_``); the super-low threshold at the branch's root buffer 14.4 and 4.3
+(``_0175_``). ``_0179_`` with the super-low gate and ``_1048_`` with the ICGx2 would then
+lie within the 10 ps at SS and FF by these figures; ``_0175_`` spreads over 21 ps at SS and
+needs its late leaves sped apart from the others, as do the 20 smaller leaves beyond 10 ps.
+None of this has been built; the miss is listed in signoff/pending.
 
 Hand-off views
 --------------
