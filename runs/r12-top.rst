@@ -292,7 +292,8 @@ earlier (``_0175_``), 9.8 and 3.2 (``_0179_``) and 17.5 and 5.4 (``_1048_``); a 
 6.8 and 2.1 ps (``_1048_``); the super-low threshold at the branch's root buffer 14.4 and 4.3
 (``_0175_``). ``_0179_`` with the super-low gate and ``_1048_`` with the ICGx2 would then
 lie within the 10 ps at SS and FF by these figures; ``_0175_`` spreads over 21 ps at SS and
-needs its late leaves sped apart from the others, as do the 20 smaller leaves beyond 10 ps.
+needs its late leaves sped apart from the others; 24 further leaves hold port registers
+beyond 10 ps, each to be moved on its own.
 None of this has been built; the miss is listed in signoff/pending.
 
 Hand-off views
