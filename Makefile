@@ -300,7 +300,7 @@ $(TOP)/6_final.png: $(TOP)/6_final.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/6_picture.log)
 
 # Small pictures of both routed levels for the README, committed in doc/.
-.PHONY: doc-pictures doc-pictures-eco1
+.PHONY: doc-pictures doc-pictures-eco1 doc-pictures-r12
 doc-pictures: $(TOP)/6_final.def $(TILE)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$(TOP)/6_final.def \
 	  PICTURE_PNG=doc/sanya_atb.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
@@ -309,6 +309,11 @@ doc-pictures: $(TOP)/6_final.def $(TILE)/6_final.def
 doc-pictures-eco1: $(ECO1)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< \
 	  PICTURE_PNG=doc/sanya_atb_eco1.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(ECO1)/logs/doc_picture.log 2>&1
+doc-pictures-r12: $(TOP_R12)/6_final.def $(TILE_R12)/6_final.def
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE_R12)/atb_tile.lef" PICTURE_DEF=$(TOP_R12)/6_final.def \
+	  PICTURE_PNG=doc/sanya_atb_r12.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(TOP_R12)/logs/doc_picture.log 2>&1
+	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$(TILE_R12)/6_final.def \
+	  PICTURE_PNG=doc/atb_tile_r12.png PICTURE_RESOLUTION=0.25 $(IMAGE) flow/picture.tcl > $(TILE_R12)/logs/doc_picture.log 2>&1
 
 check-layout: check-layout-tile check-layout-top
 

@@ -341,6 +341,12 @@ in signoff/pending.
 B10's sign-off
 --------------
 
+.. image:: ../doc/sanya_atb_r12.png
+
+B10 routed at 9c2cf94 (``make doc-pictures-r12``, which draws doc/sanya_atb_r12.png and T5's
+doc/atb_tile_r12.png from the final DEFs).
+
+
 ``signoff run signoff/sanya_atb_r12.toml -j 11 --record`` on B10 (commit 9c2cf94, ``make
 signoff-top-r12 TILE_SIGNED=1``) took 1 h 32 min at eleven threads::
 

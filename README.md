@@ -14,7 +14,9 @@ places 64 of them; doc/integration.rst has the notes for doing so.
 
 The routed top: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
 corner, the band store and partial-sum banks 0 and 1 at the west end, banks 2 and 3 at the
-east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`).
+east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`); the revision 1.2
+layouts, T5 and B10 at commit 9c2cf94, in doc/atb_tile_r12.png and doc/sanya_atb_r12.png
+(`make doc-pictures-r12`).
 
 ## Results
 
