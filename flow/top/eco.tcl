@@ -21,6 +21,9 @@ foreach inst [$block getInsts] {
 if {[info exists ::env(PORT_REFERENCE)]} {
   source flow/top/port_reference.tcl
 }
+if {[info exists ::env(PORT_REGISTERS)]} {
+  source flow/top/port_registers.tcl
+}
 remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
@@ -46,6 +49,13 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
   }
 }
+# A net whose wire the port-register step took away is routed again as well.
+if {[info exists ::env(PORT_REGISTERS)]} {
+  foreach name $port_register_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+  }
+}
 puts "eco: [dict size $touched] nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -58,6 +68,17 @@ check_placement
 
 detailed_route -output_drc $level_dir/reports/eco_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer M7 -verbose 1
+if {[info exists ::env(PORT_REGISTERS)]} {
+  # The port-register step takes wires away; every net of two pins or more must have one again.
+  set unwired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} { continue }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {[incr unwired] <= 10} { puts "eco: [$net getName] has no wire" }
+  }
+  puts "eco: $unwired nets of two pins or more have no wire"
+  if {$unwired > 0} { error "eco: $unwired nets have no wire after routing" }
+}
 write_db $level_dir/6_eco.odb
 
 # REPORTS
@@ -65,3 +86,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[info exists ::env(PORT_REGISTERS)]} {
+  pr_measure [dict keys $pr_iterm]
+  pr_report routed
+}

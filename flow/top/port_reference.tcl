@@ -40,8 +40,8 @@ foreach {clock target cell} $port_reference {
   set loads [$roots getITerms]
   if {[llength $loads] != 1} { error "port reference: $clock drives [llength $loads] pins, not one root buffer" }
   set root [[lindex $loads 0] getInst]
-  set before [reference_mean $clock]
-  set mean $before
+  set first [reference_mean $clock]
+  set mean $first
   set step 0.0
   set count 0
   # At most four buffers; the last is added only if it takes the mean nearer the target.
@@ -56,5 +56,5 @@ foreach {clock target cell} $port_reference {
     if {$step <= 0.0} { error "port reference: a buffer ahead of [$root getName] moved $clock by $step ps" }
   }
   puts [format "port reference: %s, mean register arrival at SS %.1f ps, 1.1 %.1f ps, %d x %s ahead of %s, now %.1f ps" \
-    $clock $before $target $count $cell [$root getName] $mean]
+    $clock $first $target $count $cell [$root getName] $mean]
 }
