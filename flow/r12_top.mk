@@ -88,15 +88,16 @@ TOP_R12_ROUTE       := $(TOP_R12_REPAIR) ROUTE_HOLD_REPAIR=0 STAGE_INPUT=5_3_rep
 # PORT REGISTERS
 # The chip times each port through the register that it reaches, so each of the top's port
 # registers is brought back near its own 1.1 arrival (flow/top/port_registers.tcl), against
-# the table that make port-registers-table writes from the ECO'd top and the 1.1 means of
-# make port-reference-r12 (clk_core 627.38 ps at SS and 352.26 at FF, clk_csr 155.68 and
-# 89.77). On B10's first build 502 of 986 clk_core port registers lay beyond the own check's
-# 10 ps at SS, by gated branch (runs/r12-top.rst). The goal, 6 ps at SS and FF on the flow's
-# extraction, leaves 4 ps for sign-off's extraction and TT. Cells whose fan-out holds more
-# than 400 clock pins (the trunk) or a tile or SRAM are not changed; the delay cells are the
-# three thresholds' BUFx2, whose delay ahead of one pin spans 14 to 23 ps at SS.
+# the table that make port-registers-table writes from the ECO'd top. On B10's first build 502
+# of 986 clk_core port registers lay beyond the own check's 10 ps at SS, by gated branch
+# (runs/r12-top.rst). The flow's extraction reads the tree up to 14 ps earlier than sign-off's
+# on some branches, so each register's reading takes the correction that make
+# port-registers-correction measured on a routed B10. The goal, 6 ps at SS and FF, leaves 4 ps
+# for what the correction misses and for TT. Cells whose fan-out holds more than 400 clock pins
+# (the trunk) or a tile or SRAM are not changed; the delay cells are the three thresholds'
+# BUFx2, whose delay ahead of one pin spans 14 to 23 ps at SS.
 TOP_R12_PORT_REGISTERS := PORT_REGISTERS=flow/top/port_registers_r11.tsv \
-  PORT_REGISTER_MEANS="clk_core SS 627.38 clk_core FF 352.26 clk_csr SS 155.68 clk_csr FF 89.77" \
+  PORT_REGISTER_CORRECTION=flow/top/port_registers_correction.tsv \
   PORT_REGISTER_GOAL=6 PORT_REGISTER_GAIN=10 PORT_REGISTER_FANOUT=400 \
   PORT_REGISTER_BUFFERS="BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL"
 TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5 EARLY_CLOCK_LIMIT=30 EARLY_CLOCK_TILE=257 \
@@ -105,7 +106,7 @@ TOP_R12_ECO         := $(TOP_R12_REPAIR) HOLD_MARGIN=5 EARLY_CLOCK_LIMIT=30 EARL
 $(eval $(call top_r12_stage,repair,5_3_repair,stitch,5_2_stitch,,$(TOP_R12_REPAIR_STEP),flow/top/cts.tcl))
 $(eval $(call top_r12_stage,route,6_route,repair,5_3_repair,flow/top/route.tcl,$(TOP_R12_ROUTE),flow/top/route.tcl))
 $(eval $(call top_r12_stage,eco,6_eco,route,6_route,flow/top/eco.tcl flow/top/early_clocks.tcl flow/top/port_reference.tcl \
-  flow/top/port_registers.tcl flow/top/port_registers_r11.tsv,$(TOP_R12_ECO),flow/top/eco.tcl))
+  flow/top/port_registers.tcl flow/top/port_registers_r11.tsv flow/top/port_registers_correction.tsv,$(TOP_R12_ECO),flow/top/eco.tcl))
 $(eval $(call top_r12_stage,finish,6_final,eco,6_eco,flow/top/finish.tcl,$(TOP_R12_REPAIR),flow/top/finish.tcl))
 $(TOP_R12)/6_final.def $(TOP_R12)/6_final.v $(TOP_R12)/6_final.spef: $(TOP_R12)/6_final.odb ;
 

@@ -193,6 +193,23 @@ port-registers-table:
 	 } > flow/top/port_registers_r11.tsv
 	@echo "port-registers-table: flow/top/port_registers_r11.tsv, $$(grep -vc '^#' flow/top/port_registers_r11.tsv) lines"
 
+# PORT REGISTER CORRECTION
+# flow/top/port_registers_correction.tsv, which B10's ECO stage adds to its own reading of each
+# port register, is generated here from B10 as it stands in the build folder: each port register
+# timed on the flow's parasitics of the layout (6_final.spef) and on its sign-off run's (the
+# views' SPEF), one corner a session. It is committed with this generator, and the records name
+# the layout it was read on (PORT_REGISTERS_CORRECTION_LAYOUT, written into its header).
+PORT_REGISTERS_CORRECTION_LAYOUT ?= B10 in the build folder
+.PHONY: port-registers-correction
+port-registers-correction:
+	@mkdir -p $(PORT_REGISTERS_WORK)/flow_spef/sanya_atb
+	@for c in ss tt ff; do ln -sf $(abspath $(TOP_R12))/6_final.spef $(PORT_REGISTERS_WORK)/flow_spef/sanya_atb/sanya_atb_$$c.spef; done
+	$(call port_registers_level,$(PORT_REGISTERS_WORK)/r12_flow,$(TOP_R12_LAYOUT),$(TOP_R12_TILE),$(PORT_REGISTERS_WORK)/flow_spef/sanya_atb)
+	$(call port_registers_level,$(PORT_REGISTERS_WORK)/r12,$(TOP_R12_LAYOUT),$(TOP_R12_TILE),$(R12_VIEWS)/sanya_atb)
+	$(PYTHON_EXE) scripts/port_registers_correction.py --flow $(PORT_REGISTERS_WORK)/r12_flow \
+	  --signoff $(PORT_REGISTERS_WORK)/r12 --layout "$(PORT_REGISTERS_CORRECTION_LAYOUT)" \
+	  --output flow/top/port_registers_correction.tsv
+
 # Written cases: a top against itself passes; one whose register is 11 ps later at SS, one
 # without a 1.1 port register, one without its FF file and one with a line that does not parse
 # fail.

@@ -7,11 +7,6 @@
 # top's hand-off parasitics), read at each loaded corner. On the extracted wires, arrivals are
 # taken midway between early and late, as the table's are.
 #
-# The flow's extraction reads the tree a few ps earlier than sign-off's, and port reference
-# holds sign-off's mean at 1.1's, so each register's shift is counted against the mean of the
-# top's registers at each corner (taken as port reference takes it): its arrival less its 1.1
-# arrival, less the mean's own move from 1.1's (PORT_REGISTER_MEANS, the 1.1 means in ps).
-#
 # Three kinds of change are tried, each only on the clock cells whose fan-out holds port
 # registers, no tile or SRAM and at most PORT_REGISTER_FANOUT clock pins:
 # - a clock cell (buffer or gate) of another threshold voltage or a neighbouring size, which
@@ -25,7 +20,7 @@
 # The change that most lowers the squared excess of the registers' shifts over
 # PORT_REGISTER_GOAL (in ps, at every loaded corner) is kept, the registers are timed again,
 # and so on until no change lowers it by PORT_REGISTER_GAIN. The goal lies inside the own
-# check's 10 ps by what sign-off's extraction and TT may add. Every net whose wire the step
+# check's 10 ps by what the correction misses and TT may add. Every net whose wire the step
 # took away is routed again by the ECO (port_register_nets).
 # Timing inside the block moves with the registers; hold is repaired after this step and the
 # sign-off run times the rest.
@@ -62,29 +57,26 @@ while {[gets $stream line] >= 0} {
 close $stream
 if {[dict size $pr_target] == 0} { error "port registers: no register in $::env(PORT_REGISTERS)" }
 
-# The means' move from 1.1, for each clock and corner.
-proc pr_mean {clock scene} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -rise_clock $clock -clock_pins] {
-    set master [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match ICG* $master] || $master eq "atb_tile" || [string match fakeram7_* $master]} { continue }
-    set sum [expr {$sum + [pr_arrival $pin $scene]}]
-    incr count
+# Sign-off's extraction reads some branches of the tree later than the flow's (up to 14 ps at
+# SS on B10's first port-register build), so each register's reading on the flow's extraction
+# takes the correction measured on a routed B10 (PORT_REGISTER_CORRECTION: corner, clock,
+# register, sign-off's arrival less the flow's in ps; made by make port-registers-correction).
+set pr_correction [dict create]
+set stream [open $::env(PORT_REGISTER_CORRECTION)]
+while {[gets $stream line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} { continue }
+  set fields [split $line "\t"]
+  lassign $fields scene clock name correction
+  if {[llength $fields] != 4 || ![string is double -strict $correction]} {
+    error "port registers: correction line does not parse: $line"
   }
-  if {$count == 0} { error "port registers: no register of $clock" }
-  return [expr {$sum / $count}]
-}
-set pr_offset [dict create]
-foreach {clock scene mean} $::env(PORT_REGISTER_MEANS) {
   if {[lsearch -exact $pr_scenes $scene] < 0} { continue }
-  set now [pr_mean $clock $scene]
-  dict set pr_offset $clock $scene [expr {$now - $mean}]
-  puts [format "port registers: %s mean at %s %.1f ps, 1.1 %.1f ps" $clock $scene $now $mean]
+  dict set pr_correction $name $scene $correction
 }
-foreach clock {clk_core clk_csr} {
+close $stream
+dict for {name scenes} $pr_target {
   foreach scene $pr_scenes {
-    if {![dict exists $pr_offset $clock $scene]} { error "port registers: no 1.1 mean of $clock at $scene" }
+    if {![dict exists $pr_correction $name $scene]} { error "port registers: no correction for $name at $scene" }
   }
 }
 
@@ -182,7 +174,7 @@ proc pr_measure {names} {
     set pin [dict get $::pr_pin $name]
     foreach scene $::pr_scenes {
       dict set ::pr_shift $name $scene [expr {[pr_arrival $pin $scene] - [dict get $::pr_target $name $scene] \
-        - [dict get $::pr_offset [dict get $::pr_clock $name] $scene]}]
+        + [dict get $::pr_correction $name $scene]}]
     }
   }
 }
