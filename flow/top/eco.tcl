@@ -68,6 +68,48 @@ check_placement
 
 detailed_route -output_drc $level_dir/reports/eco_drc.rpt -bottom_routing_layer M2 \
   -top_routing_layer M7 -verbose 1
+
+# PORT REGISTERS ON THE ROUTED WIRES
+# The first port-register pass timed the buffers it put in without their wires. On the routed
+# and extracted wires a second pass swaps thresholds only, which keeps every outline, pin and
+# wire; hold is then repaired again with the same margin, and what that adds is placed and
+# routed as above.
+if {[info exists ::env(PORT_REGISTERS)]} {
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  proc routed_key {inst} {
+    return [list [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}] [$inst getLocation]]
+  }
+  set routed_before [dict create]
+  foreach inst [$block getInsts] { dict set routed_before [$inst getName] [routed_key $inst] }
+  set port_register_pass routed
+  source flow/top/port_registers.tcl
+  remove_fillers
+  global_route -start_incremental
+  if {[info exists ::env(HOLD_MARGIN)]} {
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  }
+  detailed_placement
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_before $name] && [dict get $routed_before $name] eq [routed_key $inst]} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  puts "eco: [dict size $touched] nets routed again after the routed pass"
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  filler_placement {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+  global_connect
+  check_placement
+  detailed_route -output_drc $level_dir/reports/eco_drc_routed.rpt -bottom_routing_layer M2 \
+    -top_routing_layer M7 -verbose 1
+}
 if {[info exists ::env(PORT_REGISTERS)]} {
   # The port-register step takes wires away; every net of two pins or more must have one again.
   set unwired 0
@@ -88,5 +130,5 @@ report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {[info exists ::env(PORT_REGISTERS)]} {
   pr_measure [dict keys $pr_iterm]
-  pr_report routed
+  pr_report final
 }

@@ -17,6 +17,8 @@
 #   every other cell; each buffer kept is timed again where it stands;
 # - taking out a buffer of the tree that drives one clock cell alone, which brings that cell's
 #   fan-out earlier by the buffer's delay.
+# After routing, a second pass tries only the first kind, between the thresholds of a cell's
+# own size (port_register_pass routed), and the ECO routes again what hold repair then adds.
 # The change that most lowers the squared excess of the registers' shifts over
 # PORT_REGISTER_GOAL (in ps, at every loaded corner) is kept, the registers are timed again,
 # and so on until no change lowers it by PORT_REGISTER_GAIN. The goal lies inside the own
@@ -30,6 +32,10 @@ set pr_fanout_limit $::env(PORT_REGISTER_FANOUT)
 set pr_buffers $::env(PORT_REGISTER_BUFFERS)
 set pr_scenes $corners
 set pr_max_moves 120
+# On the routed wires (port_register_pass routed) only the other thresholds of a cell's own size
+# are tried: they have the same outline and pins, so no wire moves, and buffers put in after
+# routing would be timed without their wires.
+set pr_routed [expr {[info exists ::port_register_pass] && $::port_register_pass eq "routed"}]
 
 proc pr_arrival {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -244,7 +250,9 @@ proc pr_alternatives {master} {
   set at [lsearch -exact $sizes $size]
   if {$at < 0} { return {} }
   set result {}
-  foreach index [list [expr {$at - 1}] $at [expr {$at + 1}]] {
+  set indices [list [expr {$at - 1}] $at [expr {$at + 1}]]
+  if {$::pr_routed} { set indices [list $at] }
+  foreach index $indices {
     if {$index < 0 || $index >= [llength $sizes]} { continue }
     foreach other {R L SL} {
       set name "${kind}x[lindex $sizes $index]_ASAP7_75t_$other"
@@ -396,13 +404,18 @@ proc pr_candidates {} {
     if {$gate} { lappend names $cell }
     if {[pr_cost $names] == 0} { continue }
     set swaps [pr_swaps $cell $inst]
-    set aheads [pr_aheads $cell $inst $names]
-    lappend result {*}$swaps {*}$aheads {*}[pr_removals $cell $inst]
+    set aheads {}
+    if {!$::pr_routed} {
+      set aheads [pr_aheads $cell $inst $names]
+      lappend result {*}$aheads {*}[pr_removals $cell $inst]
+    }
+    lappend result {*}$swaps
     if {!$gate || [llength $swaps] == 0} { continue }
     set above $aheads
     set driver [pr_driver [[pr_input $inst] getNet]]
     if {$driver ne "NULL" && [dict exists $::pr_eligible [$driver getName]]} {
-      lappend above {*}[pr_swaps [$driver getName] $driver] {*}[pr_removals [$driver getName] $driver]
+      lappend above {*}[pr_swaps [$driver getName] $driver]
+      if {!$::pr_routed} { lappend above {*}[pr_removals [$driver getName] $driver] }
     }
     foreach first $above {
       foreach second $swaps {
@@ -415,7 +428,8 @@ proc pr_candidates {} {
 
 pr_chains
 pr_measure [dict keys $pr_iterm]
-pr_report before
+set pr_label [expr {$pr_routed ? "routed" : "placed"}]
+pr_report "$pr_label, before"
 set moves 0
 while {$moves < $pr_max_moves} {
   set best {}
@@ -467,5 +481,5 @@ while {$moves < $pr_max_moves} {
   pr_chains
   pr_measure [dict keys $pr_iterm]
 }
-pr_report after
-puts "port registers: $moves changes"
+pr_report "$pr_label, after"
+puts "port registers: $moves changes ($pr_label)"
