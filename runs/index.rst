@@ -202,12 +202,13 @@ router's count of violations.
    * - B10
      - top
      - as B10-1, with hold left to the extracted wires, early clocks for the tiles at the
-       inner corner and one gated branch, and each clock's root buffered to the 1.1 port
-       reference (commit 9c2cf94; at 94f179a +40.0 and +2.4)
+       inner corner and one gated branch, each clock's root buffered to the 1.1 port
+       reference, and the port registers moved one by one in two passes (commit 62a1098; at
+       9c2cf94 +38.2 and +1.1, at 94f179a +40.0 and +2.4)
      - GDS
-     - +38.2
+     - +29.1
      - 0
-     - +1.1
+     - +5.8
      - 5
      - 0
      - 53.8% of the L

@@ -54,16 +54,16 @@ sanya_atb_eco1,synth_cells,46465
 sanya_atb_eco1,timed_endpoints,68163
 sanya_atb_eco1,wire_length_um,1.83178e+06
 sanya_atb_r12,bench_block_pair_cycles,1024
-sanya_atb_r12,cell_area_um2,10439.9
+sanya_atb_r12,cell_area_um2,10463.4
 sanya_atb_r12,core_area_um2,275252
 sanya_atb_r12,die_area_um2,277662
 sanya_atb_r12,excepted_endpoints,5233
 sanya_atb_r12,exceptions,21
-sanya_atb_r12,hold_slack_ns,0.006814
+sanya_atb_r12,hold_slack_ns,0.00525
 sanya_atb_r12,max_delays_ns,13.1248
 sanya_atb_r12,period_ns,1.0416
-sanya_atb_r12,power_mw,289.918
-sanya_atb_r12,setup_slack_ns,0.017375
+sanya_atb_r12,power_mw,289.84
+sanya_atb_r12,setup_slack_ns,0.020881
 sanya_atb_r12,synth_cells,47189
 sanya_atb_r12,timed_endpoints,68160
-sanya_atb_r12,wire_length_um,1.80931e+06
+sanya_atb_r12,wire_length_um,1.81397e+06
