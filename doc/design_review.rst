@@ -396,16 +396,19 @@ of release 1.1, and row F1 from the work on the revision itself.
        port-reference-r12`` fails a clock whose mean moved more than 10 ps at SS, TT or FF
        against the ECO'd top's, on the hand-off views' parasitics. B10's ECO stage buffers
        each clock's root up to the 1.1 mean at SS. ``make port-registers-r12`` compares the
-       clock arrival of each register that a port reaches in one stage, within 10 ps, and
+       clock arrival of each register that a port reaches in one stage, within 10 ps, which the
+       ECO stage aims each such register at, and
        ``make views-clock-compare`` the views' earliest and latest clock-tree paths
        (registers of both levels). The stitch keeps each chain's 1.1 length parity, and
        ``make scan-parity`` fails a chain whose inversion changed unless a declared file
        states it.
-     - The checks' self-tests (runs/r12-checks.rst). On B10 (9c2cf94) both clocks' means lie
-       within 2.2 ps of 1.1's at every corner. The port registers miss: on ``clk_core`` 502 of
-       986 lie beyond 10 ps at SS (-40.2 to +27.0 ps); the views' clock-tree paths moved up
-       to +36.2 ps. Both are listed in signoff/pending (runs/r12-top.rst). Chain inversion kept
-       on all 37 chains of B10.
+     - The checks' self-tests (runs/r12-checks.rst). On B10 (9c2cf94) both clocks' means lay
+       within 2.2 ps of 1.1's at every corner and 502 of 986 ``clk_core`` port registers
+       beyond 10 ps at SS. B10's ECO stage now moves the port registers one by one
+       (flow/top/port_registers.tcl); after three attempts 2 of 986 stay beyond 10 ps at SS
+       (+13.2 and +11.8 ps) and none at TT or FF (62a1098), listed in signoff/pending with
+       their cause, and the means lie within 5.7 ps. The views' clock-tree paths are listed
+       there too (runs/r12-top.rst). Chain inversion kept on all 37 chains of B10.
    * - P3
      - The landing checks read the placed tile's chains; with chains stitched after the tree
        every landing fails, or the new chains go unchecked.

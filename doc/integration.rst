@@ -55,22 +55,23 @@ pins, pin order and outline. Until it is released, every figure of these notes s
                           3,425, 75              3,427, 75
   ======================  =====================  =====================
 
-- The SRAM clock pins lead the top's mean register arrival by 56.5 ps at SS and 24.4 ps at
-  FF (1.1: 41.6 and 18.2; ``make clock-skew-r12`` on B10).
+- The SRAM clock pins lead the top's mean register arrival by 59.0 ps at SS and 26.1 ps at
+  FF (1.1: 41.6 and 18.2; ``make clock-skew-r12`` on B10 at 62a1098).
 - The port budgets keep counting from the mean clock arrival of the top's registers, which
-  stays within 2.2 ps of 1.1's at SS, TT and FF for both clocks (``clk_core`` 628.8, 453.2
-  and 351.5 ps, ``clk_csr`` 155.2, 115.1 and 92.0 ps on the hand-off views' parasitics;
+  stays within 5.7 ps of 1.1's at SS, TT and FF for both clocks (``clk_core`` 624.6, 449.7
+  and 348.8 ps, ``clk_csr`` 159.9, 119.0 and 95.4 ps on the hand-off views' parasitics;
   ``make port-reference-r12``), so the budgets hold against the chip's tree as balanced on
-  1.1. The registers behind the ports moved one by one: on ``clk_core`` from -40.2 to +27.0 ps
-  at SS against 1.1's (502 of 986 beyond 10 ps; ``make port-registers-r12``), so the views'
-  arcs at the K/V, Q/dO and retire ports differ from 1.1's by as much. Sign-off holds every
-  port path within its budget; a chip that relied on 1.1's arcs beyond the budgets should
-  time the block again on the 1.2 views. This misses the revision's 10 ps and is listed
+  1.1. The registers behind the ports were brought back one by one to their 1.1 arrivals: on
+  ``clk_core`` they lie from -9.5 to +13.2 ps of 1.1's at SS, -7.6 to +9.1 at TT and -7.6 to
+  +6.6 at FF, ``clk_csr``'s from +3.6 to +6.3 ps (``make port-registers-r12``). Two miss the
+  revision's 10 ps at SS: ``u_stream_in/g_slot[3].u_gate``'s clock pin (+13.2 ps) and ``u_stream_in/kv_beat[5]`` (+11.8 ps); the views' arcs at
+  those paths differ from 1.1's by as much. Sign-off holds every port path within its budget
   (runs/r12-top.rst).
 - The views' clock-tree paths, the earliest and latest register of both levels, move: for a
-  rising ``clk_core`` edge of 0 ps at the pin, 578.8 to 668.1 ps at SS, 410.8 to 490.7 ps at TT
-  and 314.2 to 390.1 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps), up
-  to +36.2 ps, beyond the revision's 10 ps (``make views-clock-compare-r12``). A chip that
+  rising ``clk_core`` edge of 0 ps at the pin, 576.1 to 661.4 ps at SS, 409.1 to 490.6 ps at TT
+  and 312.8 to 389.9 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps), up
+  to +33.5 ps at 0 ps and +30.5 ps over the table's transitions, beyond the revision's 10 ps
+  (``make views-clock-compare-r12``). A chip that
   keeps its tree as balanced on 1.1 keeps the budgets' reference (above); one that balances
   its tree again by the new figures aims its edge at the block later.
 - The hand-off SDC of each mode counts port delays from one register, the one nearest the

@@ -1031,5 +1031,14 @@ Clock and hold
   ``clk_csr`` a super-low BUFx6f, chosen by swapping cells in the timer on the previous
   build's sign-off parasitics. ``make port-reference-r12`` compares the means at SS, TT and
   FF on the hand-off views' parasitics within 10 ps; ``make port-registers-r12`` compares
-  each register that a port reaches, which only a tree aimed at 1.1's arrivals register by
-  register would keep within 10 ps.
+  each register that a port reaches.
+- Port registers. The chip times each port through the register that it reaches, so after the
+  port reference the ECO stage brings each of the 1,060 port registers near its own 1.1
+  arrival (flow/top/port_registers.tcl): on the extracted wires, with each register's reading
+  corrected by what sign-off's extraction read later on a routed B10, it swaps clock cells
+  above the port registers to another threshold or a neighbouring size, puts a BUFx2 ahead of
+  a clock cell, or takes out a buffer that drives one clock cell alone, greedily by the squared
+  excess over 6 ps at SS and FF. Cells whose fan-out holds more than 400 clock pins or a tile or
+  SRAM are left alone. After the detailed route a second pass swaps thresholds only, which keeps
+  every wire, and hold is repaired again. On B10 (62a1098) 2 of 986 ``clk_core`` port registers
+  stay beyond 10 ps at SS, none at TT or FF, from 502 at SS before (runs/r12-top.rst).

@@ -109,6 +109,17 @@ port-registers-selftest`` passes a written reference against itself and fails a 
 one register 11 ps later at SS, one without a register at TT, one without its FF file and
 one with a value that does not parse; it runs in the landing checks.
 
+Two generated tables feed B10's ECO stage from the same sessions. ``make port-registers-table``
+writes flow/top/port_registers_r11.tsv, the 1.1 side of the check (the ECO'd top on its
+hand-off parasitics, 1,060 registers at SS, TT and FF). ``make port-registers-correction``
+times the port registers of B10 as it stands in the build folder on the flow's parasitics
+(6_final.spef) and on the views' (its sign-off run's), and scripts/port_registers_correction.py
+writes flow/top/port_registers_correction.tsv, sign-off's arrival less the flow's for each
+register and corner; it fails and writes nothing where a register lies on one side only, a file
+is missing or a line does not parse. The committed correction was read on B10 of commit
+537f68d: +0.43 to +13.71 ps at SS (median +1.57), +1.69 to +11.63 at TT, +2.34 to +10.70 at FF.
+These are generators, not checks, and have no self-test.
+
 Chain inversion
 ---------------
 

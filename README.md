@@ -15,7 +15,7 @@ places 64 of them; doc/integration.rst has the notes for doing so.
 The routed top: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
 corner, the band store and partial-sum banks 0 and 1 at the west end, banks 2 and 3 at the
 east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`); the revision 1.2
-layouts, T5 and B10 at commit 9c2cf94, in doc/atb_tile_r12.png and doc/sanya_atb_r12.png
+layouts, T5 at commit 6f564e9 and B10 at commit 62a1098, in doc/atb_tile_r12.png and doc/sanya_atb_r12.png
 (`make doc-pictures-r12`).
 
 ## Results
@@ -86,33 +86,34 @@ and abstract of 1.1, to recover what hold repair and ungated registers cost (doc
 section Revision 1.2). The chains are stitched after the clock tree, leaf by leaf, the SRAM
 clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of its own
 after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 was
-built at commit 6f564e9 and B10 at commit 9c2cf94 (`make THREADS=8 tile-r12 top-r12`), and
+built at commit 6f564e9 and B10 at commit 62a1098 (`make THREADS=8 tile-r12 top-r12`), and
 each was signed off whole with `--record`; B10's own checks ran on the same build
 (runs/r12-tile.rst, runs/r12-top.rst). B10-1 is B10's first build, before hold was left to
 the extracted wires, the tiles of the inner corner got early clocks and the clock roots were
-buffered to 1.1's port reference.
+buffered to 1.1's port reference; B10 at 9c2cf94 is the build before the ECO stage moved the
+port registers one by one.
 
 | target | 1.1 | 1.2 | run |
 |---|---|---|---|
 | sign-off of the new tile | | SIGNOFF PASS, 28 checks, frozen against T4, power goal met | T5 sign-off |
 | sign-off of the new top | | SIGNOFF PASS, 30 checks, frozen against the ECO'd top, power goal met | B10 sign-off |
 | hold buffers, tile, at most 1,000 | 3,068 | 712 | `make hold-buffers-tile-r12` |
-| hold buffers, top, at most 4,000 | 13,139 | 2,720 (B10-1 4,572) | `make hold-buffers-top-r12` |
+| hold buffers, top, at most 4,000 | 13,139 | 2,978 (9c2cf94 2,720; B10-1 4,572) | `make hold-buffers-top-r12` |
 | power at the workload, tile, at most 9.7 mW | 10.76 mW | 8.247 mW | T5 sign-off |
-| power at the workload, top, at most 300 mW | 310.1 mW | 289.92 mW (B10-1 289.97) | B10 sign-off |
+| power at the workload, top, at most 300 mW | 310.1 mW | 289.84 mW (9c2cf94 289.92; B10-1 289.97) | B10 sign-off |
 | setup at SS, hold at FF, tile | +43.96 ps, +9.62 ps | +31.95 ps, +7.28 ps | T5 sign-off |
-| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | +17.4 ps, +6.8 ps (B10-1 +29.3, +9.7) | B10 sign-off |
-| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | 87.9 ps SS, 73.3 ps FF (B10-1 111.6 and 73.7) | `make clock-skew-r12` |
-| port reference (mean register arrival), within 10 ps of 1.1 | clk_core 627.4, 452.8, 352.3 ps; clk_csr 155.7, 113.8, 89.8 ps at SS, TT, FF | clk_core +1.42, +0.38, -0.74 ps; clk_csr -0.50, +1.30, +2.19 ps | `make port-reference-r12` |
-| port registers' clock arrival, each within 10 ps of 1.1 | 986 on clk_core, 74 on clk_csr | clk_core -40.2 to +27.0 ps at SS, 502 beyond 10 ps (285 at TT, 137 at FF); clk_csr within 2.9 ps (missed) | `make port-registers-r12` |
-| views' clock-tree paths within 10 ps of 1.1 | clk_core 542.5 to 642.4 ps at SS, 394.8 to 464.0 at TT, 308.7 to 365.1 at FF (rising edge, 0 ps) | 578.8 to 668.1, 410.8 to 490.7, 314.2 to 390.1 ps: moved up to +36.2 ps for clk_core; clk_csr within 4.5 ps at 0 ps transition, up to 52.8 ps earlier at 318 ps (missed) | `make views-clock-compare-r12` |
-| flat timing of both one-cycle paths | met | met: func SS setup +18.1 ps, hold +18.0 ps; FF setup +253.5 ps, hold +4.9 ps | `make flat-timing-final-r12` |
+| setup at SS, hold at FF, top | +12.4 ps, +5.0 ps | +20.9 ps, +5.3 ps (9c2cf94 +17.4, +6.8; B10-1 +29.3, +9.7) | B10 sign-off |
+| skew across the hierarchy, at most 100 ps | 94.8 ps SS, 48.4 ps FF | 90.6 ps SS, 74.9 ps FF (9c2cf94 87.9 and 73.3; B10-1 111.6 and 73.7) | `make clock-skew-r12` |
+| port reference (mean register arrival), within 10 ps of 1.1 | clk_core 627.4, 452.8, 352.3 ps; clk_csr 155.7, 113.8, 89.8 ps at SS, TT, FF | clk_core -2.79, -3.11, -3.49 ps; clk_csr +4.18, +5.23, +5.65 ps (9c2cf94: +1.42, +0.38, -0.74; -0.50, +1.30, +2.19) | `make port-reference-r12` |
+| port registers' clock arrival, each within 10 ps of 1.1 | 986 on clk_core, 74 on clk_csr | clk_core -9.5 to +13.2 ps at SS, 2 beyond 10 ps, none at TT or FF; clk_csr within 6.3 ps (missed after three attempts; 9c2cf94: 502 beyond at SS, 285 at TT, 137 at FF) | `make port-registers-r12` |
+| views' clock-tree paths within 10 ps of 1.1 | clk_core 542.5 to 642.4 ps at SS, 394.8 to 464.0 at TT, 308.7 to 365.1 at FF (rising edge, 0 ps) | 576.1 to 661.4, 409.1 to 490.6, 312.8 to 389.9 ps: moved up to +33.5 ps for clk_core; clk_csr within 7 ps at 0 ps transition, up to 48.2 ps earlier at 318 ps (missed) | `make views-clock-compare-r12` |
+| flat timing of both one-cycle paths | met | met: func SS setup +18.1 ps, hold +21.3 ps; FF setup +244.7 ps, hold +5.8 ps | `make flat-timing-final-r12` |
 | scan chains, inversion kept | | all 37 kept; top 3,431, 3,439, 3,435, 3,427, 75; tile 1,644, 1,628, 1,658, 1,659; shift through all 37 | `make scan-parity-r12 scan-shift-top-r12` |
 | cells at synthesis, tile and top | 23,700 and 46,465 | 20,837 and 47,189 | T5 and B10 sign-off (size) |
-| standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 68,738 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
-| standard-cell area, tile and top | 4,694.9 and 11,230.3 um2 | 4,249.9 and 10,439.9 um2 | sign-off (placement) |
-| SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.33% | `make check-final-tile-r12 check-final-top-r12` |
-| IR drop, top | 1.63% (sign-off); 1.86% VDD, 1.71% VSS (own check) | 1.53% (sign-off); 1.71% VDD and 1.69% VSS at the bump feeds (own check) | B10 sign-off (ir) |
+| standard cells after layout, tile and top | 28,863 and 77,753 | 23,439 and 69,006 | `make hold-buffers-tile-r12`, `make hold-buffers-top-r12` |
+| standard-cell area, tile and top | 4,694.9 and 11,230.3 um2 | 4,249.9 and 10,463.4 um2 | sign-off (placement) |
+| SLVT share, tile and top | 7.17%, 6.87% | 6.11%, 12.30% | `make check-final-tile-r12 check-final-top-r12` |
+| IR drop, top | 1.63% (sign-off); 1.86% VDD, 1.71% VSS (own check) | 1.53% (sign-off); 1.71% VDD and 1.70% VSS at the bump feeds (own check) | B10 sign-off (ir) |
 
 ## Status
 
@@ -186,32 +187,38 @@ Revision 1.2 is not released. Closed on main, with the figures of the table abov
   the hold-buffer bound, power by group, the stitched chains in the landing checks, the chains'
   inversion, the port reference, the port registers and the views' clock-tree paths against 1.1's
   (runs/r12-checks.rst). `make signoff-r12` signs off T5 and B10 as release 1.2 will.
-- B10 signed off whole (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup +17.4 ps, hold
-  +6.8 ps, 289.92 mW), with the hold-buffer bound, the skew, flat timing, IR drop, scan shift
-  and chain inversion met by its own checks, and the port reference of both clocks back within
-  2.2 ps of 1.1's at every corner (runs/r12-top.rst).
+- B10 signed off whole at 62a1098 (SIGNOFF PASS at `sanya_atb_r12`, 30 checks, setup
+  +20.9 ps, hold +5.3 ps, 289.84 mW), with the hold-buffer bound (2,978), the skew, flat
+  timing, IR drop, scan shift and chain inversion met by its own checks, and the port reference
+  of both clocks within 5.7 ps of 1.1's at every corner (runs/r12-top.rst).
+- The ECO stage brings each port register back near its 1.1 clock arrival
+  (flow/top/port_registers.tcl, two passes): beyond 10 ps at SS, TT and FF, 502, 285 and 137 of
+  986 at 9c2cf94, 2, 0 and 0 at 62a1098 (runs/r12-top.rst, three attempts).
 - The hand-off SDC names the register nearest the mean clock arrival at SS, TT and FF, each
   corner timed in a session of its own (runs/views.rst).
 
 Open in revision 1.2 (signoff/pending lists the misses):
 
-- B10's port registers, checked one by one (`make port-registers-r12`, a new own check for
-  finding P2): on ``clk_core`` 502 of 986 lie beyond 10 ps of 1.1's arrival at SS (-40.2 to
-  +27.0 ps), 285 at TT and 137 at FF; ``clk_csr``'s lie within 2.9 ps. Only the mean, from
-  which the budgets count, was brought back to 1.1's; sign-off times every port path against
-  those budgets, but a chip closed on the 1.1 views' arcs sees each port move by its
-  register's shift (runs/r12-top.rst).
+- B10's port registers (`make port-registers-r12`, finding P2), after three attempts: 2 of
+  986 on ``clk_core`` stay beyond 10 ps at SS, ``u_stream_in/g_slot[3].u_gate``'s clock pin
+  (+13.2 ps), which moves with the 128 registers below it and is already the slowest clock-gate
+  cell, and ``u_stream_in/kv_beat[5]`` (+11.8 ps), which shares its leaf with two registers
+  8 ps early; none at TT or FF (runs/r12-top.rst).
 - The views' clock-tree paths (earliest and latest register of both levels) moved beyond the
-  10 ps against 1.1's: ``clk_core`` up to +36.2 ps (the earliest at SS from 542.5 to 578.8 ps,
-  the latest from 642.4 to 668.1 ps), since B10's tile registers lie later against the top's
-  mean, which the root buffers hold at 1.1's; ``clk_csr``'s within 4.5 ps at a fast edge but
-  up to 52.8 ps earlier at the table's 318 ps transition (runs/r12-top.rst).
-- The hand-off views of T5 and B10 (`make views-r12`) were read in clean sessions: 40 of 43
-  checks passed. Three slack comparisons lie beyond the 2 ps that the views must keep to
+  10 ps against 1.1's: ``clk_core`` up to +33.5 ps (the earliest at SS from 542.5 to 576.1 ps,
+  the latest from 642.4 to 661.4 ps), since B10's tile registers lie later against the top's
+  mean, which the root buffers hold near 1.1's; ``clk_csr``'s within 7 ps at a fast edge but
+  up to 48.2 ps earlier at the table's 318 ps transition (runs/r12-top.rst).
+- The hand-off views of T5 and B10 (`make views-r12`) were read in clean sessions: 39 of 43
+  checks passed. Four slack comparisons lie beyond the 2 ps that the views must keep to
   sign-off: T5's shift-mode setup at SS and FF (4.81 and 3.59 ps apart) and B10's func setup at
-  TT (2.49 ps). One SDC serves all corners with one reference register, where sign-off takes
-  the one nearest each corner's mean; T5's shift SDC needs a register outside the clock gates,
-  and none lies nearer than 3.3 ps to the mean at every corner (runs/r12-top.rst).
+  SS and TT (4.18 and 3.75 ps). One SDC serves all corners with one reference register, where
+  sign-off takes a register of its own at each corner; T5's shift SDC needs a register outside
+  the clock gates, and none lies nearer than 3.3 ps to the mean at every corner; B10's gap at SS
+  was not traced (runs/r12-top.rst).
+- Hold buffers fed from input ports rose from 695 to 997 at B10, since the port-register step
+  delayed input registers (up to about 33 ps at SS behind `u_kv_hold_gate`) back to their 1.1
+  arrivals; the total, 2,978, stays within the 4,000 bound.
 - The SRAMs' clock pins toggle every cycle, and their Liberty charges 2.58 mW an SRAM for it.
   A clock gate in each SRAM wrapper is worth about 34.5 mW at the workload's access rates
   (runs/r12-baseline.rst); it is not applied.
