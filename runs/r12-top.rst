@@ -409,7 +409,13 @@ against 20.88 ps at SS (4.18 apart) and 176.59 against 180.34 ps at TT (3.75 apa
 0.42 ps. The SDC now names ``u_stager/g_ld_buf[1].g_ld_kind[1].g_ld_group[1].group_rows[17]``,
 within 0.1 ps of the mean's midpoint arrival at every corner, while sign-off took
 ``u_stream_in/kv_word[205]`` at SS, a port register behind the clock gate that the port-register
-step changed; the gap at SS was not traced further.
+step changed. In a session of SS alone on the views' SPEF (``report_arrival``), the two
+registers' midway arrivals agree within 0.02 ps (624.60 and 624.58 ps), but
+``group_rows[17]`` reaches its late arrival 4.09 ps later (574.20:674.99 against
+578.25:670.90 ps), and the setup of a path launched from the reference pin counts from the
+late arrival: that is the 4.18 ps. The reference tables hold midway arrivals only; choosing
+the register by its early and its late arrival at each corner would close this, and is not
+built.
 
 T5 has 138 registers outside its clock gates, and the nearest to the mean at every corner,
 ``u_dot/lane_shift[2][3]``, lies -3.0, +1.3 and +3.3 ps off it. B10's worst path at TT, from

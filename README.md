@@ -214,8 +214,9 @@ Open in revision 1.2 (signoff/pending lists the misses):
   sign-off: T5's shift-mode setup at SS and FF (4.81 and 3.59 ps apart) and B10's func setup at
   SS and TT (4.18 and 3.75 ps). One SDC serves all corners with one reference register, where
   sign-off takes a register of its own at each corner; T5's shift SDC needs a register outside
-  the clock gates, and none lies nearer than 3.3 ps to the mean at every corner; B10's gap at SS
-  was not traced (runs/r12-top.rst).
+  the clock gates, and none lies nearer than 3.3 ps to the mean at every corner; B10's register
+  at SS matches sign-off's midway but reaches its late arrival 4.09 ps later, and the tables
+  that choose it hold midway arrivals only (runs/r12-top.rst).
 - Hold buffers fed from input ports rose from 695 to 997 at B10, since the port-register step
   delayed input registers (up to about 33 ps at SS behind `u_kv_hold_gate`) back to their 1.1
   arrivals; the total, 2,978, stays within the 4,000 bound.
