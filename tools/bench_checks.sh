@@ -25,7 +25,7 @@ design = json.load(open(sources + "/design.json"))
 for name in design["files"] + design["bench"]["files"]:
     print(rtl + name[3:] if name.startswith("rtl/") else sources + "/" + name)
 ' "$sources" "$rtl" > "$work/files.f.body" || { echo "FAIL bench_checks: $sources/design.json unreadable"; exit 1; }
-{ ls "$sources"/macros/*.sv; echo "$sources/tb/asap7_icg_model.sv"; cat "$work/files.f.body"; echo "$sources/tb/atb_stall_check.sv"; } > "$work/files.f"
+{ ls "$sources"/macros/*.sv; echo "$sources/tb/asap7_icg_model.sv"; cat "$work/files.f.body"; echo "$sources/tb/atb_stall_check.sv"; echo "$sources/tb/atb_retire_waits_check.sv"; } > "$work/files.f"
 period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$sources/design.json")
 mapfile -t runs < <(python3 -c '
 import json, sys
