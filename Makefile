@@ -191,82 +191,12 @@ $(TOP)/sanya_atb.lef: $(TOP)/views.sum | $(TOP)/6_final.odb
 	$(call run_logged,$(TOP_ENV) CORNER=FF MACRO_LIBS_FF="$(SRAM_LIBS) $(TILE)/atb_tile_ff.lib" $(PNR) flow/tile/views.tcl,$(TOP)/logs/7_views_ff.log)
 $(TOP)/sanya_atb_ss.lib $(TOP)/sanya_atb_tt.lib $(TOP)/sanya_atb_ff.lib $(TOP)/sanya_atb.v: $(TOP)/sanya_atb.lef ;
 
-# REVISION 1.1
-# The frozen sources with the patches of eco/ applied, in a copy of their own, synthesized with
-# the same script. The ECO stage copies the changed registers' cones into the routed 1.0 top;
-# the 1.0 stages above read none of this.
-ECO1         := $(BUILD)/eco1
-ECO1_SRC     := $(ECO1)/src
-ECO1_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch eco/design.patch)
-ECO1_RTL_FILES := $(patsubst rtl/%,$(ECO1_SRC)/rtl/%,$(RTL_FILES))
-ECO1_LAYOUT  := $(subst LEVEL_DIR=$(TOP) ,LEVEL_DIR=$(ECO1) ,$(TOP_LAYOUT))
-ECO1_SYNTH   := $(ECO1_LAYOUT) SYNTH_BLACKBOXES=atb_tile RTL_FILES="$(ECO1_RTL_FILES)" SYNTH_EFFORT=$(SYNTH_EFFORT)
-ECO1_ENV     := $(ECO1_SYNTH) THREADS=$(THREADS)
-.PHONY: eco1 eco1-sources
-
-eco1: $(ECO1)/6_final.def $(ECO1)/6_final.gds
-eco1-sources: $(ECO1)/design.json
-
-$(ECO1)/sources.sum: FORCE
-	$(call content_sum,$(ECO1_PATCHES) $(RTL_FILES) $(wildcard tb/*.sv macros/*.sv model/*.py) design.json scripts/eco_design.py)
-$(ECO1)/design.json: $(ECO1)/sources.sum
-	rm -rf $(ECO1_SRC)
-	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model macros design.json $(ECO1_SRC)/
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch || exit 1; done
-	$(PYTHON_EXE) scripts/eco_design.py --source $(ECO1_SRC) --output $@
-$(ECO1_RTL_FILES): $(ECO1)/design.json ;
-
-$(ECO1)/synth.sum: $(ECO1)/design.json $(TILE)/views.sum FORCE
-	$(call content_sum,$(ECO1_RTL_FILES) $(TOP_SDC) tools/synth.tcl $(TILE)/views.sum,$(ECO1_SYNTH))
-$(ECO1)/1_synth.v: $(ECO1)/synth.sum | $(TILE)/atb_tile_ss.lib
-	$(call run_logged,$(ECO1_ENV) $(SYNTH),$(ECO1)/logs/1_synth.log)
-
-# Both syntheses are read flat, and the registers whose next state differs, with the gates
-# behind them, are listed by name.
-ECO1_LIBERTY := "$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*" $(SRAM_LIBS) $(TILE)/atb_tile_ss.lib
-$(ECO1)/frozen_flat.v: $(TOP)/1_synth.v flow/top/flatten.tcl
-	@mkdir -p $(ECO1)/logs
-	$(call run_logged,$(ECO1_ENV) NETLIST=$< FLAT_NETLIST=$@ $(PNR) flow/top/flatten.tcl,$(ECO1)/logs/1_frozen_flat.log)
-$(ECO1)/synth_flat.v: $(ECO1)/1_synth.v flow/top/flatten.tcl
-	$(call run_logged,$(ECO1_ENV) NETLIST=$< FLAT_NETLIST=$@ $(PNR) flow/top/flatten.tcl,$(ECO1)/logs/1_synth_flat.log)
-$(ECO1)/cones.txt: $(ECO1)/frozen_flat.v $(ECO1)/synth_flat.v scripts/eco_cones.py
-	$(PYTHON_EXE) scripts/eco_cones.py --old $(ECO1)/frozen_flat.v --new $(ECO1)/synth_flat.v \
-	  --liberty $(ECO1_LIBERTY) --output $@ > $(ECO1)/logs/1_cones.log || { cat $(ECO1)/logs/1_cones.log; rm -f $@; exit 1; }
-	@cat $(ECO1)/logs/1_cones.log
-
-# The ECO stage starts from the routed 1.0 top, and the finishing stage is the top's own.
-$(ECO1)/eco.sum: $(ECO1)/cones.txt $(TOP)/finish.sum FORCE
-	$(call content_sum,$< $(TOP)/finish.sum $(TOP_SHIFT_SDC) flow/top/modes.tcl flow/top/eco1.tcl)
-$(ECO1)/6_eco.odb: $(ECO1)/eco.sum | $(TOP)/6_final.odb
-	@mkdir -p $(ECO1)/reports
-	$(call run_logged,$(ECO1_ENV) $(TOP_REPAIR) FROZEN_DB=$(TOP)/6_final.odb ECO_CONES=$(ECO1)/cones.txt \
-	  $(PNR) flow/top/eco1.tcl,$(ECO1)/logs/6_eco1.log)
-
-$(ECO1)/finish.sum: $(ECO1)/eco.sum FORCE
-	$(call content_sum,$< flow/top/finish.tcl)
-$(ECO1)/6_final.odb: $(ECO1)/finish.sum | $(ECO1)/6_eco.odb
-	$(call run_logged,$(ECO1_ENV) $(TOP_REPAIR) $(PNR) flow/top/finish.tcl,$(ECO1)/logs/6_finish.log)
-$(ECO1)/6_final.def $(ECO1)/6_final.v $(ECO1)/6_final.spef: $(ECO1)/6_final.odb ;
-
-$(ECO1)/klayout.lyt: $(ECO1)/finish.sum
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $@ --lef-files $(TOP_LEFS) --reference-dir $(ECO1)
-$(ECO1)/6_final.gds: $(ECO1)/6_final.def $(ECO1)/klayout.lyt $(TILE)/6_final.gds
-	$(call run_logged,GDS_ALLOW_EMPTY='fakeram7_.*' $(STREAM) -rd design_name=sanya_atb -rd in_def=$(ECO1)/6_final.def \
-	  -rd in_files="$(TILE_CELL_GDS) $(TILE)/6_final.gds" -rd seal_file= -rd out_file=$@ -rd tech_file=$(ECO1)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,$(ECO1)/logs/6_gds.log)
-
-$(ECO1)/6_final.png: $(ECO1)/6_final.def
-	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(ECO1)/logs/6_picture.log)
-
 # REVISION 1.2
-# The sources of 1.1 (the 1.0 sources and the patches of revision 1.1) with the power patch
-# after them, in a copy of their own with a design file for each level, so that the 1.1 copy,
-# its ECO and its sign-off stay as released.
+# The sources with the power patch applied, in a copy of their own with a design file for each
+# level, so that the sources and the top built from them stay as signed off.
 R12           := $(BUILD)/r12
 R12_SRC       := $(R12)/src
-R12_PATCHES   := $(ECO1_PATCHES) $(wildcard eco/power.patch)
+R12_PATCHES   := $(wildcard eco/power.patch)
 R12_RTL_FILES := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(RTL_FILES))
 R12_TILE_RTL_FILES := $(patsubst rtl/%,$(R12_SRC)/rtl/%,$(TILE_RTL_FILES))
 .PHONY: r12-sources
@@ -300,15 +230,12 @@ $(TOP)/6_final.png: $(TOP)/6_final.def
 	$(call run_logged,PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(IMAGE) flow/picture.tcl,$(TOP)/logs/6_picture.log)
 
 # Small pictures of both routed levels for the README, committed in doc/.
-.PHONY: doc-pictures doc-pictures-eco1 doc-pictures-r12
+.PHONY: doc-pictures doc-pictures-r12
 doc-pictures: $(TOP)/6_final.def $(TILE)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$(TOP)/6_final.def \
 	  PICTURE_PNG=doc/sanya_atb.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS= PICTURE_DEF=$(TILE)/6_final.def \
 	  PICTURE_PNG=doc/atb_tile.png PICTURE_RESOLUTION=0.25 $(IMAGE) flow/picture.tcl > $(TILE)/logs/doc_picture.log 2>&1
-doc-pictures-eco1: $(ECO1)/6_final.def
-	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE)/atb_tile.lef" PICTURE_DEF=$< \
-	  PICTURE_PNG=doc/sanya_atb_eco1.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(ECO1)/logs/doc_picture.log 2>&1
 doc-pictures-r12: $(TOP_R12)/6_final.def $(TILE_R12)/6_final.def
 	PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(SRAM_LEFS) $(TILE_R12)/atb_tile.lef" PICTURE_DEF=$(TOP_R12)/6_final.def \
 	  PICTURE_PNG=doc/sanya_atb_r12.png PICTURE_RESOLUTION=1.0 $(IMAGE) flow/picture.tcl > $(TOP_R12)/logs/doc_picture.log 2>&1
@@ -329,47 +256,28 @@ include scripts/views_handoff.mk
 # Both levels to GDS, the sign-off command on the tile and then on the top, and the project's
 # own checks on the routed levels. Each run's report.json is in
 # build/signoff/NAME.
-.PHONY: signoff signoff-tile signoff-top signoff-eco1 checks-final checks-final-eco1 hold-buffers-eco1
+.PHONY: signoff signoff-tile signoff-top checks-final
 checks-final: flat-timing-final clock-skew scan-shift-tile scan-shift-top reset-4state stall-checks \
-              check-final-tile check-final-top ir-drop hold-buffers
-
-# The same checks of the revision 1.1 top, with the unchanged tile under it, in a folder of their
-# own. The tile's own checks are not repeated. These variables are the checks' own and leave the
-# build rules alone, so they can point the checks at another copy of the level.
-FINAL_ECO1_DIR        ?= $(BUILD)/eco1
-FINAL_ECO1_SOURCES    ?= $(FINAL_ECO1_DIR)/src
-FINAL_ECO1_STITCH_LOG ?= $(FINAL_ECO1_DIR)/logs/6_eco1.log
-FINAL_ECO1_SIGNOFF    ?= $(BUILD)/signoff/sanya_atb_eco1
-ECO1_CHECKS           ?= $(CHECKS)/eco1
-checks-final-eco1: flat-timing-final-eco1 clock-skew-eco1 scan-shift-eco1 reset-4state-eco1 stall-checks-eco1 \
-                   check-final-eco1 ir-drop-eco1 eco1-compare eco1-proof hold-buffers-eco1
-hold-buffers-eco1:
-	@$(MAKE) --no-print-directory hold-buffers HOLD_LEVEL=$(FINAL_ECO1_DIR) HOLD_WORK=$(ECO1_CHECKS)/hold_buffers
+              check-final-tile check-final-top ir-drop hold-buffers registers-proof
 
 # The IR drop check takes the cells' power at the workload from the sign-off runs. The views
 # come last, so that they carry this run's reports. A release is made with
 # SIGNOFF_FLAGS=--release, so that each level's sign-off run is its release run, with the
 # release bars and nothing pending.
-# The layouts are built first at THREADS. Both tops depend only on the tile's verdict, so
-# once the tile has passed they are signed off side by side, each with SIDE_THREADS, and each
-# run's output is printed when it ends.
+# The layouts are built first at THREADS, then the tile is signed off and the top on it.
 SIGNOFF_FLAGS   ?=
 SIGNOFF_THREADS ?= $(THREADS)
 SIDE_THREADS    ?= 7
 signoff:
-	@$(MAKE) --no-print-directory tile top eco1 eco1-sources
+	@$(MAKE) --no-print-directory tile top
 	@$(MAKE) --no-print-directory signoff-tile
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target TILE_SIGNED=1 SIGNOFF_THREADS=$(SIDE_THREADS) \
-	  signoff-top signoff-eco1
-	@$(MAKE) --no-print-directory checks-final checks-final-eco1
+	@$(MAKE) --no-print-directory TILE_SIGNED=1 signoff-top
+	@$(MAKE) --no-print-directory checks-final
 	@$(MAKE) --no-print-directory views
 signoff-tile: $(TILE)/6_final.gds $(TILE)/atb_tile.lef
 	signoff run signoff/atb_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/atb_tile
 signoff-top: $(TOP)/6_final.gds $(if $(TILE_SIGNED),,signoff-tile)
 	signoff run signoff/sanya_atb.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb
-signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json $(if $(TILE_SIGNED),,signoff-tile)
-	signoff run signoff/sanya_atb_eco1.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sanya_atb_eco1
-
 # REVISION 1.2
 # Until release 1.2 the new layouts are signed off by a target of their own. The 1.1 layouts
 # are built first, as the references of [frozen] and of the views' clock-tree paths. The tile
@@ -379,7 +287,7 @@ signoff-eco1: $(ECO1)/6_final.gds $(ECO1)/design.json $(if $(TILE_SIGNED),,signo
 # target.
 .PHONY: signoff-r12 signoff-tile-r12 signoff-top-r12
 signoff-r12:
-	@$(MAKE) --no-print-directory tile top eco1 eco1-sources r12-sources tile-r12 top-r12
+	@$(MAKE) --no-print-directory tile top r12-sources tile-r12 top-r12
 	@$(MAKE) --no-print-directory signoff-tile-r12
 	@$(MAKE) --no-print-directory -j 2 --output-sync=target TILE_SIGNED=1 SIGNOFF_THREADS=$(SIDE_THREADS) \
 	  signoff-top-r12 checks-final-tile-r12 views-r11-reference
@@ -417,7 +325,7 @@ include scripts/checks_chains.mk
 include scripts/checks_hold.mk
 include scripts/checks_power.mk
 include scripts/checks_integration.mk
-include scripts/eco1_faults.mk
+include scripts/checks_registers.mk
 include scripts/checks_r12.mk
 
 # A script of one's own in a level's setting: make tcl-top SCRIPT=path

@@ -67,6 +67,7 @@
    "tb/atb_stream_check.sv",
    "tb/atb_csr_check.sv",
    "tb/atb_stall_check_pkg.sv",
+   "tb/atb_retire_waits_pkg.sv",
    "tb/sanya_atb_tb.sv"
   ],
   "inc": [],

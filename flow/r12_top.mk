@@ -1,10 +1,10 @@
 # TOP, REVISION 1.2
 # B10 is laid out anew from the revision 1.2 sources, in the outline and floorplan of the
-# ECO'd top and with its pins, which is its reference. The tile under it is T5; another tile
+# handed-off top and with its pins, which is its reference. The tile under it is T5; another tile
 # with the same pins can stand in (TOP_R12_TILE=build/tile). The chains are stitched after
 # the clock tree, leaf by leaf, in a stage of their own between the tree and the timing repair.
 TOP_R12           := $(BUILD)/top_r12
-TOP_R12_REFERENCE := $(ECO1)/6_final.def
+TOP_R12_REFERENCE := $(TOP)/6_final.def
 TOP_R12_TILE      ?= $(TILE_R12)
 # The reference is built where it is missing and otherwise taken as it stands, so that no stage
 # of B10 rebuilds the 1.1 layouts. T5 is built as B10 needs it; a stand-in tile is taken as it
@@ -88,7 +88,7 @@ TOP_R12_ROUTE       := $(TOP_R12_REPAIR) ROUTE_HOLD_REPAIR=0 STAGE_INPUT=5_3_rep
 # PORT REGISTERS
 # The chip times each port through the register that it reaches, so each of the top's port
 # registers is brought back near its own 1.1 arrival (flow/top/port_registers.tcl), against
-# the table that make port-registers-table writes from the ECO'd top. On B10's first build 502
+# the table that make port-registers-table writes from the handed-off top. On B10's first build 502
 # of 986 clk_core port registers lay beyond the own check's 10 ps at SS, by gated branch
 # (runs/r12-top.rst). The flow's extraction reads the tree up to 14 ps earlier than sign-off's
 # on some branches, so each register's reading takes the correction that make

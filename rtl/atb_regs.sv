@@ -23,24 +23,26 @@ module atb_regs (
   input  logic        err_kv_tlast,
   input  logic        err_qd_tlast,
   input  logic        stall,
-  input  logic [3:0]  slow_slice_inc
+  input  logic [3:0]  slow_slice_inc,
+  input  logic        retire_wait
 );
 
   import atb_pkg::*;
 
   localparam logic [31:0] BLOCK_ID = 32'h4154_4231;
 
-  localparam logic [5:0] ADDR_ID          = 6'h00;
-  localparam logic [5:0] ADDR_CTRL        = 6'h01;
-  localparam logic [5:0] ADDR_STATUS      = 6'h02;
-  localparam logic [5:0] ADDR_SEQ_LEN     = 6'h03;
-  localparam logic [5:0] ADDR_PASS        = 6'h04;
-  localparam logic [5:0] ADDR_WINDOW      = 6'h05;
-  localparam logic [5:0] ADDR_SCALE       = 6'h06;
-  localparam logic [5:0] ADDR_ERROR       = 6'h07;
-  localparam logic [5:0] ADDR_CYCLES      = 6'h08;
-  localparam logic [5:0] ADDR_STALLS      = 6'h09;
-  localparam logic [5:0] ADDR_SLOW_SLICES = 6'h0A;
+  localparam logic [5:0] ADDR_ID           = 6'h00;
+  localparam logic [5:0] ADDR_CTRL         = 6'h01;
+  localparam logic [5:0] ADDR_STATUS       = 6'h02;
+  localparam logic [5:0] ADDR_SEQ_LEN      = 6'h03;
+  localparam logic [5:0] ADDR_PASS         = 6'h04;
+  localparam logic [5:0] ADDR_WINDOW       = 6'h05;
+  localparam logic [5:0] ADDR_SCALE        = 6'h06;
+  localparam logic [5:0] ADDR_ERROR        = 6'h07;
+  localparam logic [5:0] ADDR_CYCLES       = 6'h08;
+  localparam logic [5:0] ADDR_STALLS       = 6'h09;
+  localparam logic [5:0] ADDR_SLOW_SLICES  = 6'h0A;
+  localparam logic [5:0] ADDR_RETIRE_WAITS = 6'h0B;
 
   logic        req_sync;
   logic        access;
@@ -55,6 +57,7 @@ module atb_regs (
   logic [31:0] cycles;
   logic [31:0] stalls;
   logic [31:0] slow_slices;
+  logic [31:0] retire_waits;
   logic [31:0] read_value;
 
   // HANDSHAKE
@@ -87,17 +90,18 @@ module atb_regs (
   // READ MUX
   always_comb begin
     case (held_word)
-      ADDR_ID:          read_value = BLOCK_ID;
-      ADDR_STATUS:      read_value = {30'd0, done, busy};
-      ADDR_SEQ_LEN:     read_value = {16'd0, seq_len};
-      ADDR_PASS:        read_value = {23'd0, pass_reg};
-      ADDR_WINDOW:      read_value = {16'd0, window};
-      ADDR_SCALE:       read_value = scale;
-      ADDR_ERROR:       read_value = {29'd0, error};
-      ADDR_CYCLES:      read_value = cycles;
-      ADDR_STALLS:      read_value = stalls;
-      ADDR_SLOW_SLICES: read_value = slow_slices;
-      default:          read_value = 32'd0;
+      ADDR_ID:           read_value = BLOCK_ID;
+      ADDR_STATUS:       read_value = {30'd0, done, busy};
+      ADDR_SEQ_LEN:      read_value = {16'd0, seq_len};
+      ADDR_PASS:         read_value = {23'd0, pass_reg};
+      ADDR_WINDOW:       read_value = {16'd0, window};
+      ADDR_SCALE:        read_value = scale;
+      ADDR_ERROR:        read_value = {29'd0, error};
+      ADDR_CYCLES:       read_value = cycles;
+      ADDR_STALLS:       read_value = stalls;
+      ADDR_SLOW_SLICES:  read_value = slow_slices;
+      ADDR_RETIRE_WAITS: read_value = retire_waits;
+      default:           read_value = 32'd0;
     endcase
   end
 
@@ -188,6 +192,16 @@ module atb_regs (
       end else begin
         slow_slices <= slow_slices + {28'd0, slow_slice_inc};
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_waits <= '0;
+    end else if (start_request && !busy) begin
+      retire_waits <= '0;
+    end else if (busy && retire_wait && (retire_waits != 32'hFFFF_FFFF)) begin
+      retire_waits <= retire_waits + 32'd1;
     end
   end
 

@@ -18,8 +18,9 @@ module atb_retire_out (
   output logic         m_ret_tlast,
   input  logic         m_ret_tready,
 
-  // STALL
-  output logic         out_blocked
+  // STALL AND COUNTERS
+  output logic         out_blocked,
+  output logic         retire_wait          // the pins' wait of two cycles back
 );
 
   // LOCAL RESET
@@ -154,5 +155,21 @@ module atb_retire_out (
   end
 
   assign out_blocked = out_valid & ~ready_q;
+
+  // RETIRE WAIT
+  // The stall's out_blocked also reads 1 in the cycle in which a beat appears and transfers at
+  // once after a cycle of ready low, so the counted wait is taken from a copy of out_valid of
+  // the same cycle as ready_q. The bit crosses to the register block with no further register.
+  logic out_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (retire_reset) begin
+      out_valid_q <= 1'b0;
+      retire_wait <= 1'b0;
+    end else begin
+      out_valid_q <= out_valid;
+      retire_wait <= out_valid_q & ~ready_q;
+    end
+  end
 
 endmodule

@@ -85,6 +85,7 @@ module sanya_atb (
   logic        err_kv_tlast;
   logic        err_qd_tlast;
   logic [3:0]  slow_slice_inc;
+  logic        retire_wait;
 
   logic        stall_top;
   logic [1:0]  stall_tile;
@@ -127,7 +128,8 @@ module sanya_atb (
     .err_kv_tlast   (err_kv_tlast),
     .err_qd_tlast   (err_qd_tlast),
     .stall          (stall_top),
-    .slow_slice_inc (slow_slice_inc)
+    .slow_slice_inc (slow_slice_inc),
+    .retire_wait    (retire_wait)
   );
 
   // STREAM INPUT
@@ -482,7 +484,8 @@ module sanya_atb (
     .m_ret_tvalid (m_ret_tvalid),
     .m_ret_tlast  (m_ret_tlast),
     .m_ret_tready (m_ret_tready),
-    .out_blocked  (out_blocked)
+    .out_blocked  (out_blocked),
+    .retire_wait  (retire_wait)
   );
 
   // TILE RESETS

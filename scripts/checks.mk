@@ -2,8 +2,7 @@
 # The rules below use the level variables of the Makefile, so this file is included after them.
 CHECKS := $(BUILD)/checks
 
-.PHONY: checks flat-timing slvt-share equivalence reset-4state stall-checks checks-selftest-stall \
-        reset-4state-eco1 stall-checks-eco1
+.PHONY: checks flat-timing slvt-share equivalence reset-4state stall-checks checks-selftest-stall
 
 checks: slvt-share equivalence reset-4state flat-timing
 
@@ -48,17 +47,12 @@ equivalence: $(TILE)/4_place.odb
 # FOUR-STATE RESET
 reset-4state:
 	@THREADS=$(THREADS) tools/reset_4state.sh $(CHECKS)/reset_4state
-reset-4state-eco1:
-	@SOURCE_DIR=$(FINAL_ECO1_SOURCES) THREADS=$(THREADS) tools/reset_4state.sh $(ECO1_CHECKS)/reset_4state
 
 # STALL AND BROADCAST CHECKS
 # Every run of the bench with tb/atb_stall_check.sv bound into the RTL. Sign-off's bench may not
 # reach inside the design, so these checks run here and not in sign-off.
 stall-checks:
 	@THREADS=$(THREADS) tools/bench_checks.sh $(CHECKS)/stall_checks
-# The ECO'd design's runs are those of its own design.json.
-stall-checks-eco1:
-	@SOURCE_DIR=$(FINAL_ECO1_SOURCES) THREADS=$(THREADS) tools/bench_checks.sh $(ECO1_CHECKS)/stall_checks
 
 # Each patch of tests/cases/faults, applied to a copy of the RTL, must fail the runs with the
 # line of the check written against it.

@@ -1,7 +1,7 @@
 # HOLD BUFFERS
 # The buffers that hold repair left in a level's final database, counted by hierarchy, by the
 # end pins where their chains end and by cause. The rule builds nothing, so a missing database
-# fails it. Another level is given on the command line, e.g. HOLD_LEVEL=build/eco1, and a
+# fails it. Another level is given on the command line, e.g. HOLD_LEVEL=build/top_r12, and a
 # bound with HOLD_LIMIT, above which the check fails.
 .PHONY: hold-buffers hold-buffers-tile hold-buffers-tile-r12 hold-buffers-top-r12 checks-selftest-hold
 

@@ -4,7 +4,7 @@
 # neither level: a missing file fails its check. The file variables can be given on the
 # command line, e.g. FINAL_TOP_DEF=$(TOP)/4_place.def FINAL_TOP_SPEF= for a top that is only
 # placed, whose parasitics are then estimated.
-.PHONY: check-final-tile check-final-top ir-drop check-final-eco1 ir-drop-eco1 checks-selftest-layout
+.PHONY: check-final-tile check-final-top ir-drop checks-selftest-layout
 
 FINAL_TILE_DEF  ?= $(TILE)/6_final.def
 FINAL_TILE_SPEF ?= $(TILE)/6_final.spef
@@ -25,7 +25,6 @@ IR_MACRO_MW  := fakeram7_256x256 12 fakeram7_64x256 4
 # The cells draw their power at the sustained workload, from each level's sign-off power run.
 IR_TILE_POWER ?= $(BUILD)/signoff/atb_tile/power/instances.tsv
 IR_TOP_POWER  ?= $(BUILD)/signoff/sanya_atb/power/instances.tsv
-IR_ECO1_POWER ?= $(FINAL_ECO1_SIGNOFF)/power/instances.tsv
 IR_FEEDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) MACRO_LEFS="$(TOP_MACRO_LEFS)" FEED_MASTER=atb_tile FEED_LAYER=M6
 IR_TILE_ENV  = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TILE_SDC) MACRO_LEFS= MACRO_LIBS= FEED_LAYER=M5
 IR_TOP_ENV   = PLATFORM_DIR=$(PLATFORM_DIR) SDC=$(TOP_SDC) MACRO_LEFS="$(TOP_MACRO_LEFS)" \
@@ -63,8 +62,6 @@ endef
 
 check-final-top:
 	$(call check_final_top,$(LAYOUT_WORK),$(FINAL_TOP_DEF))
-check-final-eco1:
-	$(call check_final_top,$(ECO1_CHECKS)/layout,$(FINAL_ECO1_DIR)/6_final.def)
 
 # IR DROP
 # The tile goes first, since the top takes the tile's power from it. The tile is fed from the
@@ -89,8 +86,6 @@ endef
 
 ir-drop:
 	$(call ir_drop,$(LAYOUT_WORK),$(FINAL_TOP_DEF),$(FINAL_TOP_SPEF),$(IR_TOP_POWER))
-ir-drop-eco1:
-	$(call ir_drop,$(ECO1_CHECKS)/layout,$(FINAL_ECO1_DIR)/6_final.def,$(FINAL_ECO1_DIR)/6_final.spef,$(IR_ECO1_POWER))
 
 # SELF-TEST
 # Each check runs on a faulty copy of a final DEF and must exit 1 with the FAIL line of its

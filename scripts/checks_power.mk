@@ -3,9 +3,9 @@
 # script sums it by unit and by group (clock network, registers, logic, hold buffers,
 # leakage by threshold voltage) and lists the registers that no clock gate stops. The rule
 # builds nothing, so a missing listing or netlist fails it. Another level is given on the
-# command line, e.g. POWER_LEVEL=sanya_atb_eco1 POWER_NETLIST=build/eco1/6_final.v, with the
+# command line, e.g. POWER_LEVEL=sanya_atb POWER_NETLIST=build/top/6_final.v, with the
 # tile's own listing for the power of each tile (POWER_BLOCKS=atb_tile=TSV).
-.PHONY: signoff-power power-groups power-groups-tile power-groups-eco1 power-groups-tile-r12 \
+.PHONY: signoff-power power-groups power-groups-tile power-groups-top power-groups-tile-r12 \
         power-groups-top-r12 checks-selftest-power
 
 SIGNOFF_POWER ?= $(BUILD)/signoff_power
@@ -35,8 +35,8 @@ power-groups:
 
 power-groups-tile:
 	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=atb_tile POWER_NETLIST=$(TILE)/6_final.v
-power-groups-eco1:
-	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=sanya_atb_eco1 POWER_NETLIST=$(ECO1)/6_final.v \
+power-groups-top:
+	@$(MAKE) --no-print-directory power-groups POWER_LEVEL=sanya_atb POWER_NETLIST=$(TOP)/6_final.v \
 	  POWER_BLOCKS=atb_tile=$(SIGNOFF_POWER)/atb_tile/power/instances.tsv
 # The revision 1.2 levels are read from their whole sign-off runs.
 power-groups-tile-r12:

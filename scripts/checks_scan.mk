@@ -7,9 +7,8 @@ SCAN_WORK         := $(BUILD)/checks/scan_shift
 SCAN_SHIFT        := PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/scan_shift.sh
 SCAN_TILE_LOGS    := --stitch-log atb_tile=$(TILE)/logs/4_place.log
 SCAN_TOP_LOGS     := $(SCAN_TILE_LOGS) --stitch-log sanya_atb=$(TOP)/logs/4_place.log
-SCAN_ECO1_LOGS     = $(SCAN_TILE_LOGS) --stitch-log sanya_atb=$(FINAL_ECO1_STITCH_LOG)
 
-.PHONY: scan-shift-tile scan-shift-top scan-shift-eco1 checks-selftest-scan
+.PHONY: scan-shift-tile scan-shift-top checks-selftest-scan
 
 scan-shift-tile: $(SCAN_TILE_NETLIST)
 	@$(SCAN_SHIFT) $(SCAN_WORK)/tile --top atb_tile --netlist $(SCAN_TILE_NETLIST) $(SCAN_TILE_LOGS)
@@ -17,11 +16,6 @@ scan-shift-tile: $(SCAN_TILE_NETLIST)
 scan-shift-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST)
 	@$(SCAN_SHIFT) $(SCAN_WORK)/top --top sanya_atb --netlist $(SCAN_TOP_NETLIST) \
 	  --netlist $(SCAN_TILE_NETLIST) $(SCAN_TOP_LOGS)
-
-# The lengths of the ECO'd top's chains come from the log of its ECO stage.
-scan-shift-eco1: $(FINAL_ECO1_DIR)/6_final.v $(SCAN_TILE_NETLIST)
-	@SOURCE_DIR=$(FINAL_ECO1_SOURCES) $(SCAN_SHIFT) $(ECO1_CHECKS)/scan_shift/top --top sanya_atb \
-	  --netlist $(FINAL_ECO1_DIR)/6_final.v --netlist $(SCAN_TILE_NETLIST) $(SCAN_ECO1_LOGS)
 
 # SELF-TEST
 # The check must fail on a tile netlist with one flop bypassed (one chain FAIL line, the others
@@ -60,7 +54,7 @@ checks-selftest-scan: $(SCAN_TILE_NETLIST)
 # in the declared file, one row a chain with its number, new length and "inverting" or
 # "non-inverting", as the integration notes give it.
 SCAN_PARITY_TOP       ?= sanya_atb
-SCAN_PARITY_REFERENCE ?= $(FINAL_ECO1_DIR)/6_final.v $(SCAN_TILE_NETLIST)
+SCAN_PARITY_REFERENCE ?= $(TOP)/6_final.v $(SCAN_TILE_NETLIST)
 SCAN_PARITY_NEW       ?=
 SCAN_PARITY_DECLARED  ?=
 SCAN_CELL_MODELS := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v) $(PLATFORM_DIR)/verilog/stdcell/empty.v

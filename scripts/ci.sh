@@ -43,13 +43,7 @@ step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/e
 
 step reset_4state make THREADS="$THREADS" reset-4state
 step stall_checks make THREADS="$THREADS" stall-checks
-
-# Revision 1.1: the patched copy of the sources, its function checks and its own tests
-step eco1_sources make THREADS="$THREADS" eco1-sources
-step eco1_function signoff run signoff/sanya_atb_eco1.toml -j "$THREADS" --out build/ci/signoff_eco1 --only lock,design,bench,coverage,mutants
-step eco1_reset_4state make THREADS="$THREADS" reset-4state-eco1
-step eco1_stall_checks make THREADS="$THREADS" stall-checks-eco1
-step eco1_faults make THREADS="$THREADS" eco1-faults
+step registers_faults make THREADS="$THREADS" registers-faults
 
 # Revision 1.2: the revision's copy of the sources and its function checks, the new tile through
 # the tree and the leaf-ordered chains, and the new top placed on it

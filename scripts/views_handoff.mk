@@ -3,8 +3,6 @@
 # a routed level and its sign-off run into build/views/LEVEL with the sign-off reports. Every
 # view is then read once in clean sessions (scripts/checks_views.mk).
 #
-# The top handed off is the revision 1.1 top. Release 1.0's is handed off with
-#   make views VIEWS_TOP_LEVEL=build/top VIEWS_TOP_SIGNOFF=build/signoff/sanya_atb
 VIEWS      := $(BUILD)/views
 VIEWS_LOGS := $(VIEWS)/logs
 VIEWS_WORK := $(VIEWS)/work
@@ -14,9 +12,9 @@ VIEWS_TOP  := $(VIEWS)/sanya_atb
 
 VIEWS_TILE_LEVEL   ?= $(TILE)
 VIEWS_TILE_SIGNOFF ?= $(BUILD)/signoff/atb_tile
-VIEWS_TOP_LEVEL    ?= $(ECO1)
-VIEWS_TOP_SIGNOFF  ?= $(BUILD)/signoff/sanya_atb_eco1
-# The own checks of release 1.0's top log into build/checks, those of a revision into a folder
+VIEWS_TOP_LEVEL    ?= $(TOP)
+VIEWS_TOP_SIGNOFF  ?= $(BUILD)/signoff/sanya_atb
+# The top's own checks log into build/checks, those of another copy of the top into a folder
 # of its own.
 VIEWS_TOP_CHECKS_DIR ?= $(if $(filter top,$(notdir $(VIEWS_TOP_LEVEL))),$(CHECKS),$(CHECKS)/$(notdir $(VIEWS_TOP_LEVEL)))
 

@@ -124,10 +124,10 @@ macro_mw.fakeram7_256x256 = 12
 macro_mw.fakeram7_64x256 = 4
 
 # REVISION 1.2
-# B10 replaces the 1.1 top in the chip's floorplan, so its ports, pins and outline are those of
-# the ECO'd top, which make builds as a reference in a folder of its own.
+# B10 replaces the handed-off top in the chip's floorplan, so its ports, pins and outline are
+# that top's, which make builds as a reference in a folder of its own.
 [frozen]
-start = "build/eco1/6_final.def"
+start = "build/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the top is laid out anew for hold and power, and the chip places it by the 1.1 abstract"
 
