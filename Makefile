@@ -321,6 +321,7 @@ clean-top:
 	rm -rf $(TOP)
 
 include scripts/checks.mk
+include scripts/checks_reset.mk
 include scripts/checks_chains.mk
 include scripts/checks_hold.mk
 include scripts/checks_power.mk

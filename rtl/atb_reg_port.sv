@@ -1,7 +1,9 @@
 // Register-port side of the four-phase request and toggle handshake, on clk_csr.
 module atb_reg_port (
   input  logic        clk_csr,
-  input  logic        hs_rst_n,
+  input  logic        hs_rst_n,         // either reset, asserted at once
+  input  logic        late_rst_n,       // either reset, asserted on a clk_csr edge
+  input  logic        core_rst_n,       // core reset
   input  logic        csr_req,
   input  logic        csr_we,
   input  logic [7:0]  csr_addr,
@@ -17,7 +19,11 @@ module atb_reg_port (
 );
 
   logic ack_toggle_sync;
+  logic accept;
+  logic take;
+  logic taken;
   logic pending;
+  logic answered;
 
   atb_sync u_ack_sync (
     .clk (clk_csr),
@@ -25,20 +31,59 @@ module atb_reg_port (
     .q   (ack_toggle_sync)
   );
 
+  // ACCEPT
+  // Of the registers that a request sets, only this one sees the reset without a clock edge, so
+  // a request is taken whole at the next edge or not at all, however late the reset asserts.
   always_ff @(posedge clk_csr) begin
     if (!hs_rst_n) begin
-      req_toggle <= 1'b0;
-      pending    <= 1'b0;
-      csr_ack    <= 1'b0;
+      accept <= 1'b0;
     end else begin
-      // New request
-      if (csr_req && !csr_ack && !pending) begin
-        req_toggle <= ~req_toggle;
-        pending    <= 1'b1;
+      accept <= csr_req && late_rst_n && !accept && !taken && !pending && !csr_ack;
+    end
+  end
+
+  assign take = accept && csr_req;
+
+  // A request stays taken until csr_req falls. Only a core reset forgets it, so that a request
+  // held across a register-port reset is not taken again.
+  always_ff @(posedge clk_csr) begin
+    if (!core_rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= csr_req && (taken || take);
+    end
+  end
+
+  always_ff @(posedge clk_csr) begin
+    if (!late_rst_n) begin
+      req_toggle <= 1'b0;
+    end else if (take) begin
+      req_toggle <= ~req_toggle;
+    end
+  end
+
+  // Held fields, stable from the request toggle to the answer
+  always_ff @(posedge clk_csr) begin
+    if (take) begin
+      held_we    <= csr_we;
+      held_word  <= csr_addr[7:2];
+      held_wdata <= csr_wdata;
+    end
+  end
+
+  // ANSWER
+  assign answered = pending && (ack_toggle_sync == req_toggle);
+
+  always_ff @(posedge clk_csr) begin
+    if (!hs_rst_n) begin
+      pending <= 1'b0;
+      csr_ack <= 1'b0;
+    end else begin
+      if (take) begin
+        pending <= 1'b1;
       end
 
-      // Core has answered
-      if (pending && (ack_toggle_sync == req_toggle)) begin
+      if (answered) begin
         pending <= 1'b0;
         csr_ack <= 1'b1;
       end
@@ -50,19 +95,10 @@ module atb_reg_port (
     end
   end
 
-  // Held fields, stable from the request toggle to the answer
-  always_ff @(posedge clk_csr) begin
-    if (csr_req && !csr_ack && !pending) begin
-      held_we    <= csr_we;
-      held_word  <= csr_addr[7:2];
-      held_wdata <= csr_wdata;
-    end
-  end
-
   always_ff @(posedge clk_csr) begin
     if (!hs_rst_n) begin
       csr_rdata <= '0;
-    end else if (pending && (ack_toggle_sync == req_toggle)) begin
+    end else if (answered) begin
       csr_rdata <= core_rdata;
     end
   end

@@ -91,7 +91,7 @@ module atb_regs (
   always_comb begin
     case (held_word)
       ADDR_ID:           read_value = BLOCK_ID;
-      ADDR_STATUS:       read_value = {30'd0, done, busy};
+      ADDR_STATUS:       read_value = {30'd0, done | pass_done, busy};
       ADDR_SEQ_LEN:      read_value = {16'd0, seq_len};
       ADDR_PASS:         read_value = {23'd0, pass_reg};
       ADDR_WINDOW:       read_value = {16'd0, window};

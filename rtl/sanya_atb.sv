@@ -46,18 +46,22 @@ module sanya_atb (
   // RESETS
   logic core_rst_n;
   logic csr_hs_rst_n;
+  logic csr_late_rst_n;
+  logic csr_core_rst_n;
   logic core_hs_rst_n;
   logic reset;
 
   atb_resets u_resets (
-    .clk_core      (clk_core),
-    .clk_csr       (clk_csr),
-    .rst_core_n    (rst_core_n),
-    .rst_csr_n     (rst_csr_n),
-    .scan_mode     (scan_mode),
-    .core_rst_n    (core_rst_n),
-    .csr_hs_rst_n  (csr_hs_rst_n),
-    .core_hs_rst_n (core_hs_rst_n)
+    .clk_core       (clk_core),
+    .clk_csr        (clk_csr),
+    .rst_core_n     (rst_core_n),
+    .rst_csr_n      (rst_csr_n),
+    .scan_mode      (scan_mode),
+    .core_rst_n     (core_rst_n),
+    .csr_hs_rst_n   (csr_hs_rst_n),
+    .csr_late_rst_n (csr_late_rst_n),
+    .csr_core_rst_n (csr_core_rst_n),
+    .core_hs_rst_n  (core_hs_rst_n)
   );
 
   assign reset = ~core_rst_n;
@@ -94,6 +98,8 @@ module sanya_atb (
   atb_reg_port u_reg_port (
     .clk_csr    (clk_csr),
     .hs_rst_n   (csr_hs_rst_n),
+    .late_rst_n (csr_late_rst_n),
+    .core_rst_n (csr_core_rst_n),
     .csr_req    (csr_req),
     .csr_we     (csr_we),
     .csr_addr   (csr_addr),

@@ -44,6 +44,7 @@ step top_early signoff run signoff/sanya_atb.toml -j "$THREADS" --out build/ci/e
 step reset_4state make THREADS="$THREADS" reset-4state
 step stall_checks make THREADS="$THREADS" stall-checks
 step registers_faults make THREADS="$THREADS" registers-faults
+step reset_reach make THREADS="$THREADS" reset-reach checks-selftest-reset-reach
 
 # Revision 1.2: the revision's copy of the sources and its function checks, the new tile through
 # the tree and the leaf-ordered chains, and the new top placed on it

@@ -35,12 +35,13 @@ module sanya_atb_tb;
   localparam logic [31:0] ERROR_START  = 32'd4;
 
   // STIMULUS MODES
-  localparam int GAPS_NONE     = 0;
-  localparam int GAPS_RANDOM   = 1;
-  localparam int READY_ALWAYS  = 0;
-  localparam int READY_RANDOM  = 1;
-  localparam int READY_HOLDS   = 2;
-  localparam int READY_FOLLOWS = 3;                // ready only in cycles with tvalid
+  localparam int GAPS_NONE       = 0;
+  localparam int GAPS_RANDOM     = 1;
+  localparam int READY_ALWAYS    = 0;
+  localparam int READY_RANDOM    = 1;
+  localparam int READY_HOLDS     = 2;
+  localparam int READY_FOLLOWS   = 3;              // ready only in cycles with tvalid
+  localparam int READY_LAST_HELD = 4;              // last beat held until last_beat_release
 
   localparam string CASE_DIR = "tests/cases/";
 
@@ -121,7 +122,8 @@ module sanya_atb_tb;
   );
 
   // PROTOCOL CHECKS
-  logic checks_armed = 1'b0;
+  logic checks_armed     = 1'b0;
+  logic csr_check_paused = 1'b0;                   // while a held request is withdrawn
 
   atb_stream_check #(.PORT("s_kv_"), .DRIVEN_BY_BLOCK(1'b0)) kv_check (
     .clk    (clk_core),
@@ -157,7 +159,7 @@ module sanya_atb_tb;
     .clk_csr    (clk_csr),
     .rst_csr_n  (rst_csr_n),
     .rst_core_n (rst_core_n),
-    .armed      (checks_armed),
+    .armed      (checks_armed && !csr_check_paused),
     .csr_req    (csr_req),
     .csr_we     (csr_we),
     .csr_addr   (csr_addr),
@@ -202,6 +204,7 @@ module sanya_atb_tb;
   int  ret_hold_beat   [0:63];
   int  ret_hold_length [0:63];
   int  ret_hold_count  = 0;
+  bit  last_beat_release = 1'b0;
   int  unsigned random_seed = 1;
 
   function automatic logic [31:0] next_random(input logic [31:0] state);
@@ -412,6 +415,8 @@ module sanya_atb_tb;
             ready = 1'b1;
           end
         end
+        READY_LAST_HELD:
+          ready = count != ret_total - 1 || last_beat_release;
         default:
           ready = 1'b1;
       endcase
@@ -645,6 +650,38 @@ module sanya_atb_tb;
       $display("%s: RETIRE_WAITS %0d, counted %0d to %0d over the access", what, value, low, waits_counted);
   endtask
 
+  // PORT TIMING
+  // Pin stamps for the latency figures in the logs. csr_ack is sampled between edges, away
+  // from the edge that sets it.
+  longint csr_edge        = 0;
+  longint request_edge    = 0;                     // last clk_csr edge before csr_req rose
+  longint request_cycle   = 0;
+  longint ack_edge        = 0;                     // clk_csr edge that raised csr_ack
+  longint release_edge    = 0;                     // last clk_csr edge before rst_csr_n rose
+  longint last_beat_cycle = 0;                     // cycle of the last m_ret_ beat of a pass
+  logic   ack_sampled     = 1'b0;
+
+  always @(posedge clk_csr)
+    csr_edge <= csr_edge + 1;
+
+  always @(negedge clk_csr) begin
+    if (csr_ack === 1'b1 && !ack_sampled)
+      ack_edge <= csr_edge;
+    ack_sampled <= csr_ack === 1'b1;
+  end
+
+  always @(posedge csr_req) begin
+    request_edge  = csr_edge;
+    request_cycle = core_cycle;
+  end
+
+  always @(posedge rst_csr_n)
+    release_edge = csr_edge;
+
+  always @(posedge clk_core)
+    if (m_ret_tvalid === 1'b1 && m_ret_tready && m_ret_tlast === 1'b1 && ret_count == ret_total - 1)
+      last_beat_cycle <= core_cycle;
+
   // WORK ORDER
   function automatic int block_count(input int tokens);
     return (tokens + 15) / 16;
@@ -748,15 +785,16 @@ module sanya_atb_tb;
   longint pass_deadline    = 0;
 
   task automatic clear_stimulus();
-    kv_gap_mode    = GAPS_NONE;
-    qd_gap_mode    = GAPS_NONE;
-    ready_mode     = READY_ALWAYS;
-    kv_hold        = -1;
-    qd_hold        = -1;
-    kv_tlast_flip  = -1;
-    qd_tlast_flip  = -1;
-    seeds_fed_back = 1'b0;
-    ret_hold_count = 0;
+    kv_gap_mode       = GAPS_NONE;
+    qd_gap_mode       = GAPS_NONE;
+    ready_mode        = READY_ALWAYS;
+    kv_hold           = -1;
+    qd_hold           = -1;
+    kv_tlast_flip     = -1;
+    qd_tlast_flip     = -1;
+    seeds_fed_back    = 1'b0;
+    ret_hold_count    = 0;
+    last_beat_release = 1'b0;
   endtask
 
   task automatic program_pass();
@@ -766,16 +804,24 @@ module sanya_atb_tb;
     csr_write(ADDR_SCALE, scale);
   endtask
 
-  // The case and the stimulus modes are set beforehand.
-  task automatic start_pass(input longint extra_cycles);
-    logic [31:0] status;
+  task automatic open_feeders();
     idle_watch = 1'b0;
     pass_serial++;
     feed_on = 1'b1;
-    repeat (2) @(posedge clk_core);
-    csr_write(ADDR_CTRL, 32'd1);
+  endtask
+
+  task automatic set_deadline(input longint extra_cycles);
     pass_start_cycle = core_cycle;
     pass_deadline    = core_cycle + 3 * longint'(block_pairs) * PAIR_CYCLES_MIN + 20000 + extra_cycles;
+  endtask
+
+  // The case and the stimulus modes are set beforehand.
+  task automatic start_pass(input longint extra_cycles);
+    logic [31:0] status;
+    open_feeders();
+    repeat (2) @(posedge clk_core);
+    csr_write(ADDR_CTRL, 32'd1);
+    set_deadline(extra_cycles);
     if (block_pairs > 0) begin
       csr_read(ADDR_STATUS, status);
       if (status !== STATUS_BUSY)
@@ -891,6 +937,44 @@ module sanya_atb_tb;
     #(width_ns);
     rst_csr_n    = 1'b1;
     csr_accesses = 0;
+  endtask
+
+  task automatic pulse_csr_reset_held(input real width_ns);
+    rst_csr_n = 1'b0;
+    #(width_ns);
+    rst_csr_n    = 1'b1;
+    csr_accesses = 0;
+  endtask
+
+  // A request held through a port reset must stay unanswered for as long as it is held. The
+  // requester then lowers it without an acknowledge, which the register-port checker takes for
+  // a requester fault, so the checker is paused for the edge that sees it fall.
+  localparam int HELD_EDGES = 24;
+
+  task automatic withdraw_held_request(input string what);
+    int waited;
+    for (int edge_count = 0; edge_count < HELD_EDGES; edge_count++) begin
+      @(posedge clk_csr);
+      #0.1;
+      if (csr_ack !== 1'b0) begin
+        fail($sformatf("%s: csr_ack %b at clk_csr edge %0d after the port reset, expected no acknowledge", what,
+                       csr_ack, csr_edge - release_edge));
+        drive_request(1'b0, csr_we, csr_addr, csr_wdata);
+        waited = 0;
+        do begin
+          @(posedge clk_csr);
+          waited++;
+        end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+        return;
+      end
+    end
+    csr_check_paused = 1'b1;
+    drive_request(1'b0, csr_we, csr_addr, csr_wdata);
+    @(posedge clk_csr);
+    #0.1;
+    csr_check_paused = 1'b0;
+    if (csr_ack !== 1'b0)
+      fail($sformatf("%s: csr_ack %b as the held request was withdrawn", what, csr_ack));
   endtask
 
   task automatic make_parity(input int parity);
@@ -1458,9 +1542,9 @@ module sanya_atb_tb;
 
   // A read of ID stays requested while rst_csr_n pulses low between two edges of both clocks.
   // In function mode the synchronizer still clears the handshake at the next clk_csr edge, and
-  // the request, still raised, is then taken again. Under scan_mode the synchronizers are
-  // bypassed and the logic samples the pins at its own edges, so the pulse reaches nothing and
-  // the acknowledge stands.
+  // the request, still raised, must not be taken again before the requester has lowered it.
+  // Under scan_mode the synchronizers are bypassed and the logic samples the pins at its own
+  // edges, so the pulse reaches nothing and the acknowledge stands.
   task automatic short_port_reset(input bit test_mode);
     int waited;
     scan_mode = test_mode;
@@ -1495,14 +1579,7 @@ module sanya_atb_tb;
       if (csr_ack !== 1'b0 || csr_rdata !== '0)
         fail($sformatf("csr_ack %b, csr_rdata 0x%08h at the first clk_csr edge after a short port reset, %s",
                        csr_ack, csr_rdata, "expected 0"));
-      waited = 0;
-      while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT) begin
-        @(posedge clk_csr);
-        waited++;
-      end
-      if (csr_ack !== 1'b1 || csr_rdata !== ID_VALUE)
-        fail($sformatf("read still requested after a short port reset: csr_ack %b, csr_rdata 0x%08h", csr_ack,
-                       csr_rdata));
+      withdraw_held_request("read of ID held through a short port reset");
     end
 
     drive_request(1'b0, 1'b0, ADDR_ID, '0);
@@ -1512,7 +1589,262 @@ module sanya_atb_tb;
       waited++;
     end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
     scan_mode    = 1'b0;
-    csr_accesses = test_mode ? csr_accesses + 1 : 1;
+    csr_accesses = test_mode ? csr_accesses + 1 : 0;
+  endtask
+
+  // STATUS AT THE END OF A PASS
+  // Once a pass has started, STATUS reads BUSY until it reads DONE, and DONE until the next
+  // START.
+  task automatic check_status_read(input logic [31:0] status, inout bit done_seen, input string what);
+    if (done_seen && status !== STATUS_DONE)
+      fail($sformatf("%s: STATUS 0x%08h after DONE, expected DONE", what, status));
+    else if (!done_seen && status !== STATUS_BUSY && status !== STATUS_DONE)
+      fail($sformatf("%s: STATUS 0x%08h after START, expected BUSY or DONE", what, status));
+    if (status === STATUS_DONE)
+      done_seen = 1'b1;
+  endtask
+
+  task automatic wait_last_beat(input string what);
+    while (!(ret_count == ret_total - 1 && m_ret_tvalid === 1'b1) && core_cycle < pass_deadline)
+      @(posedge clk_core);
+    if (ret_count != ret_total - 1 || m_ret_tvalid !== 1'b1)
+      fail($sformatf("%s: the last m_ret_ beat is not waiting (%0d beats taken)", what, ret_count));
+  endtask
+
+  // The last m_ret_ beat waits while STATUS is read back to back, and is let go offset core
+  // cycles after the first of those reads is requested. settle is the distance from that
+  // request to the cycle in which the beat transfers.
+  task automatic status_over_end(input int offset, inout bit done_seen, output int busy_reads,
+                                 output longint settle);
+    logic [31:0] status;
+    longint      first_request;
+    string       what;
+    what = $sformatf("status_end, last beat let go %0d cycles after a read", offset);
+    wait_last_beat(what);
+
+    busy_reads = 0;
+    fork
+      begin
+        @(posedge csr_req);
+        first_request = core_cycle;
+        repeat (offset) @(posedge clk_core);
+        #0.1;
+        last_beat_release = 1'b1;
+      end
+      begin
+        do begin
+          csr_read(ADDR_STATUS, status);
+          check_status_read(status, done_seen, what);
+          if (status[0] === 1'b1)
+            busy_reads++;
+        end while (status[0] === 1'b1 && busy_reads < 100);
+      end
+    join
+    wait_retired();
+    settle = last_beat_cycle - first_request;
+    $display("%s: last beat in cycle %0d, %0d reads with BUSY, then STATUS 0x%08h requested %0d cycles from it",
+             what, last_beat_cycle, busy_reads, status, request_cycle - last_beat_cycle);
+    if (ret_mismatches > 0 || kv_next != kv_total || qd_next != qd_total)
+      fail($sformatf("%s: %0d m_ret_ beats differ, %0d K/V and %0d Q/dO beats taken", what, ret_mismatches,
+                     kv_next, qd_next));
+  endtask
+
+  // The last beat of a one-block pass is let go one core cycle later in each pass, over at
+  // least two clk_csr periods, so that some STATUS read is performed in every cycle around the
+  // end whatever the latency of the crossing. CYCLES, read while the last beat waits and again
+  // after the end, places the core's access in time, and the sweep is centred where a read
+  // falls in the second cycle after the last beat. That read must show no BUSY at the early end
+  // of the sweep and BUSY at the late end. Each pass after the first is started as soon as
+  // STATUS shows the end of the one before.
+  task automatic test_status_end();
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] second_count;
+    logic [31:0] final_count;
+    bit          done_seen;
+    longint      count_request;
+    longint      spacing;
+    longint      settle;
+    longint      latency;
+    longint      stamp;
+    int          width;
+    int          first_offset;
+    int          busy_reads;
+    int          busy_early;
+
+    load_case("len1");
+    if (key_blocks != 1 || pass_index != 0 || window != WINDOW_RESET || scale != SCALE_RESET)
+      fail("len1 is no longer a one-block pass 0 with the reset window and scale");
+    clear_stimulus();
+    ready_mode = READY_LAST_HELD;
+    @(posedge clk_csr);
+    stamp = core_cycle;
+    repeat (2) @(posedge clk_csr);
+    width = int'(core_cycle - stamp) + 1;
+    program_pass();
+    start_pass(0);
+    done_seen = 1'b0;
+
+    // first pass, with CYCLES read on both sides of the end
+    wait_last_beat("status_end, first pass");
+    csr_read(ADDR_CYCLES, count);
+    count_request = request_cycle;
+    csr_read(ADDR_CYCLES, second_count);
+    spacing = request_cycle - count_request;
+    status_over_end(0, done_seen, busy_reads, settle);
+    csr_read(ADDR_CYCLES, final_count);
+    latency = last_beat_cycle + 2 + longint'(count) - longint'(final_count) - count_request;
+    first_offset = int'(latency - settle) - 2 - width / 2;
+    while (first_offset < 0)
+      first_offset += int'(spacing);
+    $display("status_end: reads performed %0d cycles after the request and %0d cycles apart, last beat let go %0d to %0d cycles after a read",
+             latency, spacing, first_offset, first_offset + width - 1);
+
+    for (int offset = first_offset; offset < first_offset + width; offset++) begin
+
+      // START at once
+      open_feeders();
+      last_beat_release = 1'b0;
+      csr_write(ADDR_CTRL, 32'd1);
+      set_deadline(0);
+      done_seen = 1'b0;
+      csr_read(ADDR_STATUS, status);
+      if (status !== STATUS_BUSY)
+        fail($sformatf("status_end: STATUS 0x%08h after a START right after a pass, expected BUSY", status));
+      expect_register(ADDR_ERROR, '0, "status_end, START right after a pass");
+
+      status_over_end(offset, done_seen, busy_reads, settle);
+      if (offset == first_offset)
+        busy_early = busy_reads;
+    end
+    if (busy_reads <= busy_early)
+      fail($sformatf("status_end: %0d reads with BUSY at both ends of the sweep, which missed the end of the pass",
+                     busy_reads));
+    finish_pass('0);
+  endtask
+
+  // REQUESTS HELD THROUGH A PORT RESET
+  task automatic test_reset_csr_held();
+    real         widths [0:1];
+    logic [31:0] value;
+    bit          completed;
+    longint      latency;
+    string       what;
+    widths = '{23.7, 1.3};
+
+    // START held through a port reset after the core has performed it
+    foreach (widths[k]) begin
+      what = $sformatf("START held through a %0.1f ns port reset", widths[k]);
+      load_case("len1");
+      clear_stimulus();
+      program_pass();
+      csr_write(ADDR_ERROR, ERROR_KV | ERROR_QD | ERROR_START);
+      open_feeders();
+      repeat (2) @(posedge clk_core);
+      @(posedge clk_csr);
+      drive_request(1'b1, 1'b1, ADDR_CTRL, 32'd1);
+      set_deadline(0);
+
+      // A feeder is taken from five cycles after the core performs START, and the reset falls
+      // in the cycle after that, before the acknowledge.
+      while (s_kv_tready !== 1'b1 && s_qd_tready !== 1'b1 && csr_ack !== 1'b1 && core_cycle < pass_deadline)
+        @(posedge clk_core);
+      #0.1;
+      $display("%s: request after clk_csr edge %0d in cycle %0d, feeder taken from cycle %0d, reset after edge %0d",
+               what, request_edge, request_cycle, core_cycle - 1, csr_edge);
+      if (csr_ack !== 1'b0 || (s_kv_tready !== 1'b1 && s_qd_tready !== 1'b1))
+        fail($sformatf("%s: csr_ack %b before a feeder was taken", what, csr_ack));
+      pulse_csr_reset_held(widths[k]);
+      withdraw_held_request(what);
+      expect_register(ADDR_ERROR, '0, what);
+      expect_register(ADDR_STATUS, STATUS_BUSY, what);
+      finish_pass('0);
+    end
+
+    // A clearing write of ERROR is held through a port reset, and the bit that it clears is set
+    // by a misplaced tlast while the reset is active. The reset falls two clk_csr edges before
+    // the acknowledge that the same write received just before, so the core has most likely
+    // performed it.
+    what = "write of ERROR held through a port reset with a tlast error in it";
+    load_case("len1");
+    clear_stimulus();
+    kv_tlast_flip = 100;
+    kv_hold       = 100;
+    program_pass();
+    csr_write(ADDR_ERROR, ERROR_KV | ERROR_QD | ERROR_START);
+    start_pass(0);
+    while (!(kv_next == 100 && !kv_valid) && core_cycle < pass_deadline)
+      @(posedge clk_core);
+    csr_write(ADDR_ERROR, ERROR_KV);
+    latency = ack_edge - request_edge;
+    $display("%s: the same write acknowledged at clk_csr edge %0d after the request", what, latency);
+    @(posedge clk_csr);
+    drive_request(1'b1, 1'b1, ADDR_ERROR, ERROR_KV);
+    repeat (latency - 2) @(posedge clk_csr);
+    #0.3;
+    if (csr_ack !== 1'b0)
+      fail($sformatf("%s: csr_ack %b before the reset", what, csr_ack));
+    rst_csr_n = 1'b0;
+    repeat (8) @(posedge clk_core);
+    kv_hold = -1;
+    while (kv_next <= 100 && core_cycle < pass_deadline)
+      @(posedge clk_core);
+    repeat (8) @(posedge clk_core);
+    rst_csr_n    = 1'b1;
+    csr_accesses = 0;
+    withdraw_held_request(what);
+    expect_register(ADDR_ERROR, ERROR_KV, what);
+    csr_write(ADDR_ERROR, ERROR_KV);
+    finish_pass('0);
+
+    // requests raised in the first clk_csr cycle after a port reset, each performed once
+    foreach (widths[k]) begin
+      what = $sformatf("write of WINDOW raised as a %0.1f ns port reset ends", widths[k]);
+      @(posedge clk_csr);
+      #1.7;
+      pulse_csr_reset(widths[k]);
+      csr_access(1'b1, ADDR_WINDOW, 32'd40 + k, 1'b1, value, completed);
+      if (!completed)
+        fail($sformatf("%s: not acknowledged", what));
+      $display("%s: rst_csr_n rose after clk_csr edge %0d, csr_ack rose at edge %0d", what, release_edge, ack_edge);
+      expect_register(ADDR_WINDOW, 32'd40 + k, what);
+
+      what = $sformatf("START raised as a %0.1f ns port reset ends", widths[k]);
+      load_case("len1");
+      clear_stimulus();
+      program_pass();
+      csr_write(ADDR_ERROR, ERROR_KV | ERROR_QD | ERROR_START);
+      open_feeders();
+      @(posedge clk_csr);
+      #2.9;
+      pulse_csr_reset(widths[k]);
+      csr_access(1'b1, ADDR_CTRL, 32'd1, 1'b1, value, completed);
+      set_deadline(0);
+      if (!completed)
+        fail($sformatf("%s: not acknowledged", what));
+      expect_register(ADDR_STATUS, STATUS_BUSY, what);
+      expect_register(ADDR_ERROR, '0, what);
+      if (k == 0)
+        finish_pass('0);
+    end
+
+    // START pending across a core reset is taken after it, on the reset values
+    repeat (200) @(posedge clk_core);
+    fork
+      csr_access(1'b1, ADDR_CTRL, 32'd1, 1'b0, value, completed);
+      begin
+        @(posedge csr_req);
+        #0.7;
+        pulse_core_reset(19.3);
+      end
+    join
+    if (!completed)
+      fail("START pending across a core reset was not acknowledged");
+    expect_register(ADDR_STATUS, STATUS_DONE, "START pending across a core reset");
+    expect_register(ADDR_ERROR, '0, "START pending across a core reset");
+    expect_register(ADDR_SEQ_LEN, '0, "START pending across a core reset");
+    idle_watch = 1'b1;
+    repeat (64) @(posedge clk_core);
   endtask
 
   // MAIN
@@ -1545,9 +1877,10 @@ module sanya_atb_tb;
     idle_watch = 1'b1;
     repeat (8) @(posedge clk_csr);
 
-    if (test_name == "registers")
+    if (test_name == "registers") begin
       test_registers();
-    else if (test_name == "lengths") begin
+      test_status_end();
+    end else if (test_name == "lengths") begin
       run_case("len7", GAPS_NONE, READY_ALWAYS);
       test_ready_follows("len8");
     end else if (test_name == "sustained_workload")
@@ -1580,8 +1913,13 @@ module sanya_atb_tb;
       test_reset_core();
     else if (test_name == "reset_writes")
       test_reset_writes();
-    else if (test_name == "reset_csr")
+    else if (test_name == "reset_csr") begin
       test_reset_csr();
+      test_reset_csr_held();
+    end else if (test_name == "status_end")
+      test_status_end();
+    else if (test_name == "reset_csr_held")
+      test_reset_csr_held();
     else
       fail($sformatf("unknown test '%s'", test_name));
     finish_bench();
