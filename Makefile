@@ -124,15 +124,27 @@ TOP_ENV    := $(TOP_SYNTH) THREADS=$(THREADS)
 
 top: $(TOP)/6_final.def $(TOP)/6_final.gds $(TOP)/sanya_atb.lef
 
+# The top replaces the one of release 1.1 in the chip's floorplan, so it keeps that top's die
+# and pins, which flow/top/abstract_r11.def holds. The file is generated from that routed top
+# (make top-reference TOP_REFERENCE_SOURCE=its 6_final.def, built by make eco1 at commit
+# 3887a0c) and committed.
+TOP_REFERENCE := flow/top/abstract_r11.def
+.PHONY: top-reference
+top-reference:
+	@test -s "$(TOP_REFERENCE_SOURCE)" || { echo "FAIL top-reference: no DEF in TOP_REFERENCE_SOURCE"; exit 1; }
+	$(PYTHON_EXE) scripts/reference_abstract.py --def $(TOP_REFERENCE_SOURCE) --output $(TOP_REFERENCE) \
+	  --note "the routed top of release 1.1 (the ECO'd top)"
+
 $(TOP)/synth.sum: $(TILE)/views.sum FORCE
 	$(call content_sum,$(RTL_FILES) $(TOP_SDC) tools/synth.tcl $<,$(TOP_SYNTH))
 $(TOP)/1_synth.v: $(TOP)/synth.sum | $(TILE)/atb_tile_ss.lib
 	$(call run_logged,$(TOP_ENV) $(SYNTH),$(TOP)/logs/1_synth.log)
 
 $(TOP)/floorplan.sum: $(TOP)/1_synth.v FORCE
-	$(call content_sum,$< $(TOP_SDC) $(TILE)/views.sum flow/setup.tcl flow/unit_cells.tcl flow/scan_swap.tcl flow/top/floorplan.tcl,$(TOP_LAYOUT))
+	$(call content_sum,$< $(TOP_SDC) $(TILE)/views.sum $(TOP_REFERENCE) flow/setup.tcl flow/unit_cells.tcl flow/scan_swap.tcl \
+	  flow/reference_def.tcl flow/top/floorplan.tcl,$(TOP_LAYOUT))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sum
-	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
+	$(call run_logged,$(TOP_ENV) REFERENCE_DEF=$(TOP_REFERENCE) $(PNR) flow/top/floorplan.tcl,$(TOP)/logs/2_floorplan.log)
 
 $(TOP)/pdn.sum: $(TOP)/floorplan.sum FORCE
 	$(call content_sum,$< flow/top/pdn.tcl)
@@ -142,7 +154,7 @@ $(TOP)/3_pdn.odb: $(TOP)/pdn.sum | $(TOP)/2_floorplan.odb
 $(TOP)/place.sum: $(TOP)/pdn.sum FORCE
 	$(call content_sum,$< flow/top/place.tcl flow/scan_stitch.tcl)
 $(TOP)/4_place.odb: $(TOP)/place.sum | $(TOP)/3_pdn.odb
-	$(call run_logged,$(TOP_ENV) $(PNR) flow/top/place.tcl,$(TOP)/logs/4_place.log)
+	$(call run_logged,$(TOP_ENV) REFERENCE_DEF=$(TOP_REFERENCE) $(PNR) flow/top/place.tcl,$(TOP)/logs/4_place.log)
 $(TOP)/4_place.def: $(TOP)/4_place.odb
 
 # From the clock tree on, both modes are timed at SS and FF, each corner with its own view
@@ -161,10 +173,15 @@ $(TOP)/route.sum: $(TOP)/cts.sum FORCE
 $(TOP)/6_route.odb: $(TOP)/route.sum | $(TOP)/5_cts.odb
 	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/route.tcl,$(TOP)/logs/6_route.log)
 
+# Hold is repaired once more on the extracted wires, 4 ps beyond the constraints' 8 ps, since
+# sign-off's extraction reads some scan links between gated branches up to 2 ps shorter at FF
+# than the routed top does. Its slew on long wires behind x1 drivers also reads far above the
+# routed top's, so those drivers are sized up beyond 100 um of wire.
+TOP_ECO_HOLD := HOLD_MARGIN=4 WIRE_LIMIT=100
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call content_sum,$< flow/top/eco.tcl)
+	$(call content_sum,$< flow/top/eco.tcl,$(TOP_ECO_HOLD))
 $(TOP)/6_eco.odb: $(TOP)/eco.sum | $(TOP)/6_route.odb
-	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(PNR) flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
+	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(TOP_ECO_HOLD) $(PNR) flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
 
 $(TOP)/finish.sum: $(TOP)/eco.sum FORCE
 	$(call content_sum,$< flow/top/finish.tcl)

@@ -28,6 +28,34 @@ remove_fillers
 global_route -start_incremental
 repair_design_with_scan_enable -slew_margin 10 -cap_margin 10
 
+# WEAK DRIVERS ON LONG WIRES
+# Sign-off's extraction read 398 ps of slew at SS, over the 320 ps limit, on 108 um of routed
+# wire behind an INVx1 that the routed top read at 70 ps. Where WIRE_LIMIT is given, every
+# x1 driver of a longer routed wire is swapped for its x3 or x2 twin of the same threshold.
+if {[info exists ::env(WIRE_LIMIT)]} {
+  set swapped 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [$wire getLength] <= $::env(WIRE_LIMIT) * 1000} { continue }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^([A-Z0-9]+)x1(_ASAP7_75t_[A-Z]+)$} $master -> cell flavour]} { continue }
+      foreach size {3 2} {
+        set twin [[ord::get_db] findMaster ${cell}x$size$flavour]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          puts "wire: [$inst getName] $master to [$twin getName], [format %.1f [expr {[$wire getLength] / 1000.0}]] um on [$net getName]"
+          incr swapped
+          break
+        }
+      }
+    }
+  }
+  puts "wire: $swapped drivers of wires over $::env(WIRE_LIMIT) um swapped"
+}
+
 # HOLD ON EXTRACTED WIRES
 # Where the earlier stages keep only a small hold margin (HOLD_MARGIN given), the few paths that
 # routing took further are repaired here, with the margin that sign-off's own extraction needs.
