@@ -193,7 +193,7 @@ Second reading
        hangs. The block ranges of the streams were undefined.
      - high
      - Pass p takes query blocks 8p to NB-1 and key blocks 0 to NB-1-8p, and a pass without
-       work completes at once.
+       work ends five cycles after BUSY rises.
      - Bench runs ``stall_boundary`` (case seed128_p1, pass 1 taking query blocks 8 to 15 and
        key blocks 0 to 7) and ``registers`` (cases nowork_empty, nowork_len and nowork_win,
        which must end at once with no transfer).
@@ -452,7 +452,8 @@ of release 1.1, and row F1 from the work on the revision itself.
        (22 min, 1 h 53 min, 2 h 6 min), though both tops depend only on the tile.
      - medium
      - ``make signoff`` builds the layouts first, signs off the tile, and then signs off both
-       tops side by side with 7 threads each, each run's output printed when it ends.
+       tops side by side with 7 threads each, each run's output printed when it ends. Since the
+       sources carry revision 1.1 there is one top, signed off after the tile.
      - Not yet run whole. B10-1's sign-off alone peaked at 29.8 GB, so two tops side by side
        may not fit 48 GB (runs/r12-top.rst).
    * - R5-3
@@ -477,3 +478,58 @@ of release 1.1, and row F1 from the work on the revision itself.
        its own thread count.
      - ``make -n flat-timing-final`` builds nothing; T4, B9 and the ECO'd top compared
        byte-equal with their first rebuild after all of this revision's runs.
+
+Register-port repair
+--------------------
+
+Rows R6-1 to R6-3 come from a reading of the register block and its port against the
+interface, after release 1.1. Each was mended at its cause in the sources, and the top was laid
+out again from them (B11).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R6-1
+     - A one-block pass with the consumer always ready: a STATUS read that the core performs in
+       the second cycle after the last beat's transfer returns 0, neither BUSY nor DONE, since
+       BUSY falls on the edge on which ``pass_done`` pulses and DONE is set one edge later.
+     - medium
+     - STATUS reads DONE as ``done | pass_done``. A START in that cycle is still accepted and
+       clears DONE.
+     - Bench run ``status_end``: back-to-back STATUS reads over a sweep of offsets around the
+       pass end, then START at once.
+   * - R6-2
+     - START held on ``csr_req`` through a register-port reset that comes after the core has
+       performed it: the port takes the held request again once it leaves reset, the core
+       performs START while BUSY is 1, ERROR reads 0x4 and ``csr_ack`` rises. A held write of
+       ERROR clears an event set in between.
+     - high
+     - A request stays taken until ``csr_req`` falls, and only a core reset, as the port sees it
+       through a synchronizer of its own, forgets it. A request raised after the reset ends is
+       still taken, after a pulse shorter than one ``clk_csr`` period too.
+     - Bench run ``reset_csr_held``: long and short pulses with START and an ERROR write held,
+       and a request raised in the first cycle after each reset ends.
+   * - R6-3
+     - ``rst_csr_n`` falls late in the ``clk_core`` cycle in which the core performs a write:
+       the port side's reset reached the register block's ``access`` enable through two reset
+       chains without a ``clk_core`` edge, so some of about 300 registers that only the core
+       reset clears take the write and others do not (a pass started with the previous pass's
+       SEQ_LEN bits, or DONE cleared with no pass started). Sign-off's crossing check follows a
+       reset to the first register only, and the entry that took every register from both
+       resets gave a reason that holds only for registers that the reset clears.
+     - high
+     - The core side takes the port side's reset through a plain synchronizer on ``clk_core``,
+       after the port has retimed it on ``clk_csr``, so that the request flag is cleared only
+       once the core side is held. The port takes a request into one register first, so that
+       the reset never reaches the request flag, the held fields or the taken record directly.
+       Each crossing entry now names the registers that its reset clears.
+     - ``make reset-reach`` (every register that a reset reaches without a clock edge is
+       cleared by it or listed with its reason), which fails on the sources before the repair;
+       B11's sign-off crossings with the narrowed entries.
+

@@ -388,9 +388,13 @@ specification (Sanya-ATB specification, section Clocks and resets).
 =====================================  ==========================================  ===================================
 item                                   ``rst_core_n`` alone                        ``rst_csr_n`` alone
 =====================================  ==========================================  ===================================
-``s_kv_tready``, ``s_qd_tready``,      0 from the assertion, without a clock       unaffected
-``m_ret_tvalid``                       edge, and 0 after release until the next
+``s_kv_tready``, ``s_qd_tready``       0 from the assertion, without a clock       unaffected
+                                       edge, and 0 after release until the next
                                        START
+``m_ret_tvalid``                       can stay 1, and a beat can transfer, up     unaffected
+                                       to the second ``clk_core`` edge after
+                                       ``rst_core_n`` falls at the pin, then 0
+                                       until the next START after release
 ``csr_ack``, ``csr_rdata``             0 from the first ``clk_csr`` edge after     same
                                        the assertion until a new access
                                        completes
@@ -398,11 +402,16 @@ item                                   ``rst_core_n`` alone                     
 registers and running pass             reset values, the pass is abandoned and     kept, the pass completes
                                        untransferred retire beats are lost
 access in flight                       never acknowledged, and performed once on   never acknowledged, and performed
-                                       the reset values if ``csr_req`` is still 1  by the core before the reset or
-                                       when the port leaves reset                  not at all
-release                                core logic on the second ``clk_core``       port on the second ``clk_csr``
-                                       edge, partial-sum buffer one edge and       edge after both resets are high
-                                       tiles two edges later, port on the second
+                                       the reset values if ``csr_req`` is still 1  at most once, by the fourth
+                                       when the port leaves reset                  ``clk_core`` edge after the first
+                                                                                   ``clk_csr`` edge that follows the
+                                                                                   assertion; a request held from
+                                                                                   before the reset is not taken until
+                                                                                   ``csr_req`` has been 0
+release                                core logic on the second ``clk_core``       port on the fourth ``clk_csr``
+                                       edge, partial-sum buffer one edge, tiles    edge after both resets are high
+                                       two edges and retire output up to two
+                                       edges later, port on the fourth
                                        ``clk_csr`` edge after both are high
 =====================================  ==========================================  ===================================
 

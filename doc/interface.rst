@@ -82,8 +82,13 @@ are sent and retired whole. Rows at or past token N, with their L and D, are pad
 hold any pattern, NaN included. A padding key row retires its seed after one addition of +0,
 so a -0 or subnormal seed retires as +0 and a NaN seed as 0x7FC00000.
 
-The order in which K/V and Q/dO packets arrive is free. A block that needs data that has not
-arrived waits for it.
+The block holds two query blocks and eight key blocks, so the streams must be fed independently
+of each other and of ``m_ret_``, or in the order below. ``s_qd_`` takes query block i+2 once
+block i is computed. ``s_kv_`` takes key block j+8 once block j has had its last K/V read, and
+its seeds once block j has been read out to the output buffer of ``m_ret_``, which holds at most
+nine beats. A feeder with one channel sends the Q/dO packet of query block 8p+m, then the K/V
+packet of key block m, for m = 0, 1, and so on, and drains ``m_ret_`` apart from both. A block
+that needs data that has not arrived waits for it.
 
 Handshake
 ~~~~~~~~~
@@ -95,14 +100,16 @@ Handshake
 - During a pass ``tready`` also drops while the buffer that the next beat goes to is still in
   use (beat 0 of a query block waits for its stager buffer, beat 0 of a key block for its band
   slot, beat 256 of a key block for its partial-sum slot) and for internal write cycles inside
-  a packet. The peak rates are one beat a cycle for K and V, four beats in six cycles on
-  ``s_qd_``, and for the seeds two beats in three cycles for the words of tiles 0 to 3 and two
-  beats in four cycles for those of tiles 4 to 7. The feeder may hold ``tvalid`` low at any
-  beat.
+  a packet. The peak rates, reached once the buffer that the beats go to is free, are one beat
+  a cycle for K and V, four beats in six cycles for Q and dO and one a cycle for L and D, and
+  for the seeds two beats in three cycles for the words of tiles 0 to 3 and two beats in four
+  cycles for those of tiles 4 to 7. The feeder may hold ``tvalid`` low at any beat.
 - The stall never lowers ``s_kv_tready`` or ``s_qd_tready``.
-- ``m_ret_tvalid`` is 0 during a core reset (from its assertion) and while no retire beat is
-  waiting. Once 1 it holds, with ``m_ret_tdata`` and ``m_ret_tlast`` stable, until the beat
-  transfers. Beats are never dropped or repeated, whatever ``m_ret_tready`` does.
+- ``m_ret_tvalid`` is 0 during a core reset and while no retire beat is waiting. At the reset's
+  assertion it can stay 1, and a beat can transfer, up to the second ``clk_core`` edge after
+  ``rst_core_n`` falls at the pin. Once 1 it holds, with ``m_ret_tdata`` and ``m_ret_tlast``
+  stable, until the beat transfers. Beats are never dropped or repeated, whatever
+  ``m_ret_tready`` does.
 - A blocked output (``m_ret_tvalid`` 1 and ``m_ret_tready`` 0) holds the block's compute
   pipeline within three cycles. The consumer may hold ``m_ret_tready`` low for any time.
 - A pass ends, and STATUS shows DONE, only after its last ``m_ret_`` beat has transferred. From
@@ -114,8 +121,10 @@ Protocol errors
 Packets are framed by beat count, not by ``tlast``. A beat whose ``tlast`` differs from the
 count (``tlast`` on a beat that is not a packet's last, or missing on the last) sets ``ERROR``
 bit 0 for ``s_kv_`` or bit 1 for ``s_qd_``. The beat is taken as counted and the pass goes on.
-A feeder that sends fewer beats than the pass takes leaves the pass waiting, and only a core
-reset ends it. Beats beyond the pass's blocks are never taken.
+A misplaced ``tlast`` sets its bit at the end of the cycle after the beat's transfer. START
+while busy sets bit 2 at the end of the cycle in which the core performs it. A feeder that
+sends fewer beats than the pass takes leaves the pass waiting, and only a core reset ends it.
+Beats beyond the pass's blocks are never taken.
 
 Register port
 -------------
@@ -130,9 +139,11 @@ A request is four-phase:
 4. The block lowers ``csr_ack`` at the next ``clk_csr`` edge. The next request may start once
    ``csr_ack`` is 0.
 
-The latency from ``csr_req`` to ``csr_ack`` is a few ``clk_csr`` cycles and is not fixed,
-because the access crosses into ``clk_core`` and back. Every access is performed exactly once
-in the core, with the exceptions listed under Resets.
+The port takes ``csr_req`` on a ``clk_csr`` edge and toggles its request on the next. The core
+performs the access in the ``clk_core`` cycle that ends at the third ``clk_core`` edge after the
+toggle's edge. ``csr_ack`` rises at the third ``clk_csr`` edge after the access. Each
+synchronizer adds one cycle of its own clock when it resolves late. Every access is performed
+exactly once in the core, with the exceptions listed under Resets.
 
 Registers
 ---------
@@ -181,7 +192,7 @@ addr     name          access  reset       contents
   before the core performs the access. No wait of a pass is lost at its end, because BUSY reads
   0 only from the second cycle after the last beat's transfer. A beat that transfers in the
   cycle in which it appears is never counted, whatever ``m_ret_tready`` was before.
-- SCALE is read as +0 when its exponent field is 0.
+- A pass uses +0 for a SCALE whose exponent field is 0. The register reads back as written.
 
 Resets
 ------
@@ -204,9 +215,13 @@ handshake. What each does alone:
      - abandoned, every buffer and slot is emptied, and the retire beats not yet transferred
        are lost
      - goes on and completes as without the reset
-   * - ``s_kv_tready``, ``s_qd_tready``, ``m_ret_tvalid``
+   * - ``s_kv_tready``, ``s_qd_tready``
      - 0 from the assertion, without waiting for a clock edge, and 0 after the release until
        the next START
+     - unaffected
+   * - ``m_ret_tvalid``
+     - can stay 1, and a beat can transfer, up to the second ``clk_core`` edge after
+       ``rst_core_n`` falls at the pin, then 0 until the next START after the release
      - unaffected
    * - ``csr_ack``, ``csr_rdata``
      - 0 from the first ``clk_csr`` edge after the assertion until a new access completes
@@ -217,13 +232,14 @@ handshake. What each does alone:
    * - access in flight
      - never acknowledged. If ``csr_req`` is still 1 when the port leaves reset, it is taken
        as a new request and performed once, on the reset register values.
-     - never acknowledged. The core may have performed it before the reset, and never performs
-       it again.
+     - never acknowledged. The core may perform it up to the fourth ``clk_core`` edge after the
+       first ``clk_csr`` edge that follows the assertion, and never performs it again. A
+       ``csr_req`` held from before the reset is not taken until it has been 0.
    * - release
      - core logic on the second ``clk_core`` edge after the release, the partial-sum buffer
-       one edge later and the tiles two edges later, and the port on the second ``clk_csr``
-       edge after both resets are high
-     - the port on the second ``clk_csr`` edge after both resets are high
+       one edge later, the tiles two edges later and the retire output up to two edges later,
+       and the port on the fourth ``clk_csr`` edge after both resets are high
+     - the port on the fourth ``clk_csr`` edge after both resets are high
 
 - No stream transfers and no register access is taken while the logic behind the port is in
   reset.
@@ -246,5 +262,4 @@ Where requests meet
 - A request pending across a core reset is performed once after the reset ends, on the reset
   register values. An access that the core performed before the reset may thus be performed
   again. A register-port reset never causes a second performance.
-- The streams are independent of each other and of the register port, and the order of the
-  K/V and Q/dO packets is free.
+- The streams are independent of the register port.

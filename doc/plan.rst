@@ -24,8 +24,8 @@ The window length W in tokens (register ``WINDOW``, reset value 128) bounds the 
 - A block pair (i, j) is skipped, and costs no cycles, when j < 0 or when every pair in it is
   at a distance of W or more, that is when i - j > Dmax with Dmax = floor((W + 14) / 16).
 - Pass p has work when 8p < NB and 8p <= Dmax. It then takes query blocks 8p to NB-1 and key
-  blocks 0 to NB-1-8p, each exactly once and in order. A pass without work completes at once,
-  with no stream transfer. N = 0 is a pass without work.
+  blocks 0 to NB-1-8p, each exactly once and in order. A pass without work ends five cycles
+  after BUSY rises (CYCLES reads 5), with no stream transfer. N = 0 is a pass without work.
 - W = 0 is legal. Dmax is then 0, the pass runs the diagonal block pairs with every pair
   masked, and each seed retires through additions of +0.
 
@@ -210,7 +210,9 @@ port                        dir    meaning
 clk_core                    in     core clock
 rst_core_n                  in     synchronous reset, active low, registered once in the tile
 stall                       in     1: every pipeline register and clock-gate enable holds
-qd_data[16E-1:0]            in     q or dO elements of this beat, element m at [16m+15:16m]
+qd_data[16E-1:0]            in     q or dO elements of this beat, element m at [16m+15:16m].
+                                   Beat b of each half carries the tile's elements E*b to
+                                   E*b+E-1.
 ctl_valid                   in     a beat of a pair (masked pairs included)
 ctl_beat[2:0]               in     beat index in the pair, 0 to PAIR_CYCLES-1 (the first half
                                    carries q, the second dO)
@@ -363,7 +365,8 @@ read over PAIR_CYCLES cycles after its p and ds arrive, so the line needs
 DELAY_PAIRS >= ceil((R - 1) / PAIR_CYCLES) + 1 entries. The RTL sizes it for a round trip of
 up to 30 cycles, DELAY_PAIRS = floor((28 + PAIR_CYCLES) / PAIR_CYCLES) + 1, which gives 9
 entries at E = 4 and 5 at E = 2. That leaves 4 cycles for a register added on the one-cycle
-paths. A longer round trip needs a deeper line.
+paths. The tile takes any round trip from 8 to 30 cycles. A longer round trip needs a deeper
+line.
 
 Stall
 -----
@@ -524,7 +527,8 @@ Throughput
 Streams
 ~~~~~~~
 
-In steady state each query block moves one packet on each stream. The peak rates of the stream
+In steady state each query block moves one packet on each stream. The stream input reaches the
+peak rates below once the buffer that the beats go to is free. The peak rates of the stream
 input and the retire readout, and the share of a query block's 8,192 cycles that they take, are:
 
 =========  =====  ==================================================  ============  =====
@@ -532,7 +536,8 @@ stream     beats  peak rate                                           cycles    
 =========  =====  ==================================================  ============  =====
 s_kv\_     768    K and V 1 beat a cycle, seeds 2 beats in 3 cycles   about 1,160   14%
                   (half A words) or in 4 cycles (half B words)
-s_qd\_     264    4 beats in 6 cycles                                 about 400     5%
+s_qd\_     264    Q and dO 4 beats in 6 cycles, L and D 1 beat a      about 400     5%
+                  cycle
 m_ret\_    512    about 0.8 beats a cycle                             about 640     8%
 =========  =====  ==================================================  ============  =====
 
@@ -618,7 +623,9 @@ logic                           core reset
 ==============================  ==========================================================
 top logic at the west edge      the core synchronizer, released on the second edge
 retire output                   its own synchronizer beside the south-edge pins, fed by
-                                ``rst_core_n``, released on the same edge as the core's
+                                ``rst_core_n`` from the west-edge pin over a path bounded
+                                by two core periods, released up to two edges after the
+                                core's
 partial-sum buffer and banks    a register of their own, one cycle after the top
 tiles                           one register a half at the top, placed by its cluster, and
                                 one in the tile, two cycles after the top
@@ -626,20 +633,32 @@ tiles                           one register a half at the top, placed by its cl
 
 While the core reset is active, ``s_kv_tready`` and ``s_qd_tready`` are forced low by the core
 synchronizer's output and ``m_ret_tvalid`` by the retire output's, because both synchronizers
-assert without a clock edge.
+assert without a clock edge. The retire output's synchronizer can see the assertion up to two
+core periods late, so ``m_ret_tvalid`` can stay 1, and a beat can transfer, up to the second
+``clk_core`` edge after ``rst_core_n`` falls at the pin.
 
-Register accesses cross by toggles. A four-phase request at the port toggles a request flag,
-held address and data stay stable, the flag is synchronized into the core, the core performs the
-access in one cycle and toggles an acknowledge flag back, and the port raises ``csr_ack`` with
-the read data. The handshake has two resets of its own:
+Register accesses cross by toggles. The port takes a four-phase request into one register
+(``accept``), then toggles a request flag with address and data held stable, the flag is
+synchronized into the core, the core performs the access in one cycle and toggles an
+acknowledge flag back, and the port raises ``csr_ack`` with the read data. The handshake has
+resets of its own:
 
 - The port side is cleared by a synchronizer on ``clk_csr`` whose input is ``rst_csr_n`` AND
-  ``rst_core_n``, so either reset asserts it at once, however short the pulse.
-- The core side is cleared by the core reset and by the port side's reset brought into the core
-  through a second synchronizer, so it is released only after the port side, when the request
-  flag seen through the core's synchronizer is already the cleared one.
-- While the core side is cleared, the core performs no access. Otherwise a request flag from
-  before the reset, still in the core's synchronizer, would repeat the last access.
+  ``rst_core_n``, so either reset asserts it at once, however short the pulse. It clears only
+  ``accept``, the pending flag, ``csr_ack`` and ``csr_rdata``, so a request is taken whole or not
+  at all whenever the reset asserts.
+- The request flag is cleared by a copy of that reset retimed by two ``clk_csr`` flops. The
+  copy asserts at least one ``clk_csr`` period after the reset, so the core side below is held
+  before the cleared flag can reach it.
+- The core side takes the retimed copy through a two-stage synchronizer on ``clk_core``, so the
+  register block's access enable, and the roughly 300 registers that it enables, see the port
+  side's reset only on a ``clk_core`` edge. After a core reset the core side also waits until
+  it has seen the port side held and released again, since a short core reset ends before the
+  port side clears its flag. While the core side is held, the core performs no access.
+- A request stays taken until ``csr_req`` falls, and only a core reset, as the port sees it
+  through a synchronizer of its own, forgets it. A request held across a register-port reset is
+  therefore not taken again, while one held across a core reset is taken anew on the reset
+  register values.
 
 So a reset of either domain, of any length, clears both sides and no stale toggle can complete
 or repeat an access. What each reset alone does at the ports is tabulated in the interface
@@ -652,7 +671,8 @@ Full scan with four chains a tile, four core chains and one ``clk_csr`` chain at
 chain within one clock domain: ``scan_in[4t+3:4t]`` and ``scan_out[4t+3:4t]`` for tile t,
 indices 32 to 35 for the top's core chains and 36 for the ``clk_csr`` chain. Clock gates are
 ICG cells behind a wrapper, with their test enable on ``scan_en``. Reset synchronizers are
-bypassed under ``scan_mode``. The first stages of synchronizers stay plain flops, so that no
+bypassed under ``scan_mode``, and the plain flops that retime the port side's reset are scan
+flops with no bypass. The first stages of synchronizers stay plain flops, so that no
 chain ends on one. In the RTL the scan outputs are tied low until the chains are stitched after
 placement. Shift runs at 100 MHz on both clocks.
 
@@ -792,10 +812,10 @@ Power and layers
 - Tile: M1 and M2 rails along the rows, and M5 straps (0.12 um wide, 5.4 um pitch) to the
   tile's edges, which are its supply pins. No ring is drawn, since the top reaches the M5
   straps from its M6 straps.
-- Top: M1 and M2 rails, M5 straps (10.8 um pitch) between the macros, M6 (10.8 um) and M7
-  (21.6 um) straps over everything, down to the tiles' and the SRAMs' M5 straps, and a mesh of
-  1.6 um M8 and M9 straps at a 30 um pitch, whose M9 straps are the supply pins. The SRAMs get
-  M5 straps of their own at 5.4 um, tied to their M4 pins.
+- Top: M1 and M2 rails, M5 straps (10.8 um pitch) between the macros, M6 and M7 straps
+  (10.8 um) over everything, down to the tiles' M5 straps, and a mesh of 1.6 um M8 and M9
+  straps at a 30 um pitch, whose M9 straps are the supply pins. The SRAMs get M5 and M6 straps
+  of their own at 5.4 um, tied to their M4 pins and to the M7 straps.
 - The top is fed at points on its M9 straps that stand for the core's bumps. A 30 um pitch
   keeps every feed within 35 um of the tile clusters, whose power density (about 4 to 5
   W/mm2) is far above the average.
@@ -828,11 +848,13 @@ record is runs/release-1.0.rst.
 Revision 1.1
 ------------
 
-Revision 1.1 adds the read-only register RETIRE_WAITS at 0x2C (see the interface
-description) by a functional ECO on the routed top B9. The tile keeps its 1.0 layout T4. The
-1.0 sources and flow are unchanged, and make still rebuilds T4 and B9 from them. Every change
-of the RTL, the testbench and the design description is a patch in eco/, which make applies
-to a copy of the sources in build/eco1/src.
+Revision 1.1 added the read-only register RETIRE_WAITS at 0x2C (see the interface
+description) by a functional ECO on the routed top B9, with the tile's 1.0 layout T4 kept.
+Release 1.1 (commit 3887a0c) kept the 1.0 sources and flow unchanged, held every change of the
+RTL, the testbench and the design description as a patch in eco/, and built the ECO'd top with
+``make eco1``. The sources now carry the revision's changes, and the top is laid out from them
+(section Register-port repair), so the patches and the ECO stage below are used only at that
+commit.
 
 The change
 ~~~~~~~~~~
@@ -937,16 +959,18 @@ Revision 1.2
 Revision 1.2 lays both levels out anew, as tile T5 and top B10, to recover the cells and power
 that hold repair and ungated registers took in 1.1. The function, the register map and the
 abstract of 1.1 stay: T5 keeps T4's outline, ports, pin places and pin order, and B10 those of
-the ECO'd top, so that each replaces its 1.1 layout unchanged. The floorplans, power grids and
+the handed-off top, so that each replaces its layout unchanged. B10 was last built (commit
+62a1098) from sources without the register-port repair and against the ECO'd top, and is laid
+out again on the repaired sources before release 1.2. The floorplans, power grids and
 bumps are 1.1's. The testbench of 1.1 is locked for this revision. runs/r12-baseline.rst has
 the 1.1 figures that the changes answer.
 
 Late changes
 ~~~~~~~~~~~~
 
-The revision's one RTL change is eco/power.patch, applied after the patches of revision 1.1
-to a copy of the sources of its own (build/r12/src, with a design file for each level), so
-that the 1.1 copy, its ECO and its sign-off stay as released.
+The revision's one RTL change is eco/power.patch, applied to a copy of the sources of its own
+(build/r12/src, with a design file for each level), so that the sources and the top built from
+them stay as signed off.
 
 In T4's sign-off power at the workload (10.76 mW), the dot unit's 1,955 registers took 2.67
 mW, 1.36 uW a register against 0.22 uW in the gated delay line, because they held by
