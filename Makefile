@@ -176,10 +176,14 @@ $(TOP)/6_route.odb: $(TOP)/route.sum | $(TOP)/5_cts.odb
 # Hold is repaired once more on the extracted wires, 4 ps beyond the constraints' 8 ps, since
 # sign-off's extraction reads some scan links between gated branches up to 2 ps shorter at FF
 # than the routed top does. Its slew on long wires behind x1 drivers also reads far above the
-# routed top's, so those drivers are sized up beyond 100 um of wire.
-TOP_ECO_HOLD := HOLD_MARGIN=4 WIRE_LIMIT=100
+# routed top's, so those drivers are sized up beyond 100 um of wire. Clock gates and tiles whose
+# earliest register lies more than 30 ps before the median of the top's registers at SS get
+# buffers ahead of their clock pin: the seed registers' gate of the partial-sum buffer put its
+# registers 41 ps before the mean and the skew across the hierarchy at 106.4 ps. A tile's
+# earliest register lies 272 ps behind its clock pin in T4.
+TOP_ECO_HOLD := HOLD_MARGIN=4 WIRE_LIMIT=100 EARLY_CLOCK_LIMIT=30 EARLY_CLOCK_TILE=272
 $(TOP)/eco.sum: $(TOP)/route.sum FORCE
-	$(call content_sum,$< flow/top/eco.tcl,$(TOP_ECO_HOLD))
+	$(call content_sum,$< flow/top/eco.tcl flow/top/early_clocks.tcl,$(TOP_ECO_HOLD))
 $(TOP)/6_eco.odb: $(TOP)/eco.sum | $(TOP)/6_route.odb
 	$(call run_logged,$(TOP_ENV) $(TOP_REPAIR) $(TOP_ECO_HOLD) $(PNR) flow/top/eco.tcl,$(TOP)/logs/6_eco.log)
 
