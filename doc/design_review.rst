@@ -310,8 +310,8 @@ what landed at release 1.0, made on a clean rebuild.
      - Bench run ``lengths`` (case len8 with a consumer that raises ready only with valid:
        RETIRE_WAITS reads 0 after 256 beats offered after a cycle of ready low), the pin count
        compared after every pass of every run, the per-edge checker in ``make
-       stall-checks-eco1``, and the faulty copy fed from ``out_blocked`` in ``make
-       eco1-faults`` (runs/eco1-bench.rst).
+       stall-checks``, and the faulty copy fed from ``out_blocked`` in ``make
+       registers-faults`` (runs/eco1-bench.rst).
    * - R4-1
      - The top's timing views give ``clk_core`` a clock-tree path of 508.8 to 645.6 ps at SS,
        while the measured insertion delay to the registers is 567.5 to 662.3 ps, so a chip
@@ -502,7 +502,7 @@ out again from them (B11).
      - medium
      - STATUS reads DONE as ``done | pass_done``. A START in that cycle is still accepted and
        clears DONE.
-     - Bench run ``status_end``: back-to-back STATUS reads over a sweep of offsets around the
+     - Test ``status_end`` of the bench run ``registers``: back-to-back STATUS reads over a sweep of offsets around the
        pass end, then START at once.
    * - R6-2
      - START held on ``csr_req`` through a register-port reset that comes after the core has
@@ -513,7 +513,7 @@ out again from them (B11).
      - A request stays taken until ``csr_req`` falls, and only a core reset, as the port sees it
        through a synchronizer of its own, forgets it. A request raised after the reset ends is
        still taken, after a pulse shorter than one ``clk_csr`` period too.
-     - Bench run ``reset_csr_held``: long and short pulses with START and an ERROR write held,
+     - Test ``reset_csr_held`` of the bench run ``reset_csr``: long and short pulses with START and an ERROR write held,
        and a request raised in the first cycle after each reset ends.
    * - R6-3
      - ``rst_csr_n`` falls late in the ``clk_core`` cycle in which the core performs a write:

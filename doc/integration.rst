@@ -26,23 +26,80 @@ the sign-off of the ECO'd top checks against B9. For an integrator the following
 - The register map gains RETIRE_WAITS, read-only, reset 0. 0x2C read 0 in revision 1.0.
 - Scan chains 32 and 35 are longer: 3,457 and 3,425 flops, against 3,425 and 3,423. Each
   gained an even number of inverting scan flops, so their polarity is unchanged. ``make
-  scan-shift-eco1`` shifted all 37 chains of the ECO'd top.
+  scan-shift-eco1`` at commit 3887a0c shifted all 37 chains of the ECO'd top.
 - The top holds 77,753 standard cells (77,479 in B9) and 13,139 hold buffers (13,134).
 - The registers of both levels spread over 94.8 ps at SS and 48.4 ps at FF, now over 66,467
-  clock sinks (``make clock-skew-eco1``), as in B9.
+  clock sinks (``make clock-skew-eco1`` at commit 3887a0c), as in B9.
 - The static drop at the bump feeds is unchanged, 1.86% on VDD and 1.71% on VSS (``make
-  ir-drop-eco1``).
+  ir-drop-eco1`` at commit 3887a0c).
 
-The other figures below are B9's. The hand-off views of revision 1.1 are made by the release
-run, which has not been run, so ``build/views`` still holds the views of release 1.0.
+The other figures below are B9's. The hand-off views of release 1.1 are those of its release
+run (runs/release-1.1.rst).
+
+Register-port repair, not yet released
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-port repair (Sanya-ATB design review, rows R6-1 to R6-3) mends STATUS at a pass's
+end and the handshake across a register-port reset, and lays the top out anew from the sources
+(top B11, runs/b11.rst) over tile T4. B11 keeps the outline, power grid, ports and pins of
+1.1: the floorplan and placement take the die and every signal pin from 1.1's routed top
+(flow/top/abstract_r11.def), and all 548 signal pins of B11's final DEF lie there in the same
+place, layer and shape. For an integrator the following changes with it:
+
+- STATUS reads DONE from the cycle in which BUSY falls; a read could return 0 for one cycle
+  there before.
+- A ``csr_req`` held from before a register-port reset is not taken until it has been 0, and
+  the core may perform the access in flight up to the fourth ``clk_core`` edge after the first
+  ``clk_csr`` edge that follows the assertion. The port leaves reset on the fourth
+  ``clk_csr`` edge after both resets are high (second before). The Resets table below gives
+  the rules.
+- Chain lengths and polarities of the top's chains (``make scan-shift-top``); the tiles'
+  chains are unchanged:
+
+  ======  ==========================  ==========================
+  chain   1.1 (flops, polarity)       B11 (flops, polarity)
+  ======  ==========================  ==========================
+  32      3,457, inverting            3,434, non-inverting
+  33      3,425, inverting            3,434, non-inverting
+  34      3,425, inverting            3,434, non-inverting
+  35      3,425, inverting            3,433, inverting
+  36      75, inverting               79, inverting
+  ======  ==========================  ==========================
+
+- Ten flops at the top stay out of the chains: both stages of the reset synchronizers
+  ``u_resets/u_core``, ``u_resets/u_csr_hs``, ``u_resets/u_csr_core`` and
+  ``u_retire/u_reset_sync``, and the first stage of each toggle synchronizer.
+- The top holds 77,848 standard cells and 13,825 hold buffers (``make check-final-top
+  hold-buffers``); the registers of both levels spread over 94.5 ps at SS and 72.4 ps at FF
+  over 66,468 clock sinks (``make clock-skew``).
+- The port budgets count from the port registers' mean clock arrival. For ``clk_core`` it
+  moved from 627.3, 452.6 and 352.1 ps at SS, TT and FF to 635.5, 459.6 and 358.0 ps, and for
+  ``clk_csr`` from 155.7, 113.8 and 89.8 ps to 141.5, 104.7 and 83.3 ps (top sign-off on B11,
+  clocks; 1.1's ``clk_csr`` means from ``make port-reference-r12`` on the ECO'd top). A chip
+  tree balanced on 1.1 therefore clocks the block's port registers up to 8.2 ps late on
+  ``clk_core`` and up to 14.2 ps early on ``clk_csr``. The ``clk_core`` port registers lie
+  within 16.9, 14.0 and 12.0 ps of their mean (B9 31.9, 26.7 and 23.1 ps).
+- The views' clock-tree paths of ``clk_core`` (earliest and latest register of both levels,
+  for a rising edge of 0 ps at the pin) move to 570.7 to 676.6 ps at SS, 410.0 to 499.7 ps at
+  TT and 311.6 to 395.5 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps),
+  and those of ``clk_csr`` are 129.0 to 130.6, 96.4 to 98.0 and 77.2 to 78.9 ps (``make views``
+  on B11, 43 of 43 readings passed). A chip tree that keeps its balance as on 1.1 is held by
+  the port reference above; one balanced again by these views aims later.
+- Top sign-off on B11: setup +25.06 ps at SS, hold +4.84 ps at FF over both modes, 309.9 mW at
+  the sustained workload (B9 310.1 mW), static drop 1.55% on VDD and 1.53% on VSS, and 1.83%
+  and 1.62% in the own check (``make ir-drop``; B9 1.86% and 1.71%).
+
+Until the repair is released, the other figures of these notes stay those of 1.1.
 
 Revision 1.2, not yet released
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Revision 1.2 lays both levels out anew (tile T5, top B10) with the function, register map and
 abstract of 1.1: sign-off's frozen check holds T5 to T4's and B10 to the ECO'd top's ports,
-pins, pin order and outline. Until it is released, every figure of these notes stays that of
-1.1. For an integrator the following will change:
+pins, pin order and outline. T5 and B10 were laid out from the sources before the
+register-port repair, so the revision's top is to be laid out again on the repaired sources
+before its release. Until it is released, every figure of these notes stays that of 1.1. For
+an integrator the following will change, as measured on B10:
 
 - Chain lengths. Every chain keeps its inversion, since each moved by an even count:
 

@@ -12,7 +12,7 @@ places 64 of them; doc/integration.rst has the notes for doing so.
 
 ![Routed top](doc/sanya_atb.png)
 
-The routed top: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
+The routed top B11: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
 corner, the band store and partial-sum banks 0 and 1 at the west end, banks 2 and 3 at the
 east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`); the revision 1.2
 layouts, T5 at commit 6f564e9 and B10 at commit 62a1098, in doc/atb_tile_r12.png and doc/sanya_atb_r12.png
@@ -20,75 +20,103 @@ layouts, T5 at commit 6f564e9 and B10 at commit 62a1098, in doc/atb_tile_r12.png
 
 ## Results
 
-Release 1.1 is commit 3887a0c of main (runs/releases.rst names each release by its commit).
-Every figure below comes from its release run, `make THREADS=8 signoff SIGNOFF_FLAGS=--release`
-in a fresh clone with an empty build folder, in which each level's sign-off run was its
-`--release` run, with signoff/pending empty (runs/release-1.1.rst), unless the run column names
-another. "Release sign-off" is that run of the level, and "own check" the named make target
-of the same `make signoff` (runs/release-1.1.rst). Later commits on main change only records
-and documents. The layouts are the routed tile T4, the 1.0 top B9 and the ECO'd
-top, which is B9 with the functional ECO of revision 1.1 and is the top handed off. The 1.0
-column gives B9's figure where it differs; B9's figures in this run equal those of release 1.0
-(runs/release-1.0.rst).
+The sources now hold release 1.1's function with the register-port repair (section below),
+and `make tile top` lays them out as tile T4 and top B11. B11 is not released. Every figure
+in the B11 column comes from the layouts built at commit 1d386b3 with `make THREADS=8 tile
+top`, whose whole sign-off runs (`make THREADS=8 signoff-tile`, then `make THREADS=8
+TILE_SIGNED=1 SIGNOFF_FLAGS=--record signoff-top`) and own checks ran on the same build
+(runs/b11.rst); later commits change only records, documents and signoff/pending. "Sign-off" is that run of
+the level, and "own check" the named make target. The release 1.1 column is release 1.1
+(commit 3887a0c: T4 and the ECO'd top, which is the 1.0 top B9 with the functional ECO of
+revision 1.1), from its release run (runs/release-1.1.rst), where it differs.
 
-| target (requirements) | measured, release 1.1 (ECO'd top) | 1.0 (B9), where it differs | run |
+| target (requirements) | B11 over T4 (commit 1d386b3) | release 1.1, where it differs | run |
 |---|---|---|---|
-| sign-off of the tile and the top | SIGNOFF PASS at all three levels with the release bars and signoff/pending empty: tile 28 checks, 1.0 top 30, ECO'd top 31 | | release sign-off of each level |
-| core clock 960 MHz at SS (0.63 V, 100 C), tile | setup +43.96 ps at SS, hold +9.6 ps at FF | | tile release sign-off |
-| core clock 960 MHz at SS, hold also at FF, top | setup +12.4 ps at SS, hold +5.0 ps at FF, over func and shift | +10.7 ps, +4.9 ps | top release sign-off |
-| register-port clock 200 MHz, asynchronous | timed in func at SS, TT and FF within the slacks above; crossings bounded to one core period | | top release sign-off (slack, crossings) |
-| uncertainty 30 ps setup, 8 ps hold | in every mode's SDC; sign-off's sdc check holds them at 3 corners | | release sign-off of each level |
-| skew across the hierarchy, at most 100 ps | 94.8 ps at SS, 48.4 ps at FF over the registers of both levels (66,467 sinks) | 66,433 sinks; 63.8 ps at TT (`make clock-insertion`) | `make clock-skew-eco1`, `make clock-skew` |
-| port budgets: K/V 40%, Q/dO 45%, retire 50% (outside the block), register port 40% | held by the SDC at every corner; worst setup path +12.4 ps (`m_ret_tready` into `u_retire/count[0]`, SS); port registers within 31.8 ps of the mean arrival (at most 52.1) | +10.7 ps; 31.9 ps | top release sign-off (sdc, slack, clocks) |
-| throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | | top release sign-off, bench `FIGURE block_pair_cycles` |
-| tile about 26,000 cells (ELEMS_PER_CYCLE = 4) | 23,700 at synthesis (planned 26,000) | | tile release sign-off (size) |
-| top about 46,000 cells plus the SRAMs (planned size as corrected) | 46,465 at synthesis, 13,817 of them registers | 46,017, 13,783 | top release sign-off (size) |
-| all levels, about 224,000 cells | 235,744 (eight tiles and the top at synthesis) | 235,296 | top release sign-off (levels) |
-| utilization 58% tile, 52% top | outlines sized at 58% and 52% of the scan netlist; 64.6% of the tile's core and 54.2% of the L after routing | | `make check-final-tile check-final-eco1` |
-| outline: 2:1 with the northeast quarter notched | top 745.2 x 372.6 um, notch 372.6 x 186.3 um, box 277,661.5 um2 (goal 272,000 to 283,000); tile 107.73 x 69.66 um, 7,504.5 um2 (goal 7,350 to 7,660) | | release sign-off (placement, goals) |
-| plain channels between tiles, at most 10 um | 9.87 to 9.92 um | | `make check-final-eco1` |
-| layers: tiles to M5, top to M7, M8 and M9 power | 0 signal nets above M5 in the tile and above M7 at the top | | release sign-off (routing) |
-| static IR drop 3% per rail, shared 2% top and 1% tile | top 1.63% (sign-off), 1.86% VDD and 1.71% VSS (own check); tile 0.18% and 0.17% (sign-off), 0.37% and 0.39% fed from the top's straps (own check) | | release sign-off (ir); `make ir-drop-eco1` |
-| SLVT at most 28% of cells | 7.17% tile, 6.87% top | 6.86% | `make check-final-tile check-final-eco1` |
-| flat timing of both one-cycle paths | func SS setup +21.7 ps, hold +23.3 ps; FF setup +257.1 ps, hold +7.8 ps; 16 one-cycle groups met | SS hold +21.7 ps; FF setup +256.1 ps, hold +7.7 ps | `make flat-timing-final-eco1` |
-| stall holds the block within 3 cycles; p/ds reach every tile the next cycle | checked at every edge in every bench run (12 runs) | | `make stall-checks-eco1` |
-| power at the sustained workload (estimate) | top 310.1 mW with the SRAMs' estimates for IR analysis; tile 10.76 mW | | release sign-off (power) |
-| mutants, at least 85% (70% in control logic) | top 29 of 30, tile 28 of 30; 20 of 20 in control logic at both | | release sign-off (mutants; runs/mutants.rst) |
-| coverage, 90% lines and branches | top 99.41% and 99.28%, tile 99.3% and 99.1% | 99.4% and 99.3% | release sign-off (coverage) |
-| scan shift through every chain | 37 chains at the top, 4 in the tile, all pass; top chains 32 to 36 of 3,457, 3,425, 3,425, 3,425 and 75 flops | 3,425, 3,425, 3,425, 3,423 and 75 | `make scan-shift-eco1 scan-shift-tile` |
-| DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile | | release sign-off (drc, routing) |
-| hand-off views | GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, resolved SDC per mode, reports; clock-tree paths of the top's views are the registers' insertion delay; every view read once (43 checks), slacks within 2 ps of sign-off's | the flow's SPEF, the layout tool's clock-tree paths, 24 checks | `make views` in the release run |
+| sign-off of the tile and the top | SIGNOFF PASS: tile 28 checks, top 29 checks | release runs with signoff/pending empty: tile 28, 1.0 top 30, ECO'd top 31 | sign-off of each level |
+| core clock 960 MHz at SS (0.63 V, 100 C), tile | setup +43.96 ps at SS, hold +9.62 ps at FF | | tile sign-off |
+| core clock 960 MHz at SS, hold also at FF, top | setup +25.06 ps at SS, hold +4.84 ps at FF, over func and shift | +12.4 ps, +5.0 ps | top sign-off |
+| register-port clock 200 MHz, asynchronous | timed in func at SS, TT and FF within the slacks above; crossings 14 of 14 items, with each reset's entries narrowed to the registers it clears | one entry took every register from both resets | top sign-off (slack, crossings) |
+| uncertainty 30 ps setup, 8 ps hold | in every mode's SDC; sign-off's sdc check holds them at 3 corners | | sign-off of each level |
+| skew across the hierarchy, at most 100 ps | 94.5 ps at SS, 72.4 ps at FF over the registers of both levels (66,468 sinks) | 94.8 ps, 48.4 ps (66,467 sinks) | `make clock-skew` |
+| port budgets: K/V 40%, Q/dO 45%, retire 50% (outside the block), register port 40% | held by the SDC at every corner; the worst setup at SS (+25.06 ps) is inside the block, outputs keep +220.0 ps; port registers within 16.9 ps of the mean arrival in func (at most 52.1) | worst +12.4 ps; port registers within 31.8 ps of the mean | top sign-off (sdc, slack, clocks) |
+| throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | | top sign-off, bench `FIGURE block_pair_cycles` |
+| tile about 26,000 cells (ELEMS_PER_CYCLE = 4) | 23,700 at synthesis (planned 26,000) | | tile sign-off (size) |
+| top about 46,000 cells plus the SRAMs | 46,307 (13,824 registers) at synthesis | 46,465 | top sign-off (size) |
+| all levels, about 224,000 cells | 235,581 (eight tiles and the top at synthesis) | 235,744 | top sign-off (levels) |
+| utilization 58% tile, 52% top | outlines sized at 58% and 52% of the scan netlist; 64.6% of the tile's core and 54.2% of the L after routing | | `make check-final-tile check-final-top` |
+| outline: 2:1 with the northeast quarter notched | top 745.2 x 372.6 um, notch 372.6 x 186.3 um, box 277,661.5 um2 (goal 272,000 to 283,000), die and all 548 signal pins as 1.1's; tile 107.73 x 69.66 um, 7,504.5 um2 (goal 7,350 to 7,660) | | sign-off (placement, goals); runs/b11.rst for the pins |
+| plain channels between tiles, at most 10 um | 9.87 to 9.92 um | | `make check-final-top` |
+| layers: tiles to M5, top to M7, M8 and M9 power | 0 signal nets above M5 in the tile and above M7 at the top | | sign-off (routing) |
+| static IR drop 3% per rail, shared 2% top and 1% tile | top 1.55% VDD and 1.53% VSS (sign-off), 1.83% and 1.62% (own check); tile 0.18% and 0.17% (sign-off), 0.37% and 0.39% fed from the top's straps (own check) | top 1.63% (sign-off), 1.86% and 1.71% (own check) | sign-off (ir); `make ir-drop` |
+| SLVT at most 28% of cells | 7.17% tile, 7.41% top | 6.87% top | `make check-final-tile check-final-top` |
+| flat timing of both one-cycle paths | func SS setup +14.2 ps, hold +21.8 ps; FF setup +247.4 ps, hold +5.8 ps; 16 one-cycle groups met; shift met | SS +21.7 ps, +23.3 ps; FF +257.1 ps, +7.8 ps | `make flat-timing-final` |
+| stall holds the block within 3 cycles; p/ds reach every tile the next cycle | checked at every edge in every bench run (12 runs), RETIRE_WAITS against the pins too | | `make stall-checks` |
+| power at the sustained workload (estimate) | top 309.9 mW with the SRAMs' estimates for IR analysis; tile 10.75 mW | top 310.1 mW; tile 10.76 mW | sign-off (power) |
+| mutants, at least 85% (70% in control logic) | top 28 of 30 (93.3%), tile 28 of 30; 20 of 20 in control logic at both | top 29 of 30, tile 28 of 30 | sign-off (mutants; runs/mutants.rst) |
+| coverage, 90% lines and branches | top 99.41% and 99.29%, tile 99.27% and 99.13% | top 99.41% and 99.28% | top sign-off (coverage) |
+| scan shift through every chain | 37 chains at the top, 4 in the tile, all pass; top chains 32 to 36 of 3,434, 3,434, 3,434, 3,433 and 79 flops | 3,457, 3,425, 3,425, 3,425 and 75 | `make scan-shift-top scan-shift-tile` |
+| DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile (the deck on 570 of the top's 2,850 windows and 36 of the tile's 77) | | sign-off (drc, routing) |
+| register-port faults R6-1 to R6-3 | each test fails on the sources before the repair and passes on B11 (runs/b11.rst) | | sign-off (bench, crossings); `make reset-reach` |
+| hand-off views | GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, resolved SDC per mode, reports; every view read once, 43 of 43 checks, slacks within 1.58 ps of sign-off's; clock-tree paths of `clk_core` 570.7 to 676.6 ps at SS at 0 ps (doc/integration.rst) | 43 of 43 checks; `clk_core` 542.5 to 642.4 ps | `make views` |
+
+Standard cells after layout: 77,848 at the top, of them 13,825 hold buffers (`make
+check-final-top hold-buffers`; the ECO'd top 77,753 and 13,139).
+
+## Register-port repair
+
+Three faults of the register block and its port, all in the top (doc/design_review.rst, rows
+R6-1 to R6-3), were mended in the sources:
+
+- STATUS reads DONE as `done | pass_done`, so a read in the cycle after BUSY falls returns
+  DONE, not 0.
+- A request held on `csr_req` through a register-port reset is not taken again until it has
+  been 0; a core reset still lets a held request be taken as a new one.
+- The port side's reset reaches the register block's access enable, and the roughly 300
+  registers behind it, only on a `clk_core` edge, through a plain synchronizer, so a write in
+  flight is performed in full or not at all.
+
+Each has a test that fails on the sources before the repair and passes after it: the tests
+`status_end` and `reset_csr_held` of the bench runs `registers` and `reset_csr`, and the own
+check `make reset-reach` (every register that a reset reaches without a clock edge is cleared
+by it or listed with a reason), whose self-test runs it on the RTL before the repair. The
+crossing entries of the sign-off configurations name the registers that each reset clears,
+each with its reason. The interface and the integration notes give the handshake's new
+timing (doc/interface.rst, sections Register port and Resets; doc/integration.rst, section
+Register-port repair).
+
+The top was laid out anew from the sources (B11), not by an ECO on the ECO'd top: the change
+reaches the reset tree and the register block's enables, and the sources now carry revision
+1.1's function (eco/rtl.patch and eco/tb.patch are folded into rtl/ and tb/). B11 keeps 1.1's
+die and signal pins, which the floorplan and placement read from flow/top/abstract_r11.def
+(written from the ECO'd top by `make top-reference`). The ECO stage on the routed top repairs
+hold again on the extracted wires, strengthens x1 drivers of long wires and puts early clock
+buffers ahead of one gate and one tile (runs/b11.rst).
 
 ## Revision 1.1
 
-Revision 1.1 adds the read-only register RETIRE_WAITS at 0x2C: the core cycles of a pass in
+Revision 1.1 added the read-only register RETIRE_WAITS at 0x2C: the core cycles of a pass in
 which `m_ret_tvalid` is 1 and `m_ret_tready` is 0 at the pins, counted two cycles after the pin
-cycle (doc/interface.rst). It was made by a functional ECO on the routed top B9, as
-doc/plan.rst describes: the 1.0 sources and flow are unchanged and still rebuild T4 and B9,
-the RTL and testbench changes are patches in eco/, and `make eco1` synthesizes the patched
-copy, copies the changed registers' cones into a copy of B9, places, clocks, stitches,
-repairs and routes only the new logic. The tile is unchanged. Figures of the ECO itself, from
-the same release run:
-
-| figure | ECO'd top | run |
-|---|---|---|
-| ECO goals (sign-off frozen) | cells added 425 (at most 500), removed 151 (200), moved 0 (0), resized 0 (0), nets rerouted 1,009 (1,200); ports, pins, pin order, outline, placement and clock tree kept but for the listed exceptions | release sign-off (frozen, goals) |
-| the retire-wait wire | 513.5 um with 7 repeaters, setup +197.7 ps at SS, hold +217.3 ps at FF | `make eco1-compare` |
-| path by path against B9 (flow's extraction) | worst setup at SS unchanged (+21.66 ps flat), worst hold at FF +7.66 to +7.77 ps; 1,167 endpoints lost over 2 ps of setup (the worst of them now +66.4 ps) and 18 of hold (+14.7 ps), each with its cause | `make eco1-compare` |
-| path by path on sign-off's extraction | setup unchanged (+27.96 ps), hold +0.50 to +0.24 ps at an input port path; 11 endpoints lost 2.0 to 2.3 ps (and one scan output 17.5 ps) without a cause the comparison finds (runs/eco1.rst) | one run by variables, not in `make signoff` |
-| hold buffers by end pin | 13,139 (B9 13,134: 7,896 at scan inputs, 2,882 at flop D pins, 1,751 at gate inputs, 347 at SRAM inputs, 78 at ports; 261 buffers drive 278 SRAM pins) | `make hold-buffers-eco1`, `make hold-buffers` |
-| RETIRE_WAITS tests | bench count against the pins after every pass of every run, per-edge checker, saturation proved by induction, 11 faulty copies each caught | `make eco1-faults`, sign-off bench |
+cycle (doc/interface.rst). Release 1.1 made it by a functional ECO on the routed top B9
+(doc/plan.rst; runs/eco1.rst, runs/eco1-bench.rst, runs/release-1.1.rst), whose figures are
+in the table above. Its function is now part of the sources. The ECO's scripts and patches
+stay in the tree, outside the build and CI, and run at commit 3887a0c: eco/rtl.patch,
+eco/tb.patch, eco/timing_reasons.txt, flow/top/eco1.tcl, flow/top/flatten.tcl,
+scripts/eco_cones.py, scripts/compare_slacks.py, scripts/endpoint_slacks.tcl,
+scripts/path_deltas.tcl and signoff/sanya_atb_eco1.toml. RETIRE_WAITS's proof and faulty
+copies now run on the sources (`make registers-proof registers-faults`).
 
 ## Revision 1.2, in progress
 
 Revision 1.2 lays both levels out anew, tile T5 and top B10, with the function, register map
 and abstract of 1.1, to recover what hold repair and ungated registers cost (doc/plan.rst,
 section Revision 1.2). The chains are stitched after the clock tree, leaf by leaf, the SRAM
-clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of its own
-after the 1.1 patches) clocks the tile's dot unit through 28 clock gates. Not released. T5 was
-built at commit 6f564e9 and B10 at commit 62a1098 (`make THREADS=8 tile-r12 top-r12`), and
-each was signed off whole with `--record`; B10's own checks ran on the same build
-(runs/r12-tile.rst, runs/r12-top.rst). B10-1 is B10's first build, before hold was left to
+clock lead is set at FF, and the power patch (eco/power.patch, applied to a copy of the
+sources) clocks the tile's dot unit through 28 clock gates. Not released. T5 was built at
+commit 6f564e9 and B10 at commit 62a1098, from the sources before the register-port repair,
+and each was signed off whole with `--record` (runs/r12-tile.rst, runs/r12-top.rst). The
+revision's copy is now made from the repaired sources, and its references are the top that
+`make top` builds (B11), so B10 and its figures below are to be made again on them; CI
+builds the new copy to placement only. B10-1 is B10's first build, before hold was left to
 the extracted wires, the tiles of the inner corner got early clocks and the clock roots were
 buffered to 1.1's port reference; B10 at 9c2cf94 is the build before the ECO stage moved the
 port registers one by one.
@@ -117,52 +145,62 @@ port registers one by one.
 
 ## Status
 
-Release 1.1 is signed off: its release run gave SIGNOFF PASS at the tile, the 1.0 top and the
-ECO'd top, with the release bars and signoff/pending empty, and every own check passed on both
-tops (runs/release-1.1.rst). Release 1.0 (commit 7a71dc2, runs/release-1.0.rst) stays as it
-was. Closed in release 1.1:
+Release 1.1 (commit 3887a0c, runs/release-1.1.rst) is the last release: its release run gave
+SIGNOFF PASS at the tile, the 1.0 top and the ECO'd top with the release bars and
+signoff/pending empty. Release 1.0 (commit 7a71dc2, runs/release-1.0.rst) stays as it was.
 
-- RETIRE_WAITS, with its tests, the ECO stage and its sign-off configuration with bounds, the
-  path-by-path comparison with B9, and `make signoff` over the tile, the 1.0 top and the
-  ECO'd top with the own checks on both tops (doc/plan.rst, runs/eco1.rst,
-  runs/eco1-bench.rst).
-- Review findings E1 and R4-1 to R4-4 (doc/design_review.rst). The top's timing views now give
-  the registers' insertion delay as their clock-tree paths, within 0.12 ps of flat timing at SS,
-  TT and FF, and the hand-off carries the SPEF that sign-off timed at each corner, with which
-  the views give sign-off's slacks within 0.9 ps (runs/views.rst). Releases are named by
-  commit, and the hold buffers are counted by a script of the project.
+Closed on main since release 1.1:
+
+- The register-port repair (doc/design_review.rst, rows R6-1 to R6-3): STATUS at a pass's end,
+  a request held through a register-port reset, and the port side's reset reaching the core's
+  enables without a `clk_core` edge. Each has a test that fails before the mend and passes
+  after it; the crossing entries name the registers each reset clears (runs/b11.rst).
+- The sources carry release 1.1's function, and `make signoff` builds and signs off the tile
+  and the top from them, with the top's own checks and the views. B11, the top so built, was
+  signed off whole at 1d386b3 (SIGNOFF PASS, 29 checks, setup +25.06 ps, hold +4.84
+  ps), and every own check of `make checks-final` passed on it: flat timing, skew, scan shift
+  at both levels, four-state reset, stall checks, both layout checks, IR drop, hold buffers and
+  the RETIRE_WAITS proof (runs/b11.rst). `make views` on the same build wrote the hand-off views and read them, 43 of 43 checks passing.
+- Corrections of the interface, the specification and the integration notes: the streams'
+  order and buffering, the retire output at a core reset, the rates on `s_qd_`, the power
+  grid's pitches, the register port's timing, a request held through a port reset, SCALE's
+  +0, a pass without work, when ERROR bits are set, the elements a `qd_data` beat carries and
+  the delay line's round trips.
 
 Open items, each with its figure:
 
-- Hold repair left 13,134 buffers in B9 (1,088.8 um2, 9.7% of its standard-cell area and 17.0%
-  of its cells; runs/top-final.rst) and 13,139 in the ECO'd top, mostly on scan links between
-  clock leaves and at SRAM inputs. The 1.1 layouts keep them; revision 1.2 answers them below.
+- B11 is not released: the release run (`make THREADS=8 signoff SIGNOFF_FLAGS=--release` in a
+  fresh clone) has not been made, and signoff/pending is not empty.
+- The register-port checker of the specification's testbench faults a request that falls
+  without `csr_ack` after a port reset, which the repaired interface requires of a request held
+  through it. The bench disarms that checker for the one `clk_csr` edge of the withdrawal and
+  checks there itself that `csr_ack` stays 0 (signoff/pending, `csr_check_withdrawal`).
+- Top chains 32 to 34 changed polarity against 1.1 (non-inverting, each now of 3,434 flops);
+  the integration notes give every chain's length and polarity. The project has no test
+  patterns that depend on it.
+- B11 moves the port budgets' reference against 1.1 (the port registers' mean clock arrival,
+  `clk_core` +8.2 ps and `clk_csr` -14.2 ps at SS) and the views' clock-tree paths of
+  `clk_core` by up to +34.2 ps at SS. No target bounds these for the repair; revision 1.2's
+  10 ps was not applied to B11 (doc/integration.rst).
+- Hold repair left 13,825 buffers in B11 (the ECO'd top 13,139, B9 13,134), mostly on scan
+  links between clock leaves and at SRAM inputs; revision 1.2 answers them below.
 - RETIRE_WAITS: a one-cycle lag shows only to the checker bound into the register block
-  (`make stall-checks-eco1`), not to sign-off's bench, and counting outside BUSY only to the
-  proof, which covers the register block alone. The bench's runs took 42 s in the ECO'd top's
-  sign-off, over its 40 s.
-- The path-by-path comparison in `make eco1-compare` uses the flow's extraction. Run once on
-  sign-off's, it failed its own rule on 11 endpoints that lost 2.0 to 2.3 ps of setup in parts
-  of under 1 ps each and on `scan_out[8]`, whose shift hold lost 17.5 ps of reconvergence
-  credit and keeps more than 12.8 ps; none has a written reason. On that extraction the flat
-  session's worst hold is +0.24 ps (B9 +0.50 ps), on the input path from `s_qd_tdata[62]`,
-  where sign-off gives the whole top +5.0 ps. That run's flat sessions counted port delays from
-  the mean of both levels' registers; since revision 1.2 they take sign-off's reference
-  (runs/r12-checks.rst).
-- The bench's runs take 21.5 to 29.1 s of simulation in the four sign-off runs of release 1.0,
-  over the 20 s aimed at.
-- The equivalence of the RTL and the final netlists rests on 20,000 random cycles, not on a
-  proof, for 129 of 47,730 compare points at the top and 61 of 19,835 in the tile (sign-off rtl
-  at release 1.0).
-- The crossing check takes the reset's reach past its synchronizers, into registers, clock-gate
-  enables and the band store's and stager's SRAM inputs, on written reasons in
-  signoff/sanya_atb.toml. Each reason names the bench run that shows it (``reset_writes``);
-  none is proved.
+  (`make stall-checks`), not to sign-off's bench, and counting outside BUSY only to the proof
+  (`make registers-proof`), which covers the register block alone.
+- The bench's runs take 36.5 s of simulation in B11's sign-off, together, close to the 40 s that sign-off's guide allows all runs.
+- The equivalence of the RTL and the final netlists rests on random cycles, not on a proof,
+  for 126 of 47,853 compare points at the top and 160 of 19,835 in the tile (sign-off rtl on B11).
+- The crossing check takes each reset's reach past its synchronizers on written reasons in
+  signoff/sanya_atb.toml, now narrowed to the registers each reset clears; `make reset-reach`
+  checks that every register so reached is cleared or listed, but no reason is proved.
 - The stall and p/ds checks run in `make stall-checks` and not in sign-off's bench runs, since
   sign-off's bench may not reach inside the design.
-- Three mutants survive, each equivalent at the ports (runs/mutants.rst): two were proved so,
-  and the third (the tile's exact-path state machine resetting into ACCUMULATE) rests on a
-  latency argument without proof.
+- Three mutants survive in release 1.1's sign-off, each equivalent at the ports
+  (runs/mutants.rst): two were proved so, and the third (the tile's exact-path state machine
+  resetting into ACCUMULATE) rests on a latency argument without proof. B11's sign-off has a new survivor, `core_rst_n` stuck at 1 in the core side's handshake reset, which changes nothing until the next `clk_core` edge, when the core reset clears what it could reach; it rests on that argument without proof (runs/mutants.rst).
+- Release 1.1's path-by-path comparison of the ECO'd top with B9 used the flow's extraction;
+  run once on sign-off's, it failed its own rule on 11 endpoints and on `scan_out[8]` without
+  written reasons (runs/eco1.rst). The comparison belongs to the ECO, which is out of the build.
 - The hand-off abstract's SIZE is the bounding box of the L (745.2 x 372.6 um), as LEF has no
   other outline. Its obstructions leave the notch free, but the chip's floorplan must declare
   the notch free too (doc/integration.rst).
@@ -176,7 +214,8 @@ Open items, each with its figure:
 - Every SRAM figure (timing through the SRAMs, their clock arrival and power, and the drops
   that follow) rests on typical-only views and is an estimate.
 
-Revision 1.2 is not released. Closed on main, with the figures of the table above:
+Revision 1.2 is not released, and its layouts are to be made again on the repaired sources
+(above). Closed on main before the repair, with the figures of its table:
 
 - T5, signed off (SIGNOFF PASS at `atb_tile_r12`, frozen against T4), with the power patch, the
   chains stitched after the tree and the hold margin of 8 ps stated with its reason
@@ -197,7 +236,7 @@ Revision 1.2 is not released. Closed on main, with the figures of the table abov
 - The hand-off SDC names the register nearest the mean clock arrival at SS, TT and FF, each
   corner timed in a session of its own (runs/views.rst).
 
-Open in revision 1.2 (signoff/pending lists the misses):
+Open in revision 1.2, as measured on B10 (signoff/pending lists the misses):
 
 - B10's port registers (`make port-registers-r12`, finding P2), after three attempts: 2 of
   986 on ``clk_core`` stay beyond 10 ps at SS, ``u_stream_in/g_slot[3].u_gate``'s clock pin
@@ -232,9 +271,12 @@ Open in revision 1.2 (signoff/pending lists the misses):
 - The flat sessions read output ports 45 to 79 ps pessimistic against sign-off, because the
   layout tool takes the reference pin's early and late arrivals the other way round; a flat
   run in plain OpenSTA stopped on a crash (runs/r12-checks.rst).
-- `make signoff` signs off the two 1.1 tops side by side (finding R5-2) but has not been run
-  so; one top's run (B10-1) peaked at 29.8 GB, so two side by side may not fit the machine's 48 GB.
+- Revision 1.2's references now come from the top that `make top` builds (B11), while
+  flow/top/port_registers_r11.tsv, the per-register arrivals that the port-register step and
+  its check aim at, still holds the ECO'd top's; the two are to be brought together when the
+  revision is laid out again.
 - The release run of 1.2 is not made.
+
 
 ## Building
 
@@ -245,20 +287,19 @@ only its SIGNOFF PASS signs a level off.
 
     ln -s /var/cache/sanya-atb/build build   # optional: keep results outside the checkout
     make tile top          # both levels to GDS
-    make eco1              # revision 1.1: the patched copy, its synthesis and the ECO on B9 to GDS
     make views             # hand-off views in build/views/{atb_tile,sanya_atb}, then read once
-    make signoff           # sign-off on the tile, the 1.0 top and the ECO'd top, the own checks on both tops, the views
-    make signoff-r12       # revision 1.2: the 1.1 references, T5 and B10, their sign-off, own checks and views
+    make signoff           # both levels, their sign-off, the top's own checks (checks-final), the views
+    make signoff-r12       # revision 1.2: T5 and B10 over the top of make top, their sign-off, own checks and views
     make ci                # the landing checks (the test command)
 
 `make ci` runs the model's self-check, sign-off's function checks with mutants on the top and
 on the tile, both levels through placement with the layout checks, the equivalence of the
-tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation and
-the stall and p/ds checks over every bench run, and for revision 1.1 the patched copy's
-function checks with mutants, its four-state reset and stall checks, and its faulty copies,
-and for revision 1.2 the copy's function checks with mutants, its reset and stall checks, T5
-through the tree and the stitch with its chains, equivalence and early sign-off, and B10 placed
-with its layout check and early sign-off. Pin the thread count (`THREADS=8`): at a fixed count the layouts repeat exactly.
+tile's placed netlist, `signoff --early` on both levels, the four-state reset simulation, the
+stall and p/ds checks over every bench run, the RETIRE_WAITS faulty copies, the reset-reach
+check with its self-test, and for revision 1.2 the copy's function checks with mutants, its
+reset and stall checks, T5 through the tree and the stitch with its chains, equivalence and
+early sign-off, and B10 placed with its layout check and early sign-off. Pin the thread count
+(`THREADS=8`): at a fixed count the layouts repeat exactly.
 
 ## Layout of the repository
 
@@ -270,5 +311,6 @@ with its layout check and early sign-off. Pin the thread count (`THREADS=8`): at
   sign-off configurations and pending items
 - doc/: the specification (plan.rst), the interface (interface.rst), the integration notes
   (integration.rst), the design review table (design_review.rst); runs/: run records
-- eco/: the patches of revision 1.1 and the reasons file of its timing comparison
+- eco/: the power patch of revision 1.2; the patches of revision 1.1 and the reasons file of its
+  timing comparison, which run at commit 3887a0c
 - tools/: everything that names a particular tool
