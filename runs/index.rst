@@ -213,6 +213,19 @@ router's count of violations.
      - 0
      - 53.8% of the L
 
+   * - B11
+     - top
+     - sources with the register-port repair over T4, 1.1's die and pins, hold and long-wire
+       drivers mended on the extracted wires, early clocks for one gate and one tile (commit
+       1d386b3)
+     - GDS
+     - +14.19
+     - 0
+     - +5.76
+     - 0
+     - 0
+     - 54.2% of the L
+
 Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8),
 top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4), own-checks.rst (the own checks
 and their failing inputs), mutants.rst (tests for the surviving mutants),
@@ -226,6 +239,7 @@ by its commit), eco1.rst (the ECO of revision 1.1 on B9, its comparison with B9 
 sign-off), eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies) and
 release-1.1.rst (the release run of 1.1: the tile, B9 and the ECO'd top), r12-baseline.rst
 (1.1 measured for revision 1.2), r12-tile.rst (T5), r12-top.rst (B10-1 and B10) and
-r12-checks.rst (the own checks of revision 1.2).
+r12-checks.rst (the own checks of revision 1.2), b11.rst (B11, the top of the register-port
+repair, its builds, its faults before and after, its sign-off and own checks).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

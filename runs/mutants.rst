@@ -60,3 +60,22 @@ also survive. Coverage after the new tests: lines 99.4% and branches 99.3% at th
 and 99.1% in the tile. The bench's runs take about 25 s of simulation in sign-off (24.1 s of
 CPU), over the 20 s aimed at; the rest is the required workloads, and shortening them further
 would weaken a test.
+
+B11
+---
+
+The whole sign-off of B11 (commit 1d386b3, runs/b11.rst) drew its mutants over the repaired
+sources: 28 of 30 caught over all modules (93.3%) and 20 of 20 in control logic at the top.
+One survivor is the clock gate's test pin above; the other is new:
+
+- Top, ``core_rst_n`` stuck at 1 in ``core_hs_rst_n = core_rst_n & hold_sync_n & armed``
+  (rtl/atb_resets.sv). The core side of the handshake then falls at the first ``clk_core``
+  edge after a core reset asserts, when ``armed`` is cleared, instead of at the assertion. In
+  that part of a cycle only the register block's ``access`` can differ. Every register that
+  ``access`` enables and that the core reset clears is cleared at that same edge, since the
+  synchronous reset comes first; ``ack_toggle`` may take the request's toggle at that edge and
+  is cleared at the next, while the port side has been held in reset since the assertion and
+  leaves it only on the fourth ``clk_csr`` edge after both resets are high, by which time the
+  acknowledge synchronizer shows 0 again. After that edge both designs hold the same state, and
+  release happens alike, since ``armed`` is then 0 in both. No port can show the difference,
+  so no test is written for it; this rests on the argument above and was not proved.
