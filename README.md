@@ -157,10 +157,11 @@ Closed on main since release 1.1:
   after it; the crossing entries name the registers each reset clears (runs/b11.rst).
 - The sources carry release 1.1's function, and `make signoff` builds and signs off the tile
   and the top from them, with the top's own checks and the views. B11, the top so built, was
-  signed off whole at 1d386b3 (SIGNOFF PASS, 29 checks, setup +25.06 ps, hold +4.84
-  ps), and every own check of `make checks-final` passed on it: flat timing, skew, scan shift
+  signed off whole at 1d386b3 (SIGNOFF PASS, 29 checks, setup +25.06 ps, hold +4.84 ps),
+  and every own check of `make checks-final` passed on it: flat timing, skew, scan shift
   at both levels, four-state reset, stall checks, both layout checks, IR drop, hold buffers and
-  the RETIRE_WAITS proof (runs/b11.rst). `make views` on the same build wrote the hand-off views and read them, 43 of 43 checks passing.
+  the RETIRE_WAITS proof (runs/b11.rst). `make views` on the same build wrote the hand-off
+  views and read them, 43 of 43 checks passing.
 - Corrections of the interface, the specification and the integration notes: the streams'
   order and buffering, the retire output at a core reset, the rates on `s_qd_`, the power
   grid's pitches, the register port's timing, a request held through a port reset, SCALE's
@@ -187,9 +188,11 @@ Open items, each with its figure:
 - RETIRE_WAITS: a one-cycle lag shows only to the checker bound into the register block
   (`make stall-checks`), not to sign-off's bench, and counting outside BUSY only to the proof
   (`make registers-proof`), which covers the register block alone.
-- The bench's runs take 36.5 s of simulation in B11's sign-off, together, close to the 40 s that sign-off's guide allows all runs.
+- The bench's 12 runs take 36.5 s of simulation together in B11's sign-off, close to the 40 s
+  that sign-off's guide allows for all runs.
 - The equivalence of the RTL and the final netlists rests on random cycles, not on a proof,
-  for 126 of 47,853 compare points at the top and 160 of 19,835 in the tile (sign-off rtl on B11).
+  for 126 of 47,853 compare points at the top and 160 of 19,835 in the tile (sign-off rtl on
+  B11 and T4).
 - The crossing check takes each reset's reach past its synchronizers on written reasons in
   signoff/sanya_atb.toml, now narrowed to the registers each reset clears; `make reset-reach`
   checks that every register so reached is cleared or listed, but no reason is proved.
@@ -197,7 +200,10 @@ Open items, each with its figure:
   sign-off's bench may not reach inside the design.
 - Three mutants survive in release 1.1's sign-off, each equivalent at the ports
   (runs/mutants.rst): two were proved so, and the third (the tile's exact-path state machine
-  resetting into ACCUMULATE) rests on a latency argument without proof. B11's sign-off has a new survivor, `core_rst_n` stuck at 1 in the core side's handshake reset, which changes nothing until the next `clk_core` edge, when the core reset clears what it could reach; it rests on that argument without proof (runs/mutants.rst).
+  resetting into ACCUMULATE) rests on a latency argument without proof. B11's sign-off has a
+  new survivor at the top, `core_rst_n` stuck at 1 in the core side's handshake reset. It
+  changes nothing that outlasts the next `clk_core` edge, at which the core reset clears what
+  it could reach, and rests on that argument without proof (runs/mutants.rst).
 - Release 1.1's path-by-path comparison of the ECO'd top with B9 used the flow's extraction;
   run once on sign-off's, it failed its own rule on 11 endpoints and on `scan_out[8]` without
   written reasons (runs/eco1.rst). The comparison belongs to the ECO, which is out of the build.
