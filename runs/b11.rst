@@ -98,25 +98,24 @@ run was made. Lines from the top's run::
     PASS  drc          3 of 3 items passed
             note: the deck ran on 570 of the die's 2850 windows; --seed draws others
 
-====================================  ===================  ==========================
-figure                                B11                  ECO'd top (release 1.1)
-====================================  ===================  ==========================
-setup at SS, func (ps)                +25.06               +12.4
-hold at FF (ps)                       +4.84                +5.0
-worst setup path at SS                ``u_softmax`` lane 3 ``m_ret_tready`` into
-                                      into ``u_add_1``     ``u_retire/count[0]``
-port registers from the mean, SS      16.9 ps (limit 52.1) 31.8 ps
-``clk_core`` mean arrival, SS         635.5 ps             627.3 ps (B9)
-cells at synthesis                    46,307               46,465
-cells after layout                    77,848               77,753
-all levels at synthesis               235,581              235,744
-power, sustained workload             309.89 mW            310.12 mW
-IR drop VDD / VSS                     1.55% / 1.53%        1.63% / 1.53%
-coverage, lines / branches            99.41% / 99.29%      99.41% / 99.28%
-mutants, all / control                28 of 30 / 20 of 20  29 of 30 / 20 of 20
-bench runs together                   36.5 s               42 s
-compare points on random cycles       126 of 47,853        129 of 47,730 (1.0)
-====================================  ===================  ==========================
+================================  =====================================  ===========================================
+figure                            B11                                    ECO'd top (release 1.1)
+================================  =====================================  ===========================================
+setup at SS, func (ps)            +25.06                                 +12.4
+hold at FF (ps)                   +4.84                                  +5.0
+worst setup path at SS            ``u_softmax`` lane 3 into ``u_add_1``  ``m_ret_tready`` into ``u_retire/count[0]``
+port registers from the mean, SS  16.9 ps (limit 52.1)                   31.8 ps
+``clk_core`` mean arrival, SS     635.5 ps                               627.3 ps (B9)
+cells at synthesis                46,307                                 46,465
+cells after layout                77,848                                 77,753
+all levels at synthesis           235,581                                235,744
+power, sustained workload         309.89 mW                              310.12 mW
+IR drop VDD / VSS                 1.55% / 1.53%                          1.63% / 1.53%
+coverage, lines / branches        99.41% / 99.29%                        99.41% / 99.28%
+mutants, all / control            28 of 30 / 20 of 20                    29 of 30 / 20 of 20
+bench runs together               36.5 s                                 42 s
+compare points on random cycles   126 of 47,853                          129 of 47,730 (1.0)
+================================  =====================================  ===========================================
 
 Own checks
 ----------
