@@ -31,11 +31,17 @@ module atb_csr_check (
   int          reset_pulses = 0;
   int          pulses_seen  = 0;
   int          calm_edges   = 0;                 // edges since the last reset activity
+  int          port_pulses  = 0;
+  int          port_seen    = 0;
+  logic        withdrawable = 1'b0;              // request held through a register-port reset
 
   // A core reset shorter than a clk_csr period may fall between two edges, so every
   // assertion is counted here and excuses the handshake for the next few edges.
   always @(negedge rst_core_n or negedge rst_csr_n)
     reset_pulses <= reset_pulses + 1;
+
+  always @(negedge rst_csr_n)
+    port_pulses <= port_pulses + 1;
 
   always @(posedge clk_csr) begin
     logic quiet;
@@ -65,7 +71,7 @@ module atb_csr_check (
       if (csr_req && !last_req)
         assert (!last_ack)
           else fault("csr_req raised before csr_ack fell");
-      if (last_req && !last_ack && rst_csr_n && !port_held)
+      if (last_req && !last_ack && rst_csr_n && !port_held && !withdrawable)
         assert (csr_req)
           else fault("csr_req dropped before csr_ack");
       if (last_req && csr_req && !port_held)
@@ -90,6 +96,15 @@ module atb_csr_check (
     core_held   <= !rst_core_n;
     port_held   <= !rst_csr_n;
     pulses_seen <= reset_pulses;
+    port_seen   <= port_pulses;
+
+    // A request held through a register-port reset is never acknowledged (the reset also clears
+    // an acknowledge already given) and is not taken until csr_req has been 0, so the requester
+    // withdraws it.
+    if (!csr_req)
+      withdrawable <= 1'b0;
+    else if (!rst_csr_n || port_pulses != port_seen)
+      withdrawable <= 1'b1;
     if (!rst_core_n || !rst_csr_n || reset_pulses != pulses_seen)
       calm_edges <= 0;
     else if (calm_edges < 3)

@@ -122,8 +122,7 @@ module sanya_atb_tb;
   );
 
   // PROTOCOL CHECKS
-  logic checks_armed     = 1'b0;
-  logic csr_check_paused = 1'b0;                   // while a held request is withdrawn
+  logic checks_armed = 1'b0;
 
   atb_stream_check #(.PORT("s_kv_"), .DRIVEN_BY_BLOCK(1'b0)) kv_check (
     .clk    (clk_core),
@@ -159,7 +158,7 @@ module sanya_atb_tb;
     .clk_csr    (clk_csr),
     .rst_csr_n  (rst_csr_n),
     .rst_core_n (rst_core_n),
-    .armed      (checks_armed && !csr_check_paused),
+    .armed      (checks_armed),
     .csr_req    (csr_req),
     .csr_we     (csr_we),
     .csr_addr   (csr_addr),
@@ -947,8 +946,7 @@ module sanya_atb_tb;
   endtask
 
   // A request held through a port reset must stay unanswered for as long as it is held. The
-  // requester then lowers it without an acknowledge, which the register-port checker takes for
-  // a requester fault, so the checker is paused for the edge that sees it fall.
+  // requester then lowers it without an acknowledge.
   localparam int HELD_EDGES = 24;
 
   task automatic withdraw_held_request(input string what);
@@ -968,11 +966,9 @@ module sanya_atb_tb;
         return;
       end
     end
-    csr_check_paused = 1'b1;
     drive_request(1'b0, csr_we, csr_addr, csr_wdata);
     @(posedge clk_csr);
     #0.1;
-    csr_check_paused = 1'b0;
     if (csr_ack !== 1'b0)
       fail($sformatf("%s: csr_ack %b as the held request was withdrawn", what, csr_ack));
   endtask

@@ -172,10 +172,6 @@ Open items, each with its figure:
 
 - B11 is not released: the release run (`make THREADS=8 signoff SIGNOFF_FLAGS=--release` in a
   fresh clone) has not been made, and signoff/pending is not empty.
-- The register-port checker of the specification's testbench faults a request that falls
-  without `csr_ack` after a port reset, which the repaired interface requires of a request held
-  through it. The bench disarms that checker for the one `clk_csr` edge of the withdrawal and
-  checks there itself that `csr_ack` stays 0 (signoff/pending, `csr_check_withdrawal`).
 - Top chains 32 to 34 changed polarity against 1.1 (non-inverting, each now of 3,434 flops);
   the integration notes give every chain's length and polarity. The project has no test
   patterns that depend on it.
