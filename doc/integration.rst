@@ -48,9 +48,9 @@ place, layer and shape. For an integrator the following changes with it:
 
 - STATUS reads DONE from the cycle in which BUSY falls; a read could return 0 for one cycle
   there before.
-- A ``csr_req`` held from before a register-port reset is not taken until it has been 0, and
-  the core may perform the access in flight up to the fourth ``clk_core`` edge after the first
-  ``clk_csr`` edge that follows the assertion. The port leaves reset on the fourth
+- A ``csr_req`` that is 1 at the first ``clk_csr`` edge after a register-port reset asserts
+  is not taken until it has been 0, whether the port had taken it or not, and the core may
+  perform the access in flight up to the fourth ``clk_core`` edge after that edge. The port leaves reset on the fourth
   ``clk_csr`` edge after both resets are high (second before). The Resets table below gives
   the rules.
 - Chain lengths and polarities of the top's chains (``make scan-shift-top``); the tiles'
@@ -462,9 +462,9 @@ access in flight                       never acknowledged, and performed once on
                                        the reset values if ``csr_req`` is still 1  at most once, by the fourth
                                        when the port leaves reset                  ``clk_core`` edge after the first
                                                                                    ``clk_csr`` edge that follows the
-                                                                                   assertion; a request held from
-                                                                                   before the reset is not taken until
-                                                                                   ``csr_req`` has been 0
+                                                                                   assertion; a ``csr_req`` that is 1
+                                                                                   at that ``clk_csr`` edge is not taken
+                                                                                   until it has been 0
 release                                core logic on the second ``clk_core``       port on the fourth ``clk_csr``
                                        edge, partial-sum buffer one edge, tiles    edge after both resets are high
                                        two edges and retire output up to two

@@ -234,7 +234,8 @@ handshake. What each does alone:
        as a new request and performed once, on the reset register values.
      - never acknowledged. The core may perform it up to the fourth ``clk_core`` edge after the
        first ``clk_csr`` edge that follows the assertion, and never performs it again. A
-       ``csr_req`` held from before the reset is not taken until it has been 0.
+       ``csr_req`` that is 1 at that ``clk_csr`` edge is held off, taken or not, until it has
+       been 0 at a ``clk_csr`` edge.
    * - release
      - core logic on the second ``clk_core`` edge after the release, the partial-sum buffer
        one edge later, the tiles two edges later and the retire output up to two edges later,
@@ -243,8 +244,15 @@ handshake. What each does alone:
 
 - No stream transfers and no register access is taken while the logic behind the port is in
   reset.
-- A request raised in the first ``clk_csr`` cycle after a reset ends stays pending under the
+- A request raised after the first ``clk_csr`` edge that follows the assertion, while the reset
+  is active or in the first ``clk_csr`` cycle after it ends, stays pending under the
   four-phase rule and is taken as soon as the port leaves reset. It is performed once.
+- A request held off by a register-port reset is never answered, so the requester lowers it
+  without ``csr_ack`` and may raise its next request once ``csr_req`` has been 0 at a
+  ``clk_csr`` edge. A requester on ``clk_csr`` can tell the held request from others: it is
+  the request that was up when the reset asserted. A pulse shorter than one ``clk_csr`` period
+  is first seen at the edge after its release, so a request raised in the same cycle after the
+  release, outside the port's input budget, is held off as well.
 - A reset of either domain, of any length (even shorter than one ``clk_csr`` period), never
   completes, hangs or repeats an access, whatever the number of accesses before it.
 - Both resets together act as the core reset.

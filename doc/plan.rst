@@ -656,7 +656,10 @@ resets of its own:
   it has seen the port side held and released again, since a short core reset ends before the
   port side clears its flag. While the core side is held, the core performs no access.
 - A request stays taken until ``csr_req`` falls, and only a core reset, as the port sees it
-  through a synchronizer of its own, forgets it. A request held across a register-port reset is
+  through a synchronizer of its own, forgets it. A request that stands at the first ``clk_csr``
+  edge at which the port side sees its reset is marked taken as well, whether the port had
+  taken it or not. That edge is read from one register that follows the port side's reset,
+  so no two registers can disagree on it. A request held across a register-port reset is
   therefore not taken again, while one held across a core reset is taken anew on the reset
   register values.
 

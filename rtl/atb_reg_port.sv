@@ -24,6 +24,10 @@ module atb_reg_port (
   logic taken;
   logic pending;
   logic answered;
+  logic hs_rst_n_q;
+  logic hs_rst_n_qq;
+  logic csr_req_q;
+  logic reset_began;                   // port side's reset first seen at the last edge
 
   atb_sync u_ack_sync (
     .clk (clk_csr),
@@ -44,13 +48,25 @@ module atb_reg_port (
 
   assign take = accept && csr_req;
 
+  // HELD REQUESTS
+  // The first edge at which the port sees its reset is read from hs_rst_n_q alone, so that no
+  // two registers can disagree on it when the reset asserts close to an edge. A request that
+  // stood at that edge and still stands is held off like a taken one.
+  always_ff @(posedge clk_csr) begin
+    hs_rst_n_q  <= hs_rst_n;
+    hs_rst_n_qq <= hs_rst_n_q;
+    csr_req_q   <= csr_req;
+  end
+
+  assign reset_began = hs_rst_n_qq && !hs_rst_n_q;
+
   // A request stays taken until csr_req falls. Only a core reset forgets it, so that a request
   // held across a register-port reset is not taken again.
   always_ff @(posedge clk_csr) begin
     if (!core_rst_n) begin
       taken <= 1'b0;
     end else begin
-      taken <= csr_req && (taken || take);
+      taken <= csr_req && (taken || take || (reset_began && csr_req_q));
     end
   end
 

@@ -100,7 +100,14 @@ scheme = "other"
 from = ["rst_csr_n", "rst_core_n"]
 to = ["u_reg_port.accept", "u_reg_port.pending", "u_reg_port.csr_ack", "u_reg_port.csr_rdata"]
 modes = ["func"]
-reason = "the register port's registers that either reset clears: the port side's reset holds them clear on at least two clk_csr edges, so each is cleared whatever it took at the edge of the assertion; the request toggle, the held fields and the record of a taken request see the reset only on a clk_csr edge, through u_resets.u_csr_late or u_resets.u_csr_core"
+reason = "the register port's registers that either reset clears: the port side's reset holds them clear on at least two clk_csr edges, so each is cleared whatever it took at the edge of the assertion; the request toggle, the held fields and the record of a taken request see the reset only on a clk_csr edge, through u_resets.u_csr_late, u_resets.u_csr_core or u_reg_port.hs_rst_n_q"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_csr_n", "rst_core_n"]
+to = ["u_reg_port.hs_rst_n_q"]
+modes = ["func"]
+reason = "follows the port side's reset one clk_csr edge later, so that the first edge at which the port sees its reset is read from this register alone; the assertion only decides whether it falls at this edge or the next, and only its fall is used, by the record of a taken request one edge later"
 
 [[crossing]]
 scheme = "other"

@@ -1720,6 +1720,8 @@ module sanya_atb_tb;
   endtask
 
   // REQUESTS HELD THROUGH A PORT RESET
+  localparam real CSR_PERIOD_NS = 5.0;
+
   task automatic test_reset_csr_held();
     real         widths [0:1];
     logic [31:0] value;
@@ -1794,11 +1796,17 @@ module sanya_atb_tb;
     finish_pass('0);
 
     // requests raised in the first clk_csr cycle after a port reset, each performed once
+    // A pulse shorter than a clk_csr period is first seen at the edge after its release, and a
+    // request that stands at that edge is held off. The request then rises just after that edge.
     foreach (widths[k]) begin
       what = $sformatf("write of WINDOW raised as a %0.1f ns port reset ends", widths[k]);
       @(posedge clk_csr);
       #1.7;
       pulse_csr_reset(widths[k]);
+      if (widths[k] < CSR_PERIOD_NS) begin
+        @(posedge clk_csr);
+        #0.2;
+      end
       csr_access(1'b1, ADDR_WINDOW, 32'd40 + k, 1'b1, value, completed);
       if (!completed)
         fail($sformatf("%s: not acknowledged", what));
@@ -1814,6 +1822,10 @@ module sanya_atb_tb;
       @(posedge clk_csr);
       #2.9;
       pulse_csr_reset(widths[k]);
+      if (widths[k] < CSR_PERIOD_NS) begin
+        @(posedge clk_csr);
+        #0.2;
+      end
       csr_access(1'b1, ADDR_CTRL, 32'd1, 1'b1, value, completed);
       set_deadline(0);
       if (!completed)
@@ -1841,6 +1853,299 @@ module sanya_atb_tb;
     expect_register(ADDR_SEQ_LEN, '0, "START pending across a core reset");
     idle_watch = 1'b1;
     repeat (64) @(posedge clk_core);
+  endtask
+
+  // REQUESTS UP AS A PORT RESET ASSERTS
+  // A write is taken at the first clk_csr edge after it rises, toggled across at the second and
+  // performed before the third, and csr_ack rises at the third edge after that.
+  localparam int ACK_EDGES_MIN = 5;
+
+  // START rises just after a clk_csr edge and rst_csr_n falls 1.0 ns after that edge, so the
+  // request stands at the first edge at which the port sees its reset. The task returns as
+  // rst_csr_n rises.
+  task automatic start_into_port_reset(input real width_ns);
+    @(posedge clk_csr);
+    drive_request(1'b1, 1'b1, ADDR_CTRL, 32'd1);
+    #0.8;
+    pulse_csr_reset_held(width_ns);
+  endtask
+
+  // The feeders stay closed and the idle watch on, so a START that the core performs shows as a
+  // stream ready with no pass running.
+  task automatic prepare_idle_port(output logic [31:0] status, output logic [31:0] cycles);
+    load_case("len1");
+    clear_stimulus();
+    program_pass();
+    csr_write(ADDR_ERROR, ERROR_KV | ERROR_QD | ERROR_START);
+    csr_read(ADDR_STATUS, status);
+    csr_read(ADDR_CYCLES, cycles);
+    idle_watch = 1'b1;
+  endtask
+
+  // A pass started in error is fed to its end, so that the next case starts from an idle block.
+  task automatic expect_no_start(input logic [31:0] status, input logic [31:0] cycles, input string what);
+    logic [31:0] status_now;
+    logic [31:0] cycles_now;
+    csr_read(ADDR_STATUS, status_now);
+    csr_read(ADDR_CYCLES, cycles_now);
+    expect_register(ADDR_ERROR, '0, what);
+    if (status_now !== status)
+      fail($sformatf("%s: STATUS reads 0x%08h, expected 0x%08h as before the START", what, status_now, status));
+    if (cycles_now !== cycles)
+      fail($sformatf("%s: CYCLES reads %0d, expected %0d as before the START", what, cycles_now, cycles));
+    if (status_now[0] === 1'b1) begin
+      open_feeders();
+      set_deadline(0);
+      finish_pass('0);
+    end
+  endtask
+
+  // Case A holds the START up for HELD_EDGES edges and then withdraws it. In case B the
+  // requester lowers it just after edge 6 and raises a write of SEQ_LEN just after edge 8, both
+  // counted from the last clk_csr edge before rst_csr_n rises. The short pulse lies between
+  // edges 0 and 1, the long one spans edges 1 and 2. Each case meets the reset once after an
+  // even and once after an odd number of accesses.
+  task automatic test_reset_csr_raised();
+    real         widths [0:1];
+    logic [31:0] status;
+    logic [31:0] cycles;
+    longint      acks_before;
+    longint      start_edge;
+    longint      raise_edge;
+    longint      answer_edge;
+    longint      fall_edge;
+    int          waited;
+    string       what;
+    widths = '{2.0, 12.0};
+
+    foreach (widths[k]) begin
+
+      // case A, START held
+      what = $sformatf("START up as a %0.1f ns port reset asserts, held", widths[k]);
+      prepare_idle_port(status, cycles);
+      make_parity(k);
+      acks_before = ack_edge;
+      start_into_port_reset(widths[k]);
+      start_edge = request_edge;
+      withdraw_held_request(what);
+      if (ack_edge != acks_before)
+        $display("%s: parity %0d, request after clk_csr edge %0d, rst_csr_n rose after edge %0d, csr_ack rose at edge %0d after the release",
+                 what, k, start_edge, release_edge, ack_edge - release_edge);
+      else
+        $display("%s: parity %0d, request after clk_csr edge %0d, rst_csr_n rose after edge %0d, no csr_ack in %0d edges, withdrawn",
+                 what, k, start_edge, release_edge, HELD_EDGES);
+      expect_no_start(status, cycles, what);
+
+      // case B, START withdrawn for a write
+      what = $sformatf("START up as a %0.1f ns port reset asserts, withdrawn for a write of SEQ_LEN", widths[k]);
+      prepare_idle_port(status, cycles);
+      make_parity(1 - k);
+      start_into_port_reset(widths[k]);
+      start_edge = request_edge;
+      for (int edge_count = 1; edge_count <= 8; edge_count++) begin
+        @(posedge clk_csr);
+        #0.1;
+        if (csr_ack !== 1'b0)
+          fail($sformatf("%s: csr_ack %b at clk_csr edge %0d after the port reset, expected no acknowledge", what,
+                         csr_ack, csr_edge - release_edge));
+        if (edge_count == 6)
+          drive_request(1'b0, 1'b1, ADDR_CTRL, 32'd1);
+      end
+      drive_request(1'b1, 1'b1, ADDR_SEQ_LEN, 32'h20);
+      raise_edge = csr_edge - release_edge;
+
+      // four-phase write of SEQ_LEN, csr_ack sampled at the edges
+      waited = 0;
+      do begin
+        @(posedge clk_csr);
+        waited++;
+      end while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT);
+      answer_edge = ack_edge - release_edge;
+      if (csr_ack !== 1'b1)
+        fail($sformatf("%s: write of SEQ_LEN raised after clk_csr edge %0d not acknowledged in %0d edges", what,
+                       raise_edge, CSR_TIMEOUT));
+      else if (answer_edge - raise_edge < ACK_EDGES_MIN)
+        fail($sformatf("%s: csr_ack rose at clk_csr edge %0d after the port reset with the write of SEQ_LEN raised after edge %0d, expected no earlier than edge %0d",
+                       what, answer_edge, raise_edge, raise_edge + ACK_EDGES_MIN));
+      if (csr_ack === 1'b1 && csr_rdata !== '0)
+        fail($sformatf("%s: csr_rdata 0x%08h with the write's csr_ack at clk_csr edge %0d, expected 0", what, csr_rdata,
+                       answer_edge));
+      drive_request(1'b0, 1'b1, ADDR_SEQ_LEN, 32'h20);
+      waited = 0;
+      do begin
+        @(posedge clk_csr);
+        #0.1;
+        waited++;
+      end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+      fall_edge = csr_edge - release_edge;
+      if (csr_ack !== 1'b0)
+        fail($sformatf("%s: csr_ack stayed high up to clk_csr edge %0d after the write of SEQ_LEN", what, fall_edge));
+      csr_accesses++;
+      $display("%s: parity %0d, request after clk_csr edge %0d, rst_csr_n rose after edge %0d, counted from there START withdrawn after edge 6, the write raised after edge %0d, csr_ack rose at edge %0d and fell at edge %0d",
+               what, 1 - k, start_edge, release_edge, raise_edge, answer_edge, fall_edge);
+      expect_register(ADDR_SEQ_LEN, 32'h20, what);
+      expect_no_start(status, cycles, what);
+      expect_register(ADDR_ID, ID_VALUE, what);
+    end
+
+    // a pass from START after the four resets
+    run_case("len1", GAPS_NONE, READY_ALWAYS);
+
+    // requests raised inside a port reset
+    test_reset_csr_inside();
+  endtask
+
+  // REQUESTS RAISED INSIDE A PORT RESET
+  // The port leaves reset on the fourth clk_csr edge after the release, so a request standing
+  // then is taken at that edge or the next, one edge later again when the reset synchronizer
+  // resolves late. The acknowledge then follows as for a request raised just before it is taken,
+  // with one more edge when the answer resolves late.
+  localparam int PORT_OUT_EDGE = 4;
+  localparam int RAISED_ACK_FIRST = PORT_OUT_EDGE - 1 + ACK_EDGES_MIN;
+  localparam int RAISED_ACK_LAST  = PORT_OUT_EDGE + 2 + ACK_EDGES_MIN;
+
+  // Edges are counted from the last clk_csr edge before rst_csr_n rose.
+  task automatic complete_raised_request(input string what, output longint answer_edge, output longint fall_edge);
+    int waited;
+
+    // acknowledge
+    waited = 0;
+    do begin
+      @(posedge clk_csr);
+      #0.1;
+      waited++;
+    end while (csr_ack !== 1'b1 && waited < CSR_TIMEOUT);
+    answer_edge = csr_edge - release_edge;
+    fall_edge   = answer_edge;
+    if (csr_ack !== 1'b1) begin
+      fail($sformatf("%s: not acknowledged up to clk_csr edge %0d after the port reset, expected csr_ack at edge %0d to %0d",
+                     what, answer_edge, RAISED_ACK_FIRST, RAISED_ACK_LAST));
+      drive_request(1'b0, csr_we, csr_addr, csr_wdata);
+      return;
+    end
+    if (answer_edge < RAISED_ACK_FIRST || answer_edge > RAISED_ACK_LAST)
+      fail($sformatf("%s: csr_ack rose at clk_csr edge %0d after the port reset, expected edge %0d to %0d", what,
+                     answer_edge, RAISED_ACK_FIRST, RAISED_ACK_LAST));
+    if (csr_rdata !== '0)
+      fail($sformatf("%s: csr_rdata 0x%08h with the write's csr_ack at clk_csr edge %0d, expected 0", what, csr_rdata,
+                     answer_edge));
+
+    // release of the handshake
+    drive_request(1'b0, csr_we, csr_addr, csr_wdata);
+    waited = 0;
+    do begin
+      @(posedge clk_csr);
+      #0.1;
+      waited++;
+    end while (csr_ack !== 1'b0 && waited < CSR_TIMEOUT);
+    fall_edge = csr_edge - release_edge;
+    if (csr_ack !== 1'b0)
+      fail($sformatf("%s: csr_ack stayed high up to clk_csr edge %0d after the port reset", what, fall_edge));
+    csr_accesses++;
+
+    // no second acknowledge
+    for (int edge_count = 0; edge_count < HELD_EDGES; edge_count++) begin
+      @(posedge clk_csr);
+      #0.1;
+      if (csr_ack !== 1'b0) begin
+        fail($sformatf("%s: csr_ack %b again at clk_csr edge %0d after the port reset, expected one acknowledge at edge %0d",
+                       what, csr_ack, csr_edge - release_edge, answer_edge));
+        return;
+      end
+    end
+  endtask
+
+  // rst_csr_n falls 1.0 ns after a clk_csr edge and stays low over the next two edges. The
+  // request rises just after the first of them and is held until csr_ack.
+  task automatic raise_in_long_port_reset(input logic [7:0] address, input logic [31:0] data, input string what);
+    longint assert_edge;
+    longint raise_edge;
+    longint answer_edge;
+    longint fall_edge;
+    @(posedge clk_csr);
+    #1.0;
+    assert_edge = csr_edge;
+    fork
+      pulse_csr_reset_held(12.0);
+      begin
+        @(posedge clk_csr);
+        if (csr_req !== 1'b0 || rst_csr_n !== 1'b0)
+          fail($sformatf("%s: csr_req %b, rst_csr_n %b at clk_csr edge %0d, expected 0 and 0", what, csr_req,
+                         rst_csr_n, csr_edge));
+        drive_request(1'b1, 1'b1, address, data);
+        raise_edge = csr_edge;
+        if (rst_csr_n !== 1'b0)
+          fail($sformatf("%s: the request rose after rst_csr_n, expected it inside the reset", what));
+      end
+    join
+    complete_raised_request(what, answer_edge, fall_edge);
+    $display("%s: rst_csr_n fell after clk_csr edge %0d, the request rose after edge %0d, rst_csr_n rose after edge %0d, counted from there csr_ack rose at edge %0d and fell at edge %0d",
+             what, assert_edge, raise_edge, release_edge, answer_edge, fall_edge);
+  endtask
+
+  // A request raised strictly inside a long port reset is taken once the port leaves reset.
+  // A request raised just after a pulse shorter than a clk_csr period stands at the edge that
+  // first sees the pulse, so it is held off like one that was up as the reset asserted.
+  task automatic test_reset_csr_inside();
+    logic [31:0] status;
+    logic [31:0] cycles;
+    logic [31:0] value;
+    logic [31:0] length;
+    longint      acks_before;
+    longint      raise_edge;
+    bit          completed;
+    string       what;
+
+    // write of SEQ_LEN raised inside a 12.0 ns port reset
+    what = "write of SEQ_LEN raised inside a 12.0 ns port reset";
+    make_parity(0);
+    csr_read(ADDR_SEQ_LEN, value);
+    length = {16'd0, value[15:0] + 16'd23};
+    raise_in_long_port_reset(ADDR_SEQ_LEN, length, what);
+    expect_register(ADDR_SEQ_LEN, length, what);
+
+    // START raised inside a 12.0 ns port reset
+    what = "START raised inside a 12.0 ns port reset";
+    prepare_idle_port(status, cycles);
+    make_parity(1);
+    open_feeders();
+    raise_in_long_port_reset(ADDR_CTRL, 32'd1, what);
+    set_deadline(0);
+    expect_register(ADDR_STATUS, STATUS_BUSY, what);
+    finish_pass('0);
+
+    // START raised 0.5 ns after a 2.0 ns port reset, before the next clk_csr edge
+    what = "START raised just after a 2.0 ns port reset";
+    prepare_idle_port(status, cycles);
+    make_parity(0);
+    acks_before = ack_edge;
+    @(posedge clk_csr);
+    #1.0;
+    pulse_csr_reset_held(2.0);
+    #0.5;
+    csr_req   = 1'b1;
+    csr_we    = 1'b1;
+    csr_addr  = ADDR_CTRL;
+    csr_wdata = 32'd1;
+    raise_edge = csr_edge;
+    withdraw_held_request(what);
+    if (ack_edge != acks_before)
+      $display("%s: rst_csr_n low after clk_csr edge %0d, START raised after the release in the same cycle, csr_ack rose at edge %0d after the release",
+               what, release_edge, ack_edge - release_edge);
+    else
+      $display("%s: rst_csr_n low after clk_csr edge %0d, START raised after the release in the same cycle, no csr_ack in %0d edges, withdrawn",
+               what, release_edge, HELD_EDGES);
+    if (raise_edge != release_edge)
+      fail($sformatf("%s: START raised after clk_csr edge %0d, expected in the cycle of the release after edge %0d", what,
+                     raise_edge, release_edge));
+    expect_no_start(status, cycles, what);
+
+    // a normal access after the withdrawn START
+    what = "write of SEQ_LEN after the withdrawn START";
+    csr_access(1'b1, ADDR_SEQ_LEN, length + 32'd1, 1'b0, value, completed);
+    if (!completed)
+      fail($sformatf("%s: not acknowledged", what));
+    expect_register(ADDR_SEQ_LEN, length + 32'd1, what);
   endtask
 
   // MAIN
@@ -1912,11 +2217,13 @@ module sanya_atb_tb;
     else if (test_name == "reset_csr") begin
       test_reset_csr();
       test_reset_csr_held();
+      test_reset_csr_raised();
     end else if (test_name == "status_end")
       test_status_end();
-    else if (test_name == "reset_csr_held")
+    else if (test_name == "reset_csr_held") begin
       test_reset_csr_held();
-    else
+      test_reset_csr_raised();
+    end else
       fail($sformatf("unknown test '%s'", test_name));
     finish_bench();
   end
