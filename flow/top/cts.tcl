@@ -106,6 +106,22 @@ if {"tree" in $steps} {
     return $best
   }
 
+  # The builder sized each tap's driver for its own branch alone. With an SRAM buffer and its
+  # wire hung on, a BUFx2 tap slowed its whole branch by about 40 ps (107 ps of slew at SS), and
+  # its registers missed the port budgets' 5% of the mean. A buffer below x6 that drives a tap
+  # is swapped for the BUFx6f of its threshold voltage.
+  proc strengthen_tap {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^BUFx(2|3|4|4f|5)_ASAP7_75t_([A-Z]+)$} $master -> size flavour]} { return }
+    set stronger [[ord::get_db] findMaster BUFx6f_ASAP7_75t_$flavour]
+    if {$stronger eq "NULL"} { return }
+    $inst swapMaster $stronger
+    puts "sram tap driver: [$inst getName] $master to [$stronger getName]"
+  }
+
   set sram_buffers {}
   foreach {pin net_name} $sram_clocks {
     set taps [lmap tap [tree_taps [$block findNet $net_name]] {
@@ -117,6 +133,7 @@ if {"tree" in $steps} {
       error "cts: no tap on $net_name for [[$pin getInst] getName]"
     }
     $pin connect $best
+    strengthen_tap $best
     set sram [[$pin getInst] getName]
     set buffer [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -load_pins [get_pins $sram/clk] \
       -location [list $pin_x $pin_y] -buffer_name sram_clock -net_name sram_clock]
@@ -137,6 +154,7 @@ if {"tree" in $steps} {
       set tap [choose_tap $taps [expr {$driver_arrival - $error}] $pin_x $pin_y]
       $input disconnect
       $input connect $tap
+      strengthen_tap $tap
     }
   }
   estimate_parasitics -placement
