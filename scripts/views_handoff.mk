@@ -115,9 +115,10 @@ $(VIEWS_TOP)/sanya_atb.lef: $(VIEWS_WORK)/sanya_atb/sanya_atb.lef $(VIEWS_TOP_LE
 # sign-off's SS and FF extractions differ.
 #
 # Sign-off counts each corner's port budgets from the register nearest that corner's mean clock
-# arrival. The written SDC names one register for all corners, the one nearest the mean at SS,
-# TT and FF, from each register's arrival in a session of each corner alone on the hand-off
-# netlist and the corner's SPEF with the functional constraints (scripts/views_reference.tcl).
+# arrival. The written SDC names one register for all corners, the one whose early and late
+# arrivals lie nearest those of that register at SS, TT and FF, from each register's arrivals
+# in a session of each corner alone on the hand-off netlist and the corner's SPEF with the
+# functional constraints (scripts/views_reference.tcl).
 # The functional SDC takes any register; the shift SDC one whose clock passes no gate, since
 # shift mode holds the gates open and a timer may then clock their registers on the falling
 # edge only.

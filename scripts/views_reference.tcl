@@ -6,7 +6,7 @@
 # active edge. Clock gates, tiles and SRAMs are no registers here. Each register's arrival is
 # taken midway between its early and late arrival at its clock pin, and it is marked gated
 # when a clock gate lies on its clock path. One line a register: corner, clock, gated (0 or 1),
-# register clock pin, arrival in ps.
+# register clock pin, midway, early and late arrival in ps.
 set platform $::env(PLATFORM_DIR)
 set design $::env(DESIGN)
 set corner $::env(CORNER)
@@ -81,7 +81,8 @@ foreach clock [all_clocks] {
       error "views reference: no rising arrival of $name at [get_full_name $pin] at $corner"
     }
     set gated [net_gated [get_nets -of_objects $pin] 0]
-    puts $output [format "%s\t%s\t%d\t%s\t%.3f" $corner $name $gated [get_full_name $pin] [expr {($early + $late) / 2.0}]]
+    puts $output [format "%s\t%s\t%d\t%s\t%.3f\t%.3f\t%.3f" $corner $name $gated [get_full_name $pin] \
+      [expr {($early + $late) / 2.0}] $early $late]
     dict incr counts "$name $gated"
   }
 }

@@ -122,12 +122,15 @@ foreach command $constraint_commands {
 # CLOCK ARRIVAL
 # Sign-off's clock-arrival script is sourced where the source SDC sources it, and its port
 # budgets count from the register nearest the mean clock arrival of the corner that it times.
-# One SDC serves every corner, so the written SDC names the register nearest the mean at SS, TT
-# and FF alike: the one whose largest distance from the corner's mean is least. The arrivals
-# come from REFERENCE_TABLES, one file a corner written by scripts/views_reference.tcl, each in
-# a session that loads its corner alone, since a session with several corners mixes their
-# delays. With REFERENCE_POOL=ungated only registers whose clock passes no gate are taken: in
-# shift mode the gates are held open, and a timer may then pass no rising edge through them.
+# A port's setup counts from that register's late arrival and its hold from the early one, and
+# two registers of the same midway arrival can differ in their early-to-late spread by several
+# ps. One SDC serves every corner, so the written SDC names the register whose early and late
+# arrivals lie nearest those of each corner's register nearest the mean: the one whose largest
+# distance over SS, TT and FF is least. The arrivals come from REFERENCE_TABLES, one file a
+# corner written by scripts/views_reference.tcl, each in a session that loads its corner alone,
+# since a session with several corners mixes their delays. With REFERENCE_POOL=ungated only
+# registers whose clock passes no gate are taken: in shift mode the gates are held open, and a
+# timer may then pass no rising edge through them.
 proc ::views::read_tables {} {
   variable tables {}
   foreach file $::env(REFERENCE_TABLES) {
@@ -137,12 +140,17 @@ proc ::views::read_tables {} {
     if {[llength $lines] == 0} { error "$file has no register" }
     foreach line $lines {
       set fields [split $line \t]
-      if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 4]] || [lindex $fields 2] ni {0 1}} {
+      if {[llength $fields] != 7 || [lindex $fields 2] ni {0 1}} {
         error "$file: '$line' does not parse"
       }
-      lassign $fields corner clock gated pin arrival
+      foreach figure [lrange $fields 4 6] {
+        if {![string is double -strict $figure]} { error "$file: '$line' does not parse" }
+      }
+      lassign $fields corner clock gated pin arrival early late
       dict set tables $clock $pin gated $gated
       dict set tables $clock $pin $corner $arrival
+      dict set tables $clock $pin $corner-early $early
+      dict set tables $clock $pin $corner-late $late
     }
   }
 }
@@ -167,6 +175,20 @@ proc ::views::table_reference {clock} {
     }
     dict set means $corner [expr {$sum / [dict size $registers]}]
   }
+
+  # Each corner's register nearest the mean, as sign-off takes it
+  set nearest {}
+  foreach corner $corners {
+    set best ""
+    dict for {pin entry} $registers {
+      set off [expr {abs([dict get $entry $corner] - [dict get $means $corner])}]
+      if {$best eq "" || $off < [lindex $best 0] || ($off == [lindex $best 0] && [string compare $pin [lindex $best 1]] < 0)} {
+        set best [list $off $pin]
+      }
+    }
+    dict set nearest $corner [lindex $best 1]
+  }
+
   set ungated [expr {[info exists ::env(REFERENCE_POOL)] && $::env(REFERENCE_POOL) eq "ungated"}]
   set best ""
   set pooled 0
@@ -175,7 +197,10 @@ proc ::views::table_reference {clock} {
     incr pooled
     set off 0.0
     foreach corner $corners {
-      set off [expr {max($off, abs([dict get $entry $corner] - [dict get $means $corner]))}]
+      set target [dict get $registers [dict get $nearest $corner]]
+      foreach edge {early late} {
+        set off [expr {max($off, abs([dict get $entry $corner-$edge] - [dict get $target $corner-$edge]))}]
+      }
     }
     if {$best eq "" || $off < [lindex $best 0] || ($off == [lindex $best 0] && [string compare $pin [lindex $best 1]] < 0)} {
       set best [list $off $pin]
@@ -185,11 +210,15 @@ proc ::views::table_reference {clock} {
   set pin [lindex $best 1]
   set figures {}
   foreach corner $corners {
-    lappend figures [format "%+.1f ps at %s" [expr {[dict get $registers $pin $corner] - [dict get $means $corner]}] $corner]
+    set target [dict get $registers [dict get $nearest $corner]]
+    lappend figures [format "%+.1f and %+.1f ps at %s" \
+      [expr {[dict get $registers $pin $corner-early] - [dict get $target $corner-early]}] \
+      [expr {[dict get $registers $pin $corner-late] - [dict get $target $corner-late]}] $corner]
   }
   set pool [expr {$ungated ? "among the $pooled registers whose clock passes no gate" : "among all $pooled registers"}]
-  set note [list "# $clock: the register nearest the mean clock arrival at [join $corners {, }], each corner timed alone," \
-    "# $pool: $pin, off the mean by [join $figures {, }]"]
+  set note [list "# $clock: the register whose early and late clock arrival lie nearest those of the register" \
+    "# nearest the mean at [join $corners {, }], each corner timed alone, $pool: $pin," \
+    "# off by [join $figures {, }]"]
   return [list $pin $note]
 }
 
