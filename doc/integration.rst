@@ -40,54 +40,57 @@ Register-port repair, not yet released
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register-port repair (Sanya-ATB design review, rows R6-1 to R6-3) mends STATUS at a pass's
-end and the handshake across a register-port reset, and lays the top out anew from the sources
-(top B11, runs/b11.rst) over tile T4. B11 keeps the outline, power grid, ports and pins of
-1.1: the floorplan and placement take the die and every signal pin from 1.1's routed top
-(flow/top/abstract_r11.def), and all 548 signal pins of B11's final DEF lie there in the same
+end and the handshake across a register-port reset, including a request that stands as a
+register-port reset asserts, and lays the top out anew from the sources (top B12,
+runs/b12.rst) over tile T4. B12 keeps the outline, power grid, ports and pins of 1.1: the
+floorplan and placement take the die and every signal pin from 1.1's routed top
+(flow/top/abstract_r11.def), and all 548 signal pins of B12's final DEF lie there in the same
 place, layer and shape. For an integrator the following changes with it:
 
 - STATUS reads DONE from the cycle in which BUSY falls; a read could return 0 for one cycle
   there before.
 - A ``csr_req`` that is 1 at the first ``clk_csr`` edge after a register-port reset asserts
   is not taken until it has been 0, whether the port had taken it or not, and the core may
-  perform the access in flight up to the fourth ``clk_core`` edge after that edge. The port leaves reset on the fourth
-  ``clk_csr`` edge after both resets are high (second before). The Resets table below gives
-  the rules.
+  perform the access in flight up to the fourth ``clk_core`` edge after that edge. The port
+  leaves reset on the fourth ``clk_csr`` edge after both resets are high (second before). The
+  Resets table below gives the rules.
 - Chain lengths and polarities of the top's chains (``make scan-shift-top``); the tiles'
   chains are unchanged:
 
   ======  ==========================  ==========================
-  chain   1.1 (flops, polarity)       B11 (flops, polarity)
+  chain   1.1 (flops, polarity)       B12 (flops, polarity)
   ======  ==========================  ==========================
   32      3,457, inverting            3,434, non-inverting
   33      3,425, inverting            3,434, non-inverting
   34      3,425, inverting            3,434, non-inverting
   35      3,425, inverting            3,433, inverting
-  36      75, inverting               79, inverting
+  36      75, inverting               82, non-inverting
   ======  ==========================  ==========================
 
 - Ten flops at the top stay out of the chains: both stages of the reset synchronizers
   ``u_resets/u_core``, ``u_resets/u_csr_hs``, ``u_resets/u_csr_core`` and
   ``u_retire/u_reset_sync``, and the first stage of each toggle synchronizer.
-- The top holds 77,848 standard cells and 13,825 hold buffers (``make check-final-top
-  hold-buffers``); the registers of both levels spread over 94.5 ps at SS and 72.4 ps at FF
+- The top holds 83,191 standard cells and 18,053 hold buffers (``make check-final-top
+  hold-buffers``); the registers of both levels spread over 88.7 ps at SS and 43.7 ps at FF
   over 66,468 clock sinks (``make clock-skew``).
 - The port budgets count from the port registers' mean clock arrival. For ``clk_core`` it
-  moved from 627.3, 452.6 and 352.1 ps at SS, TT and FF to 635.5, 459.6 and 358.0 ps, and for
-  ``clk_csr`` from 155.7, 113.8 and 89.8 ps to 141.5, 104.7 and 83.3 ps (top sign-off on B11,
+  moved from 627.3, 452.6 and 352.1 ps at SS, TT and FF to 646.1, 465.2 and 361.4 ps, and for
+  ``clk_csr`` from 155.7, 113.8 and 89.8 ps to 167.1, 122.3 and 96.2 ps (top sign-off on B12,
   clocks; 1.1's ``clk_csr`` means from ``make port-reference-r12`` on the ECO'd top). A chip
-  tree balanced on 1.1 therefore clocks the block's port registers up to 8.2 ps late on
-  ``clk_core`` and up to 14.2 ps early on ``clk_csr``. The ``clk_core`` port registers lie
-  within 16.9, 14.0 and 12.0 ps of their mean (B9 31.9, 26.7 and 23.1 ps).
+  tree balanced on 1.1 therefore clocks the block's port registers up to 18.8 ps late on
+  ``clk_core`` and up to 11.4 ps late on ``clk_csr``. The ``clk_core`` port registers lie
+  within 29.7, 21.9 and 18.0 ps of their mean (B9 31.9, 26.7 and 23.1 ps).
 - The views' clock-tree paths of ``clk_core`` (earliest and latest register of both levels,
-  for a rising edge of 0 ps at the pin) move to 570.7 to 676.6 ps at SS, 410.0 to 499.7 ps at
-  TT and 311.6 to 395.5 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps),
-  and those of ``clk_csr`` are 129.0 to 130.6, 96.4 to 98.0 and 77.2 to 78.9 ps (``make views``
-  on B11, 43 of 43 readings passed). A chip tree that keeps its balance as on 1.1 is held by
+  for a rising edge of 0 ps at the pin) move to 570.4 to 666.2 ps at SS, 418.2 to 477.6 ps at
+  TT and 324.9 to 375.0 ps at FF (1.1: 542.5 to 642.4, 394.8 to 464.0 and 308.7 to 365.1 ps),
+  and those of ``clk_csr`` are 152.8 to 153.5, 113.3 to 113.9 and 90.0 to 90.7 ps (``make views``
+  on B12, 43 of 43 readings passed). A chip tree that keeps its balance as on 1.1 is held by
   the port reference above; one balanced again by these views aims later.
-- Top sign-off on B11: setup +25.06 ps at SS, hold +4.84 ps at FF over both modes, 309.9 mW at
-  the sustained workload (B9 310.1 mW), static drop 1.55% on VDD and 1.53% on VSS, and 1.83%
-  and 1.62% in the own check (``make ir-drop``; B9 1.86% and 1.71%).
+- The hand-off SDC names one reference register for all corners, the one whose early and late
+  clock arrival lie nearest those of sign-off's reference at SS, TT and FF.
+- Top sign-off on B12: setup +32.33 ps at SS, hold +10.57 ps at FF over both modes, 310.6 mW
+  at the sustained workload (B9 310.1 mW), static drop 1.65% on VDD and 1.63% on VSS, and
+  1.93% and 1.90% in the own check (``make ir-drop``; B9 1.86% and 1.71%).
 
 Until the repair is released, the other figures of these notes stay those of 1.1.
 

@@ -225,6 +225,28 @@ router's count of violations.
      - 0
      - 0
      - 54.2% of the L
+   * - B12-1
+     - top
+     - sources with the held-request mend over T4 (commit 4404015), flow as B11; failed
+       sign-off's port budgets' register spread at SS (56.2 ps against 52.08 ps)
+     - GDS
+     - +30.05
+     - 0
+     - +13.73
+     - not kept
+     - 0
+     - not measured
+   * - B12
+     - top
+     - as B12-1, with every driver below x6 of an SRAM tap strengthened to BUFx6f in the
+       clock-tree stage (commit 788c220)
+     - GDS
+     - +21.06
+     - 0
+     - +6.49
+     - 0
+     - 0
+     - 54.4% of the L
 
 Records: tile-first-placement.rst (T1 to T3), top-first-placement.rst (P2 to P8),
 top-memory-side.rst (M1 to M3), top-regions.rst (R1, R1W, R2), top-back-end.rst (B1 to B4), own-checks.rst (the own checks
@@ -240,6 +262,7 @@ sign-off), eco1-bench.rst (the tests of RETIRE_WAITS and their faulty copies) an
 release-1.1.rst (the release run of 1.1: the tile, B9 and the ECO'd top), r12-baseline.rst
 (1.1 measured for revision 1.2), r12-tile.rst (T5), r12-top.rst (B10-1 and B10) and
 r12-checks.rst (the own checks of revision 1.2), b11.rst (B11, the top of the register-port
-repair, its builds, its faults before and after, its sign-off and own checks).
+repair, its builds, its faults before and after, its sign-off and own checks), b12.rst (B12-1
+and B12, the top of the held-request mend, with the register-port checker restored).
 T4 is the tile built by the flow as committed from 44c82fa on; its sign-off figures are in the
 README.

@@ -79,3 +79,14 @@ One survivor is the clock gate's test pin above; the other is new:
   acknowledge synchronizer shows 0 again. After that edge both designs hold the same state, and
   release happens alike, since ``armed`` is then 0 in both. No port can show the difference,
   so no test is written for it; this rests on the argument above and was not proved.
+
+B12
+---
+
+The whole sign-off of B12 (commit 788c220, runs/b12.rst) drew its mutants over the sources
+with the held-request mend: 28 of 30 caught over all modules (93.3%) and 20 of 20 in control
+logic at the top. The two survivors are B11's: the test pin of ``u_psum.u_half_a_gate``
+inverted, proved equivalent at the ports above, and ``core_rst_n`` stuck at 1 in
+``core_hs_rst_n``, which rests on the argument above. One mutant was drawn in the new
+registers of the port, ``u_reg_port.hs_rst_n_q`` inverted, and bench run ``reset_writes``
+caught it. The tile's run gave 28 of 30 and 20 of 20, with the two tile survivors above.

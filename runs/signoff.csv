@@ -26,19 +26,19 @@ atb_tile_r12,synth_cells,20837
 atb_tile_r12,timed_endpoints,26622
 atb_tile_r12,wire_length_um,128399
 sanya_atb,bench_block_pair_cycles,1024
-sanya_atb,cell_area_um2,11238.8
+sanya_atb,cell_area_um2,11597.5
 sanya_atb,core_area_um2,275252
 sanya_atb,die_area_um2,277662
-sanya_atb,excepted_endpoints,5241
+sanya_atb,excepted_endpoints,5246
 sanya_atb,exceptions,21
-sanya_atb,hold_slack_ns,0.004839
+sanya_atb,hold_slack_ns,0.010565
 sanya_atb,max_delays_ns,13.1248
 sanya_atb,period_ns,1.0416
-sanya_atb,power_mw,309.886
-sanya_atb,setup_slack_ns,0.025058
-sanya_atb,synth_cells,46307
-sanya_atb,timed_endpoints,68186
-sanya_atb,wire_length_um,1.81585e+06
+sanya_atb,power_mw,310.568
+sanya_atb,setup_slack_ns,0.032328
+sanya_atb,synth_cells,46298
+sanya_atb,timed_endpoints,68198
+sanya_atb,wire_length_um,1.82454e+06
 sanya_atb_eco1,bench_block_pair_cycles,1024
 sanya_atb_eco1,cell_area_um2,11230.3
 sanya_atb_eco1,core_area_um2,275252

@@ -12,7 +12,7 @@ places 64 of them; doc/integration.rst has the notes for doing so.
 
 ![Routed top](doc/sanya_atb.png)
 
-The routed top B11: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
+The routed top B12: tiles 0 to 3 in the north arm and 4 to 7 in the east arm around the inner
 corner, the band store and partial-sum banks 0 and 1 at the west end, banks 2 and 3 at the
 east end. The routed tile is in doc/atb_tile.png (`make doc-pictures`); the revision 1.2
 layouts, T5 at commit 6f564e9 and B10 at commit 62a1098, in doc/atb_tile_r12.png and doc/sanya_atb_r12.png
@@ -21,46 +21,47 @@ layouts, T5 at commit 6f564e9 and B10 at commit 62a1098, in doc/atb_tile_r12.png
 ## Results
 
 The sources now hold release 1.1's function with the register-port repair (section below),
-and `make tile top` lays them out as tile T4 and top B11. B11 is not released. Every figure
-in the B11 column comes from the layouts built at commit 1d386b3 with `make THREADS=8 tile
-top`, whose whole sign-off runs (`make THREADS=8 signoff-tile`, then `make THREADS=8
-TILE_SIGNED=1 SIGNOFF_FLAGS=--record signoff-top`) and own checks ran on the same build
-(runs/b11.rst); later commits change only records, documents and signoff/pending. "Sign-off" is that run of
-the level, and "own check" the named make target. The release 1.1 column is release 1.1
+and `make tile top` lays them out as tile T4 and top B12. B12 is not released. Every figure
+in the B12 column comes from the layouts built at commit 788c220 with `make THREADS=8 tile
+top`, whose whole sign-off runs (the commands of `make signoff-tile` at 7 threads, then of
+`make TILE_SIGNED=1 SIGNOFF_FLAGS=--record signoff-top` at 14) and own checks ran on the same
+build (runs/b12.rst); later commits change records and documents, and the hand-off SDC's
+choice of reference register (f98eb95), with which the views in the table were made. "Sign-off"
+is that run of the level, and "own check" the named make target. The release 1.1 column is release 1.1
 (commit 3887a0c: T4 and the ECO'd top, which is the 1.0 top B9 with the functional ECO of
 revision 1.1), from its release run (runs/release-1.1.rst), where it differs.
 
-| target (requirements) | B11 over T4 (commit 1d386b3) | release 1.1, where it differs | run |
+| target (requirements) | B12 over T4 (commit 788c220) | release 1.1, where it differs | run |
 |---|---|---|---|
 | sign-off of the tile and the top | SIGNOFF PASS: tile 28 checks, top 29 checks | release runs with signoff/pending empty: tile 28, 1.0 top 30, ECO'd top 31 | sign-off of each level |
 | core clock 960 MHz at SS (0.63 V, 100 C), tile | setup +43.96 ps at SS, hold +9.62 ps at FF | | tile sign-off |
-| core clock 960 MHz at SS, hold also at FF, top | setup +25.06 ps at SS, hold +4.84 ps at FF, over func and shift | +12.4 ps, +5.0 ps | top sign-off |
-| register-port clock 200 MHz, asynchronous | timed in func at SS, TT and FF within the slacks above; crossings 14 of 14 items, with each reset's entries narrowed to the registers it clears | one entry took every register from both resets | top sign-off (slack, crossings) |
+| core clock 960 MHz at SS, hold also at FF, top | setup +32.33 ps at SS, hold +10.57 ps at FF, over func and shift | +12.4 ps, +5.0 ps | top sign-off |
+| register-port clock 200 MHz, asynchronous | timed in func at SS, TT and FF within the slacks above; crossings 15 of 15 items, with each reset's entries narrowed to the registers it clears | one entry took every register from both resets | top sign-off (slack, crossings) |
 | uncertainty 30 ps setup, 8 ps hold | in every mode's SDC; sign-off's sdc check holds them at 3 corners | | sign-off of each level |
-| skew across the hierarchy, at most 100 ps | 94.5 ps at SS, 72.4 ps at FF over the registers of both levels (66,468 sinks) | 94.8 ps, 48.4 ps (66,467 sinks) | `make clock-skew` |
-| port budgets: K/V 40%, Q/dO 45%, retire 50% (outside the block), register port 40% | held by the SDC at every corner; the worst setup at SS (+25.06 ps) is inside the block, outputs keep +220.0 ps; port registers within 16.9 ps of the mean arrival in func (at most 52.1) | worst +12.4 ps; port registers within 31.8 ps of the mean | top sign-off (sdc, slack, clocks) |
+| skew across the hierarchy, at most 100 ps | 88.7 ps at SS, 43.7 ps at FF over the registers of both levels (66,468 sinks) | 94.8 ps, 48.4 ps (66,467 sinks) | `make clock-skew` |
+| port budgets: K/V 40%, Q/dO 45%, retire 50% (outside the block), register port 40% | held by the SDC at every corner; the worst setup at SS (+32.33 ps) runs from `m_ret_tready`, outputs keep +171.9 ps; port registers within 29.7 ps of the mean arrival in func (at most 52.1) | worst +12.4 ps; port registers within 31.8 ps of the mean | top sign-off (sdc, slack, clocks) |
 | throughput: block pair in 1,024 cycles, within 3% | 1,024 cycles (goal at most 1,054) | | top sign-off, bench `FIGURE block_pair_cycles` |
 | tile about 26,000 cells (ELEMS_PER_CYCLE = 4) | 23,700 at synthesis (planned 26,000) | | tile sign-off (size) |
-| top about 46,000 cells plus the SRAMs | 46,307 (13,824 registers) at synthesis | 46,465 | top sign-off (size) |
-| all levels, about 224,000 cells | 235,581 (eight tiles and the top at synthesis) | 235,744 | top sign-off (levels) |
-| utilization 58% tile, 52% top | outlines sized at 58% and 52% of the scan netlist; 64.6% of the tile's core and 54.2% of the L after routing | | `make check-final-tile check-final-top` |
-| outline: 2:1 with the northeast quarter notched | top 745.2 x 372.6 um, notch 372.6 x 186.3 um, box 277,661.5 um2 (goal 272,000 to 283,000), die and all 548 signal pins as 1.1's; tile 107.73 x 69.66 um, 7,504.5 um2 (goal 7,350 to 7,660) | | sign-off (placement, goals); runs/b11.rst for the pins |
+| top about 46,000 cells plus the SRAMs | 46,298 (13,827 registers) at synthesis | 46,465 | top sign-off (size) |
+| all levels, about 224,000 cells | 235,578 (eight tiles and the top at synthesis) | 235,744 | top sign-off (levels) |
+| utilization 58% tile, 52% top | outlines sized at 58% and 52% of the scan netlist; 64.6% of the tile's core and 54.4% of the L after routing | | `make check-final-tile check-final-top` |
+| outline: 2:1 with the northeast quarter notched | top 745.2 x 372.6 um, notch 372.6 x 186.3 um, box 277,661.5 um2 (goal 272,000 to 283,000), die and all 548 signal pins as 1.1's; tile 107.73 x 69.66 um, 7,504.5 um2 (goal 7,350 to 7,660) | | sign-off (placement, goals); runs/b12.rst for the pins |
 | plain channels between tiles, at most 10 um | 9.87 to 9.92 um | | `make check-final-top` |
 | layers: tiles to M5, top to M7, M8 and M9 power | 0 signal nets above M5 in the tile and above M7 at the top | | sign-off (routing) |
-| static IR drop 3% per rail, shared 2% top and 1% tile | top 1.55% VDD and 1.53% VSS (sign-off), 1.83% and 1.62% (own check); tile 0.18% and 0.17% (sign-off), 0.37% and 0.39% fed from the top's straps (own check) | top 1.63% (sign-off), 1.86% and 1.71% (own check) | sign-off (ir); `make ir-drop` |
-| SLVT at most 28% of cells | 7.17% tile, 7.41% top | 6.87% top | `make check-final-tile check-final-top` |
-| flat timing of both one-cycle paths | func SS setup +14.2 ps, hold +21.8 ps; FF setup +247.4 ps, hold +5.8 ps; 16 one-cycle groups met; shift met | SS +21.7 ps, +23.3 ps; FF +257.1 ps, +7.8 ps | `make flat-timing-final` |
+| static IR drop 3% per rail, shared 2% top and 1% tile | top 1.65% VDD and 1.63% VSS (sign-off), 1.93% and 1.90% (own check); tile 0.18% and 0.17% (sign-off), 0.37% and 0.39% fed from the top's straps (own check) | top 1.63% (sign-off), 1.86% and 1.71% (own check) | sign-off (ir); `make ir-drop` |
+| SLVT at most 28% of cells | 7.17% tile, 8.22% top | 6.87% top | `make check-final-tile check-final-top` |
+| flat timing of both one-cycle paths | func SS setup +21.1 ps, hold +21.0 ps; FF setup +242.1 ps, hold +9.4 ps; 16 one-cycle groups met; shift met | SS +21.7 ps, +23.3 ps; FF +257.1 ps, +7.8 ps | `make flat-timing-final` |
 | stall holds the block within 3 cycles; p/ds reach every tile the next cycle | checked at every edge in every bench run (12 runs), RETIRE_WAITS against the pins too | | `make stall-checks` |
-| power at the sustained workload (estimate) | top 309.9 mW with the SRAMs' estimates for IR analysis; tile 10.75 mW | top 310.1 mW; tile 10.76 mW | sign-off (power) |
+| power at the sustained workload (estimate) | top 310.6 mW with the SRAMs' estimates for IR analysis; tile 10.75 mW | top 310.1 mW; tile 10.76 mW | sign-off (power) |
 | mutants, at least 85% (70% in control logic) | top 28 of 30 (93.3%), tile 28 of 30; 20 of 20 in control logic at both | top 29 of 30, tile 28 of 30 | sign-off (mutants; runs/mutants.rst) |
 | coverage, 90% lines and branches | top 99.41% and 99.29%, tile 99.27% and 99.13% | top 99.41% and 99.28% | top sign-off (coverage) |
-| scan shift through every chain | 37 chains at the top, 4 in the tile, all pass; top chains 32 to 36 of 3,434, 3,434, 3,434, 3,433 and 79 flops | 3,457, 3,425, 3,425, 3,425 and 75 | `make scan-shift-top scan-shift-tile` |
+| scan shift through every chain | 37 chains at the top, 4 in the tile, all pass; top chains 32 to 36 of 3,434, 3,434, 3,434, 3,433 and 82 flops | 3,457, 3,425, 3,425, 3,425 and 75 | `make scan-shift-top scan-shift-tile` |
 | DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile (the deck on 570 of the top's 2,850 windows and 36 of the tile's 77) | | sign-off (drc, routing) |
-| register-port faults R6-1 to R6-3 | each test fails on the sources before the repair and passes on B11 (runs/b11.rst) | | sign-off (bench, crossings); `make reset-reach` |
-| hand-off views | GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, resolved SDC per mode, reports; every view read once, 43 of 43 checks, slacks within 1.58 ps of sign-off's; clock-tree paths of `clk_core` 570.7 to 676.6 ps at SS at 0 ps (doc/integration.rst) | 43 of 43 checks; `clk_core` 542.5 to 642.4 ps | `make views` |
+| register-port faults R6-1 to R6-3 and a request standing as a port reset asserts | each test fails on the sources before its mend and passes on B12 (runs/b11.rst, runs/b12.rst) | | sign-off (bench, crossings); `make reset-reach` |
+| hand-off views | GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, resolved SDC per mode, reports; every view read once, 43 of 43 checks, slacks within 1.41 ps of sign-off's; clock-tree paths of `clk_core` 570.4 to 666.2 ps at SS at 0 ps (doc/integration.rst) | 43 of 43 checks; `clk_core` 542.5 to 642.4 ps | `make views` |
 
-Standard cells after layout: 77,848 at the top, of them 13,825 hold buffers (`make
-check-final-top hold-buffers`; the ECO'd top 77,753 and 13,139).
+Standard cells after layout: 83,191 at the top, of them 18,053 hold buffers (`make
+check-final-top hold-buffers`; B11 77,848 and 13,825, the ECO'd top 77,753 and 13,139).
 
 ## Register-port repair
 
@@ -70,13 +71,15 @@ R6-1 to R6-3), were mended in the sources:
 - STATUS reads DONE as `done | pass_done`, so a read in the cycle after BUSY falls returns
   DONE, not 0.
 - A request held on `csr_req` through a register-port reset is not taken again until it has
-  been 0; a core reset still lets a held request be taken as a new one.
+  been 0, whether the port had taken it before the reset or it first stood at the reset's
+  first `clk_csr` edge; a core reset still lets a held request be taken as a new one.
 - The port side's reset reaches the register block's access enable, and the roughly 300
   registers behind it, only on a `clk_core` edge, through a plain synchronizer, so a write in
   flight is performed in full or not at all.
 
 Each has a test that fails on the sources before the repair and passes after it: the tests
-`status_end` and `reset_csr_held` of the bench runs `registers` and `reset_csr`, and the own
+`status_end`, `reset_csr_held` and `reset_csr_raised` of the bench runs `registers` and
+`reset_csr`, and the own
 check `make reset-reach` (every register that a reset reaches without a clock edge is cleared
 by it or listed with a reason), whose self-test runs it on the RTL before the repair. The
 crossing entries of the sign-off configurations name the registers that each reset clears,
@@ -84,13 +87,17 @@ each with its reason. The interface and the integration notes give the handshake
 timing (doc/interface.rst, sections Register port and Resets; doc/integration.rst, section
 Register-port repair).
 
-The top was laid out anew from the sources (B11), not by an ECO on the ECO'd top: the change
-reaches the reset tree and the register block's enables, and the sources now carry revision
-1.1's function (eco/rtl.patch and eco/tb.patch are folded into rtl/ and tb/). B11 keeps 1.1's
-die and signal pins, which the floorplan and placement read from flow/top/abstract_r11.def
-(written from the ECO'd top by `make top-reference`). The ECO stage on the routed top repairs
-hold again on the extracted wires, strengthens x1 drivers of long wires and puts early clock
-buffers ahead of one gate and one tile (runs/b11.rst).
+The top was laid out anew from the sources (B11 for the first three faults, B12 for the
+request standing at a port reset), not by an ECO on the ECO'd top: the change reaches the
+reset tree and the register block's enables, and the sources now carry revision 1.1's function
+(eco/rtl.patch and eco/tb.patch are folded into rtl/ and tb/). B12 keeps 1.1's die and signal
+pins, which the floorplan and placement read from flow/top/abstract_r11.def (written from the
+ECO'd top by `make top-reference`). The clock-tree stage gives every SRAM tap a driver of at
+least x6, and the ECO stage on the routed top repairs hold again on the extracted wires,
+strengthens x1 drivers of long wires and puts early clock buffers ahead of one gate and two
+tiles (runs/b11.rst, runs/b12.rst). The register-port checker of the specification's
+testbench allows the withdrawal of a request held through a port reset, and the bench keeps it
+armed throughout.
 
 ## Revision 1.1
 
@@ -115,7 +122,7 @@ sources) clocks the tile's dot unit through 28 clock gates. Not released. T5 was
 commit 6f564e9 and B10 at commit 62a1098, from the sources before the register-port repair,
 and each was signed off whole with `--record` (runs/r12-tile.rst, runs/r12-top.rst). The
 revision's copy is now made from the repaired sources, and its references are the top that
-`make top` builds (B11), so B10 and its figures below are to be made again on them; CI
+`make top` builds (B12), so B10 and its figures below are to be made again on them; CI
 builds the new copy to placement only. B10-1 is B10's first build, before hold was left to
 the extracted wires, the tiles of the inner corner got early clocks and the clock roots were
 buffered to 1.1's port reference; B10 at 9c2cf94 is the build before the ECO stage moved the
@@ -155,13 +162,21 @@ Closed on main since release 1.1:
   a request held through a register-port reset, and the port side's reset reaching the core's
   enables without a `clk_core` edge. Each has a test that fails before the mend and passes
   after it; the crossing entries name the registers each reset clears (runs/b11.rst).
+- A request that stands at the first `clk_csr` edge of a register-port reset is held off until
+  `csr_req` has been 0, like one that the port had taken; before, it was taken after the reset
+  and its answer went to the requester's next request. Its tests fail on the sources before
+  the mend and pass after it (runs/b12.rst).
+- The register-port checker of the specification's testbench allows the withdrawal of a request
+  held through a port reset; the bench no longer pauses it, and the pending row
+  `csr_check_withdrawal` is gone.
 - The sources carry release 1.1's function, and `make signoff` builds and signs off the tile
-  and the top from them, with the top's own checks and the views. B11, the top so built, was
-  signed off whole at 1d386b3 (SIGNOFF PASS, 29 checks, setup +25.06 ps, hold +4.84 ps),
-  and every own check of `make checks-final` passed on it: flat timing, skew, scan shift
-  at both levels, four-state reset, stall checks, both layout checks, IR drop, hold buffers and
-  the RETIRE_WAITS proof (runs/b11.rst). `make views` on the same build wrote the hand-off
-  views and read them, 43 of 43 checks passing.
+  and the top from them, with the top's own checks and the views. B12, the top so built, was
+  signed off whole at 788c220 (SIGNOFF PASS, 29 checks, setup +32.33 ps, hold +10.57 ps),
+  the tile again (SIGNOFF PASS, 28 checks), and every own check of `make checks-final` passed
+  on it: flat timing, skew, scan shift at both levels, four-state reset, stall checks, both
+  layout checks, IR drop, hold buffers and the RETIRE_WAITS proof (runs/b12.rst). `make views`
+  on the same build wrote the hand-off views and read them, 43 of 43 checks passing, once the
+  hand-off SDC's reference register was chosen by its early and late arrival (runs/b12.rst).
 - Corrections of the interface, the specification and the integration notes: the streams'
   order and buffering, the retire output at a core reset, the rates on `s_qd_`, the power
   grid's pitches, the register port's timing, a request held through a port reset, SCALE's
@@ -170,25 +185,28 @@ Closed on main since release 1.1:
 
 Open items, each with its figure:
 
-- B11 is not released: the release run (`make THREADS=8 signoff SIGNOFF_FLAGS=--release` in a
-  fresh clone) has not been made, and signoff/pending is not empty.
-- Top chains 32 to 34 changed polarity against 1.1 (non-inverting, each now of 3,434 flops);
-  the integration notes give every chain's length and polarity. The project has no test
-  patterns that depend on it.
-- B11 moves the port budgets' reference against 1.1 (the port registers' mean clock arrival,
-  `clk_core` +8.2 ps and `clk_csr` -14.2 ps at SS) and the views' clock-tree paths of
-  `clk_core` by up to +34.2 ps at SS. No target bounds these for the repair; revision 1.2's
-  10 ps was not applied to B11 (doc/integration.rst).
-- Hold repair left 13,825 buffers in B11 (the ECO'd top 13,139, B9 13,134), mostly on scan
-  links between clock leaves and at SRAM inputs; revision 1.2 answers them below.
+- B12 is not released: the release run (`make THREADS=8 signoff SIGNOFF_FLAGS=--release` in a
+  fresh clone) has not been made, and signoff/pending is not empty (revision 1.2's rows).
+- Top chains 32 to 34 (non-inverting, each now of 3,434 flops) and chain 36 (82 flops,
+  non-inverting) changed polarity against 1.1; the integration notes give every chain's length
+  and polarity. The project has no test patterns that depend on it.
+- B12 moves the port budgets' reference against 1.1 (the port registers' mean clock arrival,
+  `clk_core` +18.8 ps and `clk_csr` +11.4 ps at SS) and the views' clock-tree paths of
+  `clk_core` by up to +27.9 ps at SS. No target bounds these for
+  the repair; revision 1.2's 10 ps was not applied to B12 (doc/integration.rst).
+- Hold repair left 18,053 buffers in B12 (B11 13,825, the ECO'd top 13,139), mostly on scan
+  links between clock leaves and at SRAM inputs; the rise over B11 was not traced further
+  (runs/b12.rst), and revision 1.2 answers such buffers below.
+- The top's own IR check reads 1.93% on VDD, 0.07 points under the top's 2% share (B11 1.83%).
+- The tests of the held request read two latency windows from the interface's rules, which
+  state no such figure, and a write performed twice with the same value would pass them
+  (runs/b12.rst).
 - RETIRE_WAITS: a one-cycle lag shows only to the checker bound into the register block
   (`make stall-checks`), not to sign-off's bench, and counting outside BUSY only to the proof
   (`make registers-proof`), which covers the register block alone.
-- The bench's 12 runs take 36.5 s of simulation together in B11's sign-off, close to the 40 s
-  that sign-off's guide allows for all runs.
 - The equivalence of the RTL and the final netlists rests on random cycles, not on a proof,
-  for 126 of 47,853 compare points at the top and 160 of 19,835 in the tile (sign-off rtl on
-  B11 and T4).
+  for 125 of 47,862 compare points at the top and 160 of 19,835 in the tile (sign-off rtl on
+  B12 and T4).
 - The crossing check takes each reset's reach past its synchronizers on written reasons in
   signoff/sanya_atb.toml, now narrowed to the registers each reset clears; `make reset-reach`
   checks that every register so reached is cleared or listed, but no reason is proved.
@@ -196,8 +214,8 @@ Open items, each with its figure:
   sign-off's bench may not reach inside the design.
 - Three mutants survive in release 1.1's sign-off, each equivalent at the ports
   (runs/mutants.rst): two were proved so, and the third (the tile's exact-path state machine
-  resetting into ACCUMULATE) rests on a latency argument without proof. B11's sign-off has a
-  new survivor at the top, `core_rst_n` stuck at 1 in the core side's handshake reset. It
+  resetting into ACCUMULATE) rests on a latency argument without proof. B11's and B12's
+  sign-off have a new survivor at the top, `core_rst_n` stuck at 1 in the core side's handshake reset. It
   changes nothing that outlasts the next `clk_core` edge, at which the core reset clears what
   it could reach, and rests on that argument without proof (runs/mutants.rst).
 - Release 1.1's path-by-path comparison of the ECO'd top with B9 used the flow's extraction;
@@ -257,7 +275,9 @@ Open in revision 1.2, as measured on B10 (signoff/pending lists the misses):
   sign-off takes a register of its own at each corner; T5's shift SDC needs a register outside
   the clock gates, and none lies nearer than 3.3 ps to the mean at every corner; B10's register
   at SS matches sign-off's midway but reaches its late arrival 4.09 ps later, and the tables
-  that choose it hold midway arrivals only (runs/r12-top.rst).
+  that chose it held midway arrivals only (runs/r12-top.rst). The tables now hold early and
+  late arrivals too, and the SDC's register is matched at both (commit f98eb95, which brought
+  B12's views to 43 of 43); `make views-r12` was not run again with it.
 - Hold buffers fed from input ports rose from 695 to 997 at B10, since the port-register step
   delayed input registers (up to about 33 ps at SS behind `u_kv_hold_gate`) back to their 1.1
   arrivals; the total, 2,978, stays within the 4,000 bound.
@@ -273,7 +293,7 @@ Open in revision 1.2, as measured on B10 (signoff/pending lists the misses):
 - The flat sessions read output ports 45 to 79 ps pessimistic against sign-off, because the
   layout tool takes the reference pin's early and late arrivals the other way round; a flat
   run in plain OpenSTA stopped on a crash (runs/r12-checks.rst).
-- Revision 1.2's references now come from the top that `make top` builds (B11), while
+- Revision 1.2's references now come from the top that `make top` builds (B12), while
   flow/top/port_registers_r11.tsv, the per-register arrivals that the port-register step and
   its check aim at, still holds the ECO'd top's; the two are to be brought together when the
   revision is laid out again.
