@@ -484,7 +484,8 @@ Register-port repair
 
 Rows R6-1 to R6-3 come from a reading of the register block and its port against the
 interface, after release 1.1. Each was mended at its cause in the sources, and the top was laid
-out again from them (B11).
+out again from them (B11). Row R6-4 is a case of R6-2's cause that B11 left, mended in the same
+way and laid out again (B12).
 
 .. list-table::
    :header-rows: 1
@@ -532,4 +533,17 @@ out again from them (B11).
      - ``make reset-reach`` (every register that a reset reaches without a clock edge is
        cleared by it or listed with its reason), which fails on the sources before the repair;
        B11's sign-off crossings with the narrowed entries.
+   * - R6-4
+     - START raised just after a ``clk_csr`` edge, and ``rst_csr_n`` low from 1.0 to 3.0 ns
+       after it: the request is first sampled at an edge at which the port side's reset is
+       already 0, so it is never recorded as taken, and once the port leaves reset it is taken
+       and performed, with ``csr_ack`` at edge 9. A requester that withdrew it, as the interface
+       asks, takes that acknowledge for its next write, which is never performed.
+     - high
+     - A request that stands at the first ``clk_csr`` edge at which the port sees its reset,
+       and still stands one edge later, is recorded as taken. That edge is read from one
+       register that follows the port side's reset. A core reset still clears the record.
+     - Test ``reset_csr_raised`` of the bench runs ``reset_csr`` and ``reset_csr_held``: START
+       held and withdrawn for a write, with a short and a long pulse, and START raised after a
+       short pulse before the next edge; each fails on the sources before the mend.
 

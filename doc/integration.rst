@@ -39,7 +39,7 @@ run (runs/release-1.1.rst).
 Register-port repair, not yet released
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The register-port repair (Sanya-ATB design review, rows R6-1 to R6-3) mends STATUS at a pass's
+The register-port repair (Sanya-ATB design review, rows R6-1 to R6-4) mends STATUS at a pass's
 end and the handshake across a register-port reset, including a request that stands as a
 register-port reset asserts, and lays the top out anew from the sources (top B12,
 runs/b12.rst) over tile T4. B12 keeps the outline, power grid, ports and pins of 1.1: the

@@ -57,7 +57,7 @@ revision 1.1), from its release run (runs/release-1.1.rst), where it differs.
 | coverage, 90% lines and branches | top 99.41% and 99.29%, tile 99.27% and 99.13% | top 99.41% and 99.28% | top sign-off (coverage) |
 | scan shift through every chain | 37 chains at the top, 4 in the tile, all pass; top chains 32 to 36 of 3,434, 3,434, 3,434, 3,433 and 82 flops | 3,457, 3,425, 3,425, 3,425 and 75 | `make scan-shift-top scan-shift-tile` |
 | DRC and router violations | 0 DRC and 0 router violations at the top, 0 and 0 in the tile (the deck on 570 of the top's 2,850 windows and 36 of the tile's 77) | | sign-off (drc, routing) |
-| register-port faults R6-1 to R6-3 and a request standing as a port reset asserts | each test fails on the sources before its mend and passes on B12 (runs/b11.rst, runs/b12.rst) | | sign-off (bench, crossings); `make reset-reach` |
+| register-port faults R6-1 to R6-4 | each test fails on the sources before its mend and passes on B12 (runs/b11.rst, runs/b12.rst) | | sign-off (bench, crossings); `make reset-reach` |
 | hand-off views | GDS, LEF, Liberty and sign-off's SPEF at SS, TT and FF, netlist, resolved SDC per mode, reports; every view read once, 43 of 43 checks, slacks within 1.41 ps of sign-off's; clock-tree paths of `clk_core` 570.4 to 666.2 ps at SS at 0 ps (doc/integration.rst) | 43 of 43 checks; `clk_core` 542.5 to 642.4 ps | `make views` |
 
 Standard cells after layout: 83,191 at the top, of them 18,053 hold buffers (`make
@@ -65,23 +65,24 @@ check-final-top hold-buffers`; B11 77,848 and 13,825, the ECO'd top 77,753 and 1
 
 ## Register-port repair
 
-Three faults of the register block and its port, all in the top (doc/design_review.rst, rows
-R6-1 to R6-3), were mended in the sources:
+Four faults of the register block and its port, all in the top (doc/design_review.rst, rows
+R6-1 to R6-4), were mended in the sources:
 
 - STATUS reads DONE as `done | pass_done`, so a read in the cycle after BUSY falls returns
   DONE, not 0.
 - A request held on `csr_req` through a register-port reset is not taken again until it has
-  been 0, whether the port had taken it before the reset or it first stood at the reset's
-  first `clk_csr` edge; a core reset still lets a held request be taken as a new one.
+  been 0; a core reset still lets a held request be taken as a new one.
+- So is a request that the port had not taken yet but that stood at the first `clk_csr` edge
+  at which the port saw its reset.
 - The port side's reset reaches the register block's access enable, and the roughly 300
   registers behind it, only on a `clk_core` edge, through a plain synchronizer, so a write in
   flight is performed in full or not at all.
 
-Each has a test that fails on the sources before the repair and passes after it: the tests
+Each has a test that fails on the sources before its mend and passes after it: the tests
 `status_end`, `reset_csr_held` and `reset_csr_raised` of the bench runs `registers` and
-`reset_csr`, and the own
-check `make reset-reach` (every register that a reset reaches without a clock edge is cleared
-by it or listed with a reason), whose self-test runs it on the RTL before the repair. The
+`reset_csr`, and the own check `make reset-reach` (every register that a reset reaches without
+a clock edge is cleared by it or listed with a reason), whose self-test runs it on the RTL
+before the repair. The
 crossing entries of the sign-off configurations name the registers that each reset clears,
 each with its reason. The interface and the integration notes give the handshake's new
 timing (doc/interface.rst, sections Register port and Resets; doc/integration.rst, section
@@ -162,10 +163,10 @@ Closed on main since release 1.1:
   a request held through a register-port reset, and the port side's reset reaching the core's
   enables without a `clk_core` edge. Each has a test that fails before the mend and passes
   after it; the crossing entries name the registers each reset clears (runs/b11.rst).
-- A request that stands at the first `clk_csr` edge of a register-port reset is held off until
-  `csr_req` has been 0, like one that the port had taken; before, it was taken after the reset
-  and its answer went to the requester's next request. Its tests fail on the sources before
-  the mend and pass after it (runs/b12.rst).
+- A request that stands at the first `clk_csr` edge of a register-port reset (row R6-4) is
+  held off until `csr_req` has been 0, like one that the port had taken; before, it was taken
+  after the reset and its answer went to the requester's next request. Its tests fail on the
+  sources before the mend and pass after it (runs/b12.rst).
 - The register-port checker of the specification's testbench allows the withdrawal of a request
   held through a port reset; the bench no longer pauses it, and the pending row
   `csr_check_withdrawal` is gone.
