@@ -193,8 +193,8 @@ Open items, each with its figure:
   and polarity. The project has no test patterns that depend on it.
 - B12 moves the port budgets' reference against 1.1 (the port registers' mean clock arrival,
   `clk_core` +18.8 ps and `clk_csr` +11.4 ps at SS) and the views' clock-tree paths of
-  `clk_core` by up to +27.9 ps at SS. No target bounds these for
-  the repair; revision 1.2's 10 ps was not applied to B12 (doc/integration.rst).
+  `clk_core` by up to +27.9 ps at SS. No target bounds these for the repair; revision 1.2's
+  10 ps was not applied to B12 (doc/integration.rst).
 - Hold repair left 18,053 buffers in B12 (B11 13,825, the ECO'd top 13,139), mostly on scan
   links between clock leaves and at SRAM inputs; the rise over B11 was not traced further
   (runs/b12.rst), and revision 1.2 answers such buffers below.
